@@ -12,7 +12,8 @@ set_timing_derate -late  1.05
 #  Boundary
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.010 [get_ports *]
+set_load 0.010 [all_inputs]
+set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports desc_*]
 
 # Budgets count from the mean clock arrival at the registers once the tree is

@@ -46,7 +46,8 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells */sky130_sram_2kbyte_1r
 #  Boundary
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
-set_load 0.010 [get_ports *]
+set_load 0.010 [all_inputs]
+set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports desc_*]
 
 # The budgets keep the share of the period that the IHP tile gives each

@@ -1008,7 +1008,8 @@ them in 4.085 ns less the flops' setup.
 
 The requirements set the tile at about 31,000 standard cells as placed and let
 ``THREADS`` range from 3 to 6. The whole tile was synthesized and placed at four
-and at three threads, with the counts below.
+and at three threads, with the counts below (flow of the closure runs, shared
+flop tie cells, counted after detailed placement without fill).
 
 +----------------------------------+--------------+---------------+
 | Figure                           | Four threads | Three threads |
@@ -1017,15 +1018,21 @@ and at three threads, with the counts below.
 +----------------------------------+--------------+---------------+
 | registers                        | 6,386        | 5,494         |
 +----------------------------------+--------------+---------------+
-| placed standard cells            | 39,377       | 36,075        |
+| placed standard cells            | 34,510       | 31,957        |
 +----------------------------------+--------------+---------------+
-| of which reset tie cells         | 6,518        | 5,674         |
+| flop pins tied high              | 5,821        | 4,977         |
++----------------------------------+--------------+---------------+
+| tie cells serving them           | 947          | 852           |
 +----------------------------------+--------------+---------------+
 | workload, cycles per frame       | 26.5         | 30.7          |
 +----------------------------------+--------------+---------------+
 
 Three threads come nearest the placed target, so ``THREADS`` is 3 by default.
-Every flop of the kit has a reset pin, so each flop without a reset takes a tie
-cell, which is why the placed count exceeds the synthesized one by about a
-sixth. The throughput at three threads stays inside the 38-cycle budget of 13.2.
+Every flop of the kit has a reset pin, so each flop without a reset has its
+clear tied high. Those pins share tie cells in groups of at most eight, the
+kit's fanout limit, with every pin within 40 um (Manhattan) of its group's
+centre, where the tie cell is placed. Legalization may move the tie cell, so
+the flow stops if a pin ends up more than 50 um from it. Each memory pin that is tied keeps a tie cell of its own beside the
+pin, so that no tie net runs along a memory channel. The throughput at three
+threads stays inside the 38-cycle budget of 13.2.
 

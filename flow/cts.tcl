@@ -241,9 +241,6 @@ for {set step 0} {$step < $balance_steps} {incr step} {
 # ----------------------------------------------------------------------------
 detailed_placement
 
-# The timing graph is dropped before the second read, because OpenSTA
-# crashes on set_load of the supply ports once a graph exists.
-sta::network_changed
 set ::clock_tree_built 1
 set_timing_context
 shift_paths_timed

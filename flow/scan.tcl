@@ -10,7 +10,8 @@ load_stage $::env(PNR_DIR)/1_floorplan.odb
 # ----------------------------------------------------------------------------
 # One tie cell per load, so that the constant pins of the memories take
 # no track out of the channels. Every flop of the kit has a reset pin, so
-# each flop without a reset takes a tie cell of its own.
+# each flop without a reset takes a tie cell here too. Those are shared
+# out after global placement, once the flops have locations.
 foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
     set cell [lindex [get_lib_cells */[file dirname $tie]] 0]
     set library [get_name [get_property $cell library]]

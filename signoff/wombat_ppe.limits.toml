@@ -67,3 +67,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_frame"
 max = 38
+
+[[goal]]
+figure = "die_area_um2"
+max = 2702000

@@ -69,21 +69,43 @@ reason = "lockup latch where a scan chain passes from the axi_clk tree to the cl
 # ----------------------------------------------------------------------------
 # Port budgets that the specification sets beyond the locked ones
 # ----------------------------------------------------------------------------
+# The shift mode keeps the functional budgets of each interface against the
+# tester's 40 ns clock, as its SDC sets them. test_mode and scan_en are held
+# by case analysis in every mode, so no budget applies to them.
 [[timing.port]]
-name      = "irq"
-modes     = ["func", "bist"]
-output_ns = [0.0, 4.0]
+name      = "hdr_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.5]
 
 [[timing.port]]
-name      = "scan_*"
+name      = "desc_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+
+[[timing.port]]
+name      = "s_axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 7.8]
+output_ns = [0.0, 7.8]
+
+[[timing.port]]
+name      = "bist_*"
+modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
-name      = "*"
-modes     = ["shift"]
-input_ns  = [0.0, 3.5]
-output_ns = [0.0, 3.5]
+name      = "irq"
+modes     = ["func", "bist", "shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "bist", "shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 [[allow]]
 what   = "unread_input"

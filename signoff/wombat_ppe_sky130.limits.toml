@@ -1,5 +1,6 @@
 kind = "block"
 kit = "sky130hd"
+cells = 62000
 
 [[timing.clock]]
 name = "axi_clk"
