@@ -34,6 +34,10 @@
     "files": [
       "tb/ppe_model.sv",
       "tb/ppe_stimulus.sv",
+      "tb/ppe_fault_cell.sv",
+      "tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv",
+      "tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv",
+      "tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv",
       "tb/wombat_ppe_tb.sv"
     ],
     "inc": [],
@@ -54,6 +58,7 @@
       "+test=axi_traffic",
       "+test=halt",
       "+test=bist",
+      "+test=bist_faults",
       "+test=pairs",
       "+test=walks",
       "+test=test_mode"

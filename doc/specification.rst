@@ -660,6 +660,13 @@ so ``bist_en`` is sequenced:
    and releases the hold. The threads stay locked, and ``RUN`` writes are ignored,
    until a core reset, because the march has overwritten the memories.
 
+A fail bit rises during the march, in the cycle after its macro's read is
+compared, and it holds with ``bist_done`` over the BIST exit until the next
+``bist_start`` or a core reset. A core reset clears the BIST state, ``bist_done``
+and the fail bits, and aborts a running march. If ``bist_en`` is still high when
+the reset ends, the tile enters BIST again as in steps 1 and 2, and a march needs
+a new ``bist_start`` pulse.
+
 Each memory wrapper asserts that no functional access is made in the cycle before
 or after its BIST enable changes. After a passing march all memory words read 0.
 

@@ -197,4 +197,35 @@ package ppe_stimulus_pkg;
     return make_header(64, 16, 1'($urandom), word4, src, dst, ports);
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Memory faults
+  // --------------------------------------------------------------------------
+
+  typedef enum int {
+    FAULT_NONE,
+    FAULT_STUCK0,
+    FAULT_STUCK1,
+    FAULT_COUPLED
+  } fault_kind_t;
+
+  // One faulty cell at a time, in the macro whose bist_fail bit is
+  // fault_macro. A coupled cell is set to 1 by a write of 0 to the same bit
+  // of the word below it.
+  fault_kind_t fault_kind    = FAULT_NONE;
+  int          fault_macro   = -1;
+  int          fault_address = 0;
+  int          fault_bit     = 0;
+
+  // Finds a macro by its wrapper's instance name, which the RTL and the flat
+  // netlists both keep in the instance path.
+  function automatic int macro_index(string path);
+    string wrapper[7] = '{"u_prog0", "u_prog1", "u_tbl0", "u_tbl1", "u_hdr0", "u_hdr1", "u_scr"};
+    foreach (wrapper[i]) begin
+      for (int at = 0; at + wrapper[i].len() <= path.len(); at++) begin
+        if (path.substr(at, at + wrapper[i].len() - 1) == wrapper[i]) return i;
+      end
+    end
+    return -1;
+  endfunction
+
 endpackage

@@ -1997,6 +1997,185 @@ module wombat_ppe_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: march failures and a core reset in mid-march
+  // --------------------------------------------------------------------------
+
+  localparam bit [31:0]   BIST_IRQ = 32'h8;
+  localparam bit [31:0]   BIST_MASK = 32'h7F07;
+
+  // One faulty cell per macro, in bist_fail order. The march finds the stuck
+  // cells in elements 1 and 2 and the coupled ones only in element 5.
+  localparam fault_kind_t FAULT_KIND[7]    = '{FAULT_STUCK1, FAULT_STUCK0, FAULT_COUPLED, FAULT_STUCK1,
+                                               FAULT_STUCK0, FAULT_COUPLED, FAULT_STUCK1};
+  localparam int          FAULT_ADDRESS[7] = '{0, 511, 1, 300, 0, 256, 511};
+  localparam int          FAULT_BIT[7]     = '{0, 31, 63, 40, 7, 16, 31};
+
+  bit bist_closed = 0;
+
+  always @(posedge clk) begin
+    if (bist_closed && hdr_ready) fail("hdr_ready high while BIST holds the tile");
+  end
+
+  task automatic inject_fault(int macro, fault_kind_t kind, int address, int bit_index);
+    ppe_stimulus_pkg::fault_macro = macro;
+    ppe_stimulus_pkg::fault_address = address;
+    ppe_stimulus_pkg::fault_bit = bit_index;
+    ppe_stimulus_pkg::fault_kind = kind;
+  endtask
+
+  task automatic remove_fault();
+    ppe_stimulus_pkg::fault_kind = FAULT_NONE;
+    ppe_stimulus_pkg::fault_macro = -1;
+  endtask
+
+  task automatic enter_bist();
+    bist_en <= 1;
+    repeat (6) @(posedge clk);
+    bist_closed = 1;
+    wait_bist_locked();
+  endtask
+
+  task automatic leave_bist();
+    bist_closed = 0;
+    bist_en <= 0;
+    repeat (20) @(posedge clk);
+    if (!hdr_ready) fail("hdr_ready low after the BIST exit");
+  endtask
+
+  task automatic expect_threads_locked();
+    host_write(A_RUN, (32'b1 << threads) - 1);
+    repeat (20) @(posedge clk);
+    for (int t = 0; t < threads; t++) expect_read(A_STATE + 16'(16 * t), 0, 1);
+  endtask
+
+  // A march with the fail bits watched in every cycle: no other macro's bit
+  // rises, and a bit once set stays set until the next march.
+  task automatic run_march(bit [6:0] expected, string what);
+    bit [6:0] seen = 0;
+    int       waited = 0;
+    pulse_bist_start();
+    while (bist_done) begin
+      @(posedge clk);
+      if (++waited > 8) fail({what, ": bist_start did not clear bist_done"});
+    end
+    if (bist_fail != 0) fail($sformatf("%s: bist_start left bist_fail at %07b", what, bist_fail));
+    expect_read(A_BIST_STATUS, 32'h6, BIST_MASK);
+    while (!bist_done) begin
+      @(posedge clk);
+      if ((bist_fail & ~expected) != 0) fail($sformatf("%s: bist_fail %07b, expected %07b", what, bist_fail, expected));
+      if ((seen & ~bist_fail) != 0) fail($sformatf("%s: bist_fail fell from %07b to %07b", what, seen, bist_fail));
+      seen = bist_fail;
+      if (++waited > 6000) fail({what, ": bist_done never rose"});
+    end
+    if (bist_fail != expected) fail($sformatf("%s: bist_fail %07b at the end, expected %07b", what, bist_fail, expected));
+    $display("%s: bist_fail %07b after %0d cycles", what, bist_fail, waited);
+    expect_read(A_BIST_STATUS, {17'd0, expected, 8'h05}, BIST_MASK);
+    expect_read(A_IRQ_STATUS, BIST_IRQ, BIST_IRQ);
+    if (!irq) fail({what, ": irq low with the BIST-done status masked in"});
+    host_write(A_IRQ_STATUS, BIST_IRQ);
+    repeat (4) @(posedge clk);
+    if (irq) fail({what, ": irq high after the BIST-done status was cleared"});
+    repeat (20) begin
+      @(posedge clk);
+      if (!bist_done || bist_fail != expected) fail({what, ": bist_done or bist_fail moved without bist_start"});
+    end
+  endtask
+
+  task automatic test_bist_faults();
+    string     name[7] = '{"prog0", "prog1", "tbl0", "tbl1", "hdr0", "hdr1", "scr"};
+    bit [31:0] data;
+    longint    exit_cycle;
+    longint    answer_cycle;
+    int        waited;
+
+    setup("classify", 0);
+    offer(20);
+    drain();
+    host_write(A_IRQ_MASK, BIST_IRQ);
+
+    // Each macro fails alone. BIST is left and entered again halfway, and the
+    // result stays at the ports over the exit.
+    enter_bist();
+    for (int m = 0; m < 7; m++) begin
+      inject_fault(m, FAULT_KIND[m], FAULT_ADDRESS[m], FAULT_BIT[m]);
+      run_march(7'(1 << m), {"fault in ", name[m]});
+      remove_fault();
+      if (m == 3) begin
+        leave_bist();
+        if (!bist_done || bist_fail != 7'h08) fail("the BIST exit changed bist_done or bist_fail");
+        expect_read(A_BIST_STATUS, 32'h0805, BIST_MASK);
+        expect_threads_locked();
+        enter_bist();
+      end
+    end
+
+    // Core reset in mid-march, after the fault has been found
+    inject_fault(3, FAULT_STUCK1, 0, 0);
+    pulse_bist_start();
+    waited = 0;
+    while (bist_fail != 7'h08) begin
+      @(posedge clk);
+      if (++waited > 2000) fail($sformatf("stuck cell at tbl1 word 0 not found, bist_fail %07b", bist_fail));
+    end
+    repeat (100) @(posedge clk);
+    if (bist_done) fail("bist_done high in mid-march");
+    wait_axi_edge();
+    #(period_ns / 4.0);
+    bist_closed = 0;
+    assert_core_reset();
+    repeat (6) @(posedge clk);
+    if (bist_done || bist_fail != 0) fail($sformatf("core reset left bist_done %0d, bist_fail %07b", bist_done, bist_fail));
+    remove_fault();
+    repeat (6) @(posedge clk);
+    wait_axi_edge();
+    release_core_reset();
+    repeat (8) @(posedge clk);
+    if (bist_done || bist_fail != 0) fail("bist_done or bist_fail set after the core reset");
+
+    // bist_en is still high, so the tile enters BIST again and locks the
+    // threads. hdr_ready opens as after any core reset until the entry closes it.
+    wait_bist_locked();
+    bist_closed = 1;
+    expect_read(A_BIST_STATUS, 32'h4, BIST_MASK);
+    host_write(A_IRQ_MASK, BIST_IRQ);
+    run_march(0, "march after the core reset");
+
+    // A memory read waits for the exit, and every word reads 0 after a pass
+    fork
+      begin
+        host_read(A_SCRATCH + 16'(4 * FREE_SCRATCH), data);
+        answer_cycle = cycle;
+      end
+      begin
+        repeat (100) @(posedge clk);
+        exit_cycle = cycle;
+        leave_bist();
+      end
+    join
+    if (answer_cycle <= exit_cycle) fail("an AXI scratch read was answered while BIST held the tile");
+    if (data != 0) fail($sformatf("scratch word %0d reads %08h after a passing march", FREE_SCRATCH, data));
+    foreach (FAULT_ADDRESS[m]) begin
+      expect_read(A_PROG + 16'(4 * FAULT_ADDRESS[m]), 0);
+      expect_read(A_PROG + 16'(4 * (512 + FAULT_ADDRESS[m])), 0);
+      expect_read(A_TABLE + 16'(8 * FAULT_ADDRESS[m] + 4), 0);
+      expect_read(A_TABLE + 16'(8 * (512 + FAULT_ADDRESS[m])), 0);
+      expect_read(A_SCRATCH + 16'(4 * FAULT_ADDRESS[m]), 0);
+    end
+    if (!bist_done || bist_fail != 0) fail("the BIST exit changed bist_done or bist_fail");
+    expect_read(A_BIST_STATUS, 32'h5, BIST_MASK);
+    expect_threads_locked();
+
+    // A core reset clears the lock and the result, and the tile runs again
+    model.forget_headers();
+    reload_after_march();
+    expect_read(A_BIST_STATUS, 0);
+    if (bist_done || bist_fail != 0) fail("bist_done or bist_fail set after the core reset");
+    offer(20);
+    drain();
+    finish_test();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test: pairs, illegal words and interrupts
   // --------------------------------------------------------------------------
 
@@ -2316,6 +2495,7 @@ module wombat_ppe_tb;
       "axi_traffic":  test_axi_traffic();
       "halt":         test_halt();
       "bist":         test_bist();
+      "bist_faults":  test_bist_faults();
       "pairs":        test_pairs();
       "walks":        test_walks();
       "test_mode":    test_test_mode();
