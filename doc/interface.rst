@@ -130,6 +130,29 @@ The ``bist_fail`` bits are ordered prog0, prog1, tbl0, tbl1, hdr0, hdr1, scratch
 with bit 0 for program bank 0. In the RTL ``scan_in`` is unread and ``scan_out``
 is tied to 0, and both are connected when scan is inserted after synthesis.
 
+2.1 Pin Windows
+---------------
+
+Every signal pin touches the die edge inside the window of its group, as placed
+by the floorplan. Coordinates are in um from the die's south-west corner, on the
+1837.5 x 1470.0 um die. The supply pins ``VDD`` and ``VSS`` are the TopMetal1
+straps, and the abstract obstructs Metal1 to TopMetal1 over the rest of the tile.
+The keep-out is the 200 x 200 um square at the north-east corner of the core,
+extended to the die edges, and holds no pin, wire or obstruction of the tile.
+Nothing of the tile is on TopMetal2. The regions are listed below.
+
++----------+--------+----------------------+----------------------+----------------------------+
+| Region   | Layer  | x (um)               | y (um)               | Ports                      |
++==========+========+======================+======================+============================+
+| west     | Metal3 | 0.00                 | 714.08 to 1215.53    | ``hdr_*``                  |
++----------+--------+----------------------+----------------------+----------------------------+
+| east     | Metal3 | 1837.50              | 491.06 to 1235.30    | ``desc_*``                 |
++----------+--------+----------------------+----------------------+----------------------------+
+| south    | Metal2 | 814.56 to 1022.56    | 0.00                 | every other signal port    |
++----------+--------+----------------------+----------------------+----------------------------+
+| keep-out |        | 1627.36 to 1837.50   | 1255.30 to 1470.00   |                            |
++----------+--------+----------------------+----------------------+----------------------------+
+
 3 Header Stream
 ===============
 
@@ -153,6 +176,10 @@ length check drops.
 - between headers, while the next slot in ring order is not free
 - while the core domain is in reset
 - while BIST holds the tile, from ``bist_en`` rising until the BIST exit completes
+
+After a core reset that ends with ``bist_en`` high, ``hdr_ready`` is high for two
+cycles before the BIST entry drops it again, so the header stream should be idle
+while ``bist_en`` is high.
 
 The slot layout, the byte placement and the sequence number are given in the
 Wombat-PPE specification, section 6.
@@ -347,8 +374,9 @@ the pipeline to drain and one more idle cycle, and raises the macros' BIST enabl
 A rising edge of ``bist_start`` while ``bist_en`` is high starts a march, at once
 or as soon as the BIST enable is up. ``bist_done`` and ``bist_fail`` are cleared
 when a march starts, and ``bist_done`` rises when it finishes and stays high until
-the next march or a core reset. A fail bit is set when its macro reads a wrong
-value. ``bist_en`` falling ends BIST, and aborts a running march. The sequence is
+the next march or a core reset. A fail bit rises during the march, in the cycle
+after its macro reads a wrong value, and holds with ``bist_done`` over the BIST
+exit. ``bist_en`` falling ends BIST, and aborts a running march. The sequence is
 given in the Wombat-PPE specification, section 9.2.
 
 7 Interrupt

@@ -6,20 +6,158 @@ source [file join [file dirname [info script]] common.tcl]
 set view_dir $::env(VIEW_DIR)
 set view     $::env(VIEW)
 file mkdir $view_dir
+lassign [split $view _] kind name
+
+# ----------------------------------------------------------------------------
+#  sky130 reference constraints
+# ----------------------------------------------------------------------------
+# Run in sta, since the reference netlist has no layout to read.
+if {$kind eq "reference"} {
+    set sky130_dir $::env(PDK_ROOT)/sky130A/libs.ref
+    read_liberty $sky130_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+    read_liberty $sky130_dir/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+    read_verilog $::env(VIEW_REFERENCE)
+    link_design $design
+    read_sdc constraints/${design}_sky130.sdc
+    write_sdc -no_timestamp $view_dir/${design}_sky130.sdc
+    exit
+}
 
 read_db $::env(PNR_DIR)/final.odb
+set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-#  Abstract, netlists and parasitics
+#  Abstract and netlists
 # ----------------------------------------------------------------------------
-if {$view eq "physical"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+if {$kind eq "physical"} {
+    lassign [keepout_box] kx0 ky0 kx1 ky1
+
+    # Nothing of the tile may lie in the keep-out, since the abstract
+    # leaves it open to the chip.
+    set inside {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] > $kx0 && [$box yMax] > $ky0} {
+            lappend inside "cell [$inst getName]"
+        }
+    }
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            set decoder [odb::dbWireDecoder]
+            $decoder begin $wire
+            while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+                if {$step in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+                    lassign [$decoder getPoint] x y
+                    if {$x > $kx0 && $y > $ky0} {
+                        lappend inside "wire [$net getName]"
+                    }
+                }
+            }
+        }
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {[$shape xMax] > $kx0 && [$shape yMax] > $ky0} {
+                    lappend inside "strap [$net getName]"
+                }
+            }
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box xMax] > $kx0 && [$box yMax] > $ky0} {
+                    lappend inside "pin [$bterm getName]"
+                }
+            }
+        }
+    }
+    if {[llength $inside]} {
+        utl::error FLW 120 "[llength $inside] shapes in the keep-out: [lrange [lsort -unique $inside] 0 9]"
+    }
+
+    set draft $view_dir/$design.lef.draft
+    write_abstract_lef -bloat_occupied_layers $draft
+
+    # Each obstruction covers the whole die, so it is split into two
+    # rectangles around the keep-out.
+    set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+    set die   [$block getDieArea]
+    set whole [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+    lassign [lmap value [list $kx0 $ky0 $kx1 $ky1] {expr {double($value) / $dbu}}] kx0 ky0 kx1 ky1
+    set south [format "RECT %.3f %.3f %.3f %.3f ;" [lindex $whole 0] [lindex $whole 1] $kx1 $ky0]
+    set west  [format "RECT %.3f %.3f %.3f %.3f ;" [lindex $whole 0] $ky0 $kx0 $ky1]
+    set input  [open $draft]
+    set output [open $view_dir/$design.lef w]
+    set obstruction 0
+    set split 0
+    while {[gets $input line] >= 0} {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set obstruction 1
+        } elseif {$obstruction && [regexp {^\s*END\s*$} $line]} {
+            set obstruction 0
+        }
+        if {$obstruction && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> x0 y0 x1 y1]
+            && [tcl::mathop::+ {*}[lmap a [list $x0 $y0 $x1 $y1] b $whole {expr {abs($a - $b) < 0.001}}]] == 4} {
+            regexp {^\s*} $line indent
+            puts $output "$indent$south"
+            puts $output "$indent$west"
+            incr split
+            continue
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+    file delete $draft
+    if {$split == 0} {
+        utl::error FLW 121 "the abstract has no obstruction over the whole die to split"
+    }
+
     write_verilog $view_dir/$design.v
     write_verilog -include_pwr_gnd $view_dir/${design}_pg.v
+    exit
+}
+
+# ----------------------------------------------------------------------------
+#  Parasitics of each RC corner
+# ----------------------------------------------------------------------------
+# The routed database carries the flow's via resistances (setRC.tcl), so
+# every cut layer takes the technology LEF's value again before extraction.
+if {$kind eq "parasitics"} {
+    set lef [open $tech_lef]
+    set layer ""
+    set cut 0
+    while {[gets $lef line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+            set cut 0
+        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+            set cut 0
+        } elseif {$layer ne "" && [regexp "^\\s*END\\s+$layer\\s*\$" $line]} {
+            set layer ""
+        }
+    }
+    close $lef
+
+    # Capacitance of each RC corner against the nominal extraction, as the
+    # sign-off scales it. Resistance stays nominal at every corner.
+    set rc_scale(typ)  1.00
+    set rc_scale(slow) 1.12
+    set rc_scale(fast) 0.88
 
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-    write_spef $view_dir/$design.spef
+
+    set applied 1.0
+    foreach corner {typ slow fast} {
+        set factor [expr {$rc_scale($corner) / $applied}]
+        adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+        set applied $rc_scale($corner)
+        write_spef $view_dir/${design}_$corner.spef
+    }
     exit
 }
 
@@ -28,11 +166,11 @@ if {$view eq "physical"} {
 # ----------------------------------------------------------------------------
 # One corner a session, since with several loaded the fast model takes the
 # slow clock-to-output and hides hold misses at the chip level.
-lassign [split $view _] kind name
 set corner [expr {$kind eq "lib" ? $name : "slow"}]
+set mode   [expr {$kind eq "sdc" ? $name : "func"}]
 set libs(slow) $corner_libs(slow)
 set libs(fast) $corner_libs(fast)
-set libs(typ) [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+set libs(typ)  [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 foreach cell $macro_cells {
     lappend libs(typ) $sram_dir/lib/${cell}_typ_1p20V_25C.lib
 }
@@ -40,18 +178,29 @@ define_corners $corner
 foreach lib $libs($corner) {
     read_liberty -corner $corner $lib
 }
+# VIEW_SPEF names other parasitics, for the model check's refusal test
+set spef $view_dir/${design}_$corner.spef
+if {[info exists ::env(VIEW_SPEF)]} {
+    set spef $::env(VIEW_SPEF)
+}
+read_spef $spef
 
-set mode [expr {$kind eq "sdc" ? $name : "func"}]
+# The model is written with ideal input drive, because write_timing_model
+# would count the budget's driving cell into every arc, the clock's too.
+if {$kind eq "lib"} {
+    proc set_driving_cell {args} {}
+}
+
+# The port budgets count from the mean arrival of the built tree. Once the
+# constraints have asked for an arrival, a load that they set later is
+# reached only by reading the parasitics again.
 set ::clock_tree_built 1
 read_sdc constraints/${design}_$mode.sdc
-read_spef $view_dir/$design.spef
+read_spef $spef
 
 if {$kind eq "sdc"} {
     write_sdc -no_timestamp $view_dir/${design}_$mode.sdc
     exit
 }
 
-# The chip's own drivers replace the budget's, so the model is written with
-# ideal input drive to avoid counting the port driver into every arc.
-set_drive 0 [all_inputs]
 write_timing_model -scene $corner -library_name ${design}_$corner $view_dir/${design}_$corner.lib

@@ -1,0 +1,186 @@
+# ============================================================================
+#  views.mk            Hand-off views and their own checks
+# ============================================================================
+
+VIEW_DIR       ?= build/views
+VIEW_CORNERS    = slow typ fast
+VIEW_MODES      = func shift bist
+VIEW_WORK      ?= $(VIEW_DIR)-work
+VIEW_THREADS   ?= 4
+VIEW_REFERENCE ?= build/synth/sky130/wombat_ppe.v
+VIEW_STA       ?= sta
+
+VIEW_SESSION = PNR_DIR=$(PNR_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_REFERENCE=$(VIEW_REFERENCE)
+
+VIEW_FILES = wombat_ppe.gds wombat_ppe.lef wombat_ppe.v wombat_ppe_pg.v \
+             $(foreach corner,$(VIEW_CORNERS),wombat_ppe_$(corner).lib wombat_ppe_$(corner).spef) \
+             $(foreach mode,$(VIEW_MODES),wombat_ppe_$(mode).sdc) \
+             wombat_ppe_sky130.v wombat_ppe_sky130.sdc port_table.rst
+
+.PHONY: views view-inputs manifest manifest-bad
+.PHONY: check-models check-models-bad check-abstract check-abstract-bad
+
+views: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES))
+
+# ----------------------------------------------------------------------------
+#  Content stamps
+# ----------------------------------------------------------------------------
+# As for the flow stages, a view is rebuilt when the hash of its inputs
+# changes, never for a date.
+VIEW_INPUTS_layout      = $(PNR_DIR)/final.odb flow/views.tcl flow/common.tcl
+VIEW_INPUTS_constraints = $(PNR_SDC_ALL)
+VIEW_INPUTS_reference   = $(VIEW_REFERENCE) constraints/wombat_ppe_sky130.sdc flow/views.tcl
+
+.PRECIOUS: $(VIEW_WORK)/%.sha1
+
+$(VIEW_WORK)/layout.sha1:    $(PNR_DIR)/final.odb
+$(VIEW_WORK)/reference.sha1: $(VIEW_REFERENCE)
+
+$(VIEW_WORK)/%.sha1: view-inputs
+	@mkdir -p $(@D)/logs
+	@{ $(OPENROAD) -version; sha1sum $(VIEW_INPUTS_$*); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ----------------------------------------------------------------------------
+#  OpenROAD sessions
+# ----------------------------------------------------------------------------
+# One session for the abstract and netlists, one for the extraction of all
+# RC corners, and one for each timing model and each mode's constraints.
+define view_session
+	@start=$$(date +%s); \
+	VIEW=$(1) $(VIEW_SESSION) $(OPENROAD) -no_init -exit -threads $(VIEW_THREADS) \
+	    -log $(VIEW_WORK)/logs/$(1).log flow/views.tcl > $(VIEW_WORK)/logs/$(1).out 2>&1 \
+	    || { tail -20 $(VIEW_WORK)/logs/$(1).out; exit 1; }; \
+	echo "view $(1) $$(( $$(date +%s) - start )) s"
+endef
+
+$(VIEW_DIR)/wombat_ppe.lef $(VIEW_DIR)/wombat_ppe.v $(VIEW_DIR)/wombat_ppe_pg.v &: $(VIEW_WORK)/layout.sha1
+	$(call view_session,physical)
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/wombat_ppe_$(corner).spef) &: $(VIEW_WORK)/layout.sha1
+	$(call view_session,parasitics)
+
+$(VIEW_DIR)/wombat_ppe_%.lib: $(VIEW_DIR)/wombat_ppe_%.spef $(VIEW_WORK)/layout.sha1 $(VIEW_WORK)/constraints.sha1
+	$(call view_session,lib_$*)
+
+$(VIEW_DIR)/wombat_ppe_%.sdc: $(VIEW_DIR)/wombat_ppe_slow.spef $(VIEW_WORK)/layout.sha1 $(VIEW_WORK)/constraints.sha1
+	$(call view_session,sdc_$*)
+
+# The sky130 constraints are written by sta, which needs no layout
+$(VIEW_DIR)/wombat_ppe_sky130.sdc: $(VIEW_WORK)/reference.sha1
+	@VIEW=reference $(VIEW_SESSION) $(VIEW_STA) -no_init -exit flow/views.tcl \
+	    > $(VIEW_WORK)/logs/reference.log 2>&1 || { tail -20 $(VIEW_WORK)/logs/reference.log; exit 1; }
+	@test -s $@
+
+# ----------------------------------------------------------------------------
+#  Copies
+# ----------------------------------------------------------------------------
+$(VIEW_DIR)/wombat_ppe.gds: $(PNR_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/wombat_ppe_sky130.v: $(VIEW_REFERENCE)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/port_table.rst: doc/port_table.rst
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+#  Manifest
+# ----------------------------------------------------------------------------
+manifest:
+	@$(PYTHON) scripts/manifest.py --out $(VIEW_DIR)/manifest.csv $(addprefix $(VIEW_DIR)/,$(VIEW_FILES))
+
+# A view that is missing or empty must stop the manifest
+manifest-bad:
+	@mkdir -p $(VIEW_WORK)/manifest_bad
+	@: > $(VIEW_WORK)/manifest_bad/wombat_ppe_slow.lib
+	@rm -f $(VIEW_WORK)/manifest_bad/wombat_ppe.lef
+	@for view in wombat_ppe_slow.lib wombat_ppe.lef; do \
+	    if $(PYTHON) scripts/manifest.py --out $(VIEW_WORK)/manifest_bad/manifest.csv \
+	            doc/port_table.rst $(VIEW_WORK)/manifest_bad/$$view > $(VIEW_WORK)/manifest_bad/$$view.log 2>&1; then \
+	        echo "manifest.py accepted $$view"; exit 1; \
+	    fi; \
+	    cat $(VIEW_WORK)/manifest_bad/$$view.log; \
+	done
+	@echo "manifest.py refused the missing and the empty view, as it must"
+
+# ----------------------------------------------------------------------------
+#  Timing models against flat timing
+# ----------------------------------------------------------------------------
+# The inputs are no prerequisites, so a check never starts the flow. A
+# missing view fails the check.
+# Setup, hold and insertion arcs match flat timing exactly. The model's
+# clock-to-output tables count the tile's own pin wire against the driver
+# only once, which reads up to about 1.5% early at the budget loads, so an
+# arc may differ by 20 ps or by 3% of its value, whichever is larger. The
+# maximum-RC corner read with nominal parasitics moves arcs by up to 180 ps.
+MODEL_TOLERANCE_PS  ?= 20
+MODEL_TOLERANCE_PCT ?= 3
+
+define model_check
+	MODEL_CORNER=$(1) MODEL_LIB=$(2) MODEL_SPEF=$(3) MODEL_NETLIST=$(VIEW_DIR)/wombat_ppe.v \
+	MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS) MODEL_TOLERANCE_PCT=$(MODEL_TOLERANCE_PCT) \
+	    $(VIEW_STA) -no_init -exit scripts/check_models.tcl > $(4) 2>&1
+endef
+
+check-models:
+	@mkdir -p $(VIEW_WORK)/logs
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    log=$(VIEW_WORK)/logs/check_models_$$corner.log; \
+	    $(call model_check,$$corner,$(VIEW_DIR)/wombat_ppe_$$corner.lib,$(VIEW_DIR)/wombat_ppe_$$corner.spef,$$log) \
+	        || status=1; \
+	    grep -E '^(PASS|FAIL|worst)' $$log; \
+	    grep -q '^PASS check_models:' $$log || status=1; \
+	done; \
+	exit $$status
+
+# The slow model built from the nominal parasitics must be refused, and so
+# must copies of the good slow model with an arc retyped and with a line
+# that Liberty does not allow.
+MODEL_BAD = $(VIEW_WORK)/models_bad
+
+check-models-bad:
+	@mkdir -p $(MODEL_BAD)
+	@VIEW=lib_slow VIEW_SPEF=$(VIEW_DIR)/wombat_ppe_typ.spef $(VIEW_SESSION) VIEW_DIR=$(MODEL_BAD) \
+	    $(OPENROAD) -no_init -exit -threads $(VIEW_THREADS) -log $(MODEL_BAD)/lib_slow.log flow/views.tcl \
+	    > /dev/null 2>&1 || { tail -20 $(MODEL_BAD)/lib_slow.log; exit 1; }
+	@mv $(MODEL_BAD)/wombat_ppe_slow.lib $(MODEL_BAD)/nominal_rc.lib
+	@sed '0,/timing_type : setup_rising/s//timing_type : setup_falling/' \
+	    $(VIEW_DIR)/wombat_ppe_slow.lib > $(MODEL_BAD)/retyped_arc.lib
+	@sed '0,/^  cell (/s//  cell_footprint wombat ;\n&/' \
+	    $(VIEW_DIR)/wombat_ppe_slow.lib > $(MODEL_BAD)/stray_line.lib
+	@for case in nominal_rc:differs retyped_arc:missing stray_line:unparsed; do \
+	    model=$${case%%:*}; reason=$${case##*:}; log=$(MODEL_BAD)/$$model.log; \
+	    if $(call model_check,slow,$(MODEL_BAD)/$$model.lib,$(VIEW_DIR)/wombat_ppe_slow.spef,$$log); then \
+	        echo "check_models passed $$model.lib"; exit 1; \
+	    fi; \
+	    grep -q "^FAIL $$reason" $$log || { cat $$log; echo "check_models did not refuse $$model.lib as $$reason"; exit 1; }; \
+	    grep -E '^(FAIL|worst)' $$log | head -5; \
+	done
+	@echo "check_models refused the nominal-RC slow model and the damaged copies, as it must"
+
+# ----------------------------------------------------------------------------
+#  Abstract against the interface
+# ----------------------------------------------------------------------------
+# The bad abstract holds one planted fault of each kind
+ABSTRACT_BAD_ITEMS = window layer keepout top_metal obstruction
+
+check-abstract:
+	$(PYTHON) scripts/check_abstract.py $(VIEW_DIR)/wombat_ppe.lef doc/interface.rst
+
+check-abstract-bad:
+	@mkdir -p $(VIEW_WORK)/logs
+	@if $(PYTHON) scripts/check_abstract.py tests/cases/abstract_bad.lef doc/interface.rst \
+	        > $(VIEW_WORK)/logs/check_abstract_bad.log 2>&1; then \
+	    cat $(VIEW_WORK)/logs/check_abstract_bad.log; echo "check_abstract passed tests/cases/abstract_bad.lef"; exit 1; \
+	fi
+	@grep '^FAIL' $(VIEW_WORK)/logs/check_abstract_bad.log
+	@for item in $(ABSTRACT_BAD_ITEMS); do \
+	    grep -q "^FAIL $$item:" $(VIEW_WORK)/logs/check_abstract_bad.log || \
+	        { echo "check_abstract did not refuse $$item in tests/cases/abstract_bad.lef"; exit 1; }; \
+	done
+	@echo "check_abstract refused tests/cases/abstract_bad.lef, as it must"
