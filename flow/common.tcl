@@ -146,8 +146,16 @@ set hold_margin  0.03
 # ----------------------------------------------------------------------------
 #  Routing
 # ----------------------------------------------------------------------------
-set route_slew_margin    45
-set route_cap_margin     40
+# Sign-off's maximum RC reads up to 2.8 times the global route's load and
+# slew on the nets near their limits (99th percentile of route-load-ratio),
+# so repair keeps 64% in hand and the ECO stage mends the rest.
+set route_slew_margin    64
+set route_cap_margin     64
+foreach {name variable} {ROUTE_SLEW_MARGIN route_slew_margin ROUTE_CAP_MARGIN route_cap_margin} {
+    if {[info exists ::env($name)]} {
+        set $variable $::env($name)
+    }
+}
 set antenna_diode        sg13g2_antennanp
 set antenna_iterations   5
 set antenna_ratio_margin 30
@@ -155,6 +163,25 @@ set route_repair_rounds  3
 
 # Plain fill only, since the decap cells break M1.b
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------------------
+#  ECO at sign-off parasitics
+# ----------------------------------------------------------------------------
+# The kit's extraction rules are nominal. Sign-off scales capacitance by
+# 1.12 at maximum RC and 0.88 at minimum RC, the spread of the kit's other
+# rule sets, and so does the ECO.
+set rc_rules         $platform_dir/IHP_rcx_patterns.rules
+set rc_scale(slow)   1.12
+set rc_scale(fast)   0.88
+
+# The ECO repairs at parasitics extracted as at sign-off, so its margins
+# only cover the nets that it routes again.
+set eco_slew_margin  5
+set eco_cap_margin   5
+set eco_setup_margin 0.02
+set eco_hold_margin  0.01
+set eco_hold_cell    sg13g2_dlygate4sd3_1
+set eco_slew_buffer  sg13g2_buf_4
 
 # ----------------------------------------------------------------------------
 #  Procedures

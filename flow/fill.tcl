@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage $::env(PNR_DIR)/9_route_detail.odb
+load_stage $::env(PNR_DIR)/10_eco.odb
 
 # ----------------------------------------------------------------------------
 #  Fill and supply
@@ -14,7 +14,7 @@ connect_supply
 check_grid
 check_placement -verbose
 
-save_stage 10_fill
+save_stage 11_fill
 
 # ----------------------------------------------------------------------------
 #  Final views
@@ -25,7 +25,9 @@ write_def $final.def
 write_verilog -remove_cells $filler_cells $final.v
 write_verilog -include_pwr_gnd ${final}_pg.v
 
+# Parasitics of the ECO stage, maximum RC at the slow corner and minimum RC
+# at the fast one
 foreach corner $corners {
-    read_spef -corner $corner $::env(PNR_DIR)/9_route_detail.spef
+    read_spef -corner $corner $::env(PNR_DIR)/10_eco_$corner.spef
 }
-stage_reports 10_fill extracted
+stage_reports 11_fill extracted

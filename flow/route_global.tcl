@@ -33,10 +33,9 @@ tee -file $reports/8_worst_paths.rpt -quiet \
 tee -append -file $reports/8_worst_paths.rpt -quiet \
     {report_checks -scenes fast -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 -sort_by_slack}
 
-# The sign-off extraction (maximum RC) reads loads up to half again above
-# the global route's estimate, on the long nets from the memory capture
-# flops into the core and on the write data into the memories, so repair
-# keeps that margin on slew and somewhat less on capacitance.
+# The sign-off extraction (maximum RC) reads loads well above the global
+# route's estimate on the nets near their limits, mostly the write data into
+# the memories, so repair keeps the margins of common.tcl in hand.
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $setup_margin

@@ -8,7 +8,14 @@ PNR_SDC     ?= constraints/wombat_ppe_func.sdc
 PNR_SDC_ALL  = $(filter-out %sky130.sdc,$(sort $(wildcard constraints/*.sdc)))
 
 PNR_STAGES   = 1_floorplan 2_scan 3_pdn 4_place_global 5_place_detail \
-               6_scan_stitch 7_cts 8_route_global 9_route_detail 10_fill
+               6_scan_stitch 7_cts 8_route_global 9_route_detail 10_eco 11_fill
+
+# Margin overrides for trial runs. Left empty, the values of flow/common.tcl
+# hold. A value that is set enters every stamp, so the stages rerun.
+ROUTE_SLEW_MARGIN ?=
+ROUTE_CAP_MARGIN  ?=
+PNR_OVERRIDES = $(if $(ROUTE_SLEW_MARGIN),ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN)) \
+                $(if $(ROUTE_CAP_MARGIN),ROUTE_CAP_MARGIN=$(ROUTE_CAP_MARGIN))
 
 # ----------------------------------------------------------------------------
 #  Stage scripts and inputs
@@ -22,7 +29,8 @@ PNR_SCRIPT_6_scan_stitch  = flow/scan_stitch.tcl
 PNR_SCRIPT_7_cts          = flow/cts.tcl
 PNR_SCRIPT_8_route_global = flow/route_global.tcl
 PNR_SCRIPT_9_route_detail = flow/route_detail.tcl
-PNR_SCRIPT_10_fill        = flow/fill.tcl
+PNR_SCRIPT_10_eco         = flow/eco.tcl
+PNR_SCRIPT_11_fill        = flow/fill.tcl
 
 PNR_INPUT_1_floorplan     = $(PNR_NETLIST)
 PNR_INPUT_2_scan          = $(PNR_DIR)/1_floorplan.odb
@@ -33,10 +41,11 @@ PNR_INPUT_6_scan_stitch   = $(PNR_DIR)/5_place_detail.odb
 PNR_INPUT_7_cts           = $(PNR_DIR)/6_scan_stitch.odb
 PNR_INPUT_8_route_global  = $(PNR_DIR)/7_cts.odb
 PNR_INPUT_9_route_detail  = $(PNR_DIR)/8_route_global.odb
-PNR_INPUT_10_fill         = $(PNR_DIR)/9_route_detail.odb
+PNR_INPUT_10_eco          = $(PNR_DIR)/9_route_detail.odb
+PNR_INPUT_11_fill         = $(PNR_DIR)/10_eco.odb
 
 .PHONY: floorplan scan pdn place_global place_detail place pnr-inputs
-.PHONY: scan_stitch cts route_global route_detail route fill gds
+.PHONY: scan_stitch cts route_global route_detail route eco fill gds
 floorplan:    $(PNR_DIR)/1_floorplan.odb
 scan:         $(PNR_DIR)/2_scan.odb
 pdn:          $(PNR_DIR)/3_pdn.odb
@@ -48,7 +57,8 @@ cts:          $(PNR_DIR)/7_cts.odb
 route_global: $(PNR_DIR)/8_route_global.odb
 route_detail: $(PNR_DIR)/9_route_detail.odb
 route:        route_detail
-fill:         $(PNR_DIR)/10_fill.odb
+eco:          $(PNR_DIR)/10_eco.odb
+fill:         $(PNR_DIR)/11_fill.odb
 gds:          $(PNR_DIR)/final.gds
 
 .PRECIOUS: $(PNR_DIR)/%.sha1 $(PNR_DIR)/%.odb
@@ -64,6 +74,7 @@ $(PNR_DIR)/%.sha1: pnr-inputs
 	@mkdir -p $(@D)
 	@{ $(OPENROAD) -version; \
 	   echo "threads $(FLOW_THREADS) sdc $(PNR_SDC)"; \
+	   $(if $(strip $(PNR_OVERRIDES)),echo "overrides $(strip $(PNR_OVERRIDES))";) \
 	   sha1sum $(PNR_SCRIPT_$*) flow/common.tcl flow/picture.py $(PNR_SDC_ALL) $(PNR_INPUT_$*); \
 	 } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -74,7 +85,7 @@ $(PNR_DIR)/%.sha1: pnr-inputs
 $(PNR_DIR)/%.odb: $(PNR_DIR)/%.sha1
 	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
 	@start=$$(date +%s); \
-	PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
+	PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) $(PNR_OVERRIDES) \
 	$(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) -log $(PNR_DIR)/logs/$*.log $(PNR_SCRIPT_$*) \
 	    > $(PNR_DIR)/logs/$*.out 2>&1 || { tail -20 $(PNR_DIR)/logs/$*.out; exit 1; }; \
 	echo "$* $$(( $$(date +%s) - start )) s" > $(PNR_DIR)/reports/$*.runtime; \
@@ -88,16 +99,31 @@ $(PNR_DIR)/%.odb: $(PNR_DIR)/%.sha1
 # checkpoint. This rule keeps them off the stage pattern above.
 PNR_FINAL = $(addprefix $(PNR_DIR)/final,.odb .def .v _pg.v)
 
-$(PNR_FINAL): $(PNR_DIR)/10_fill.odb
+$(PNR_FINAL): $(PNR_DIR)/11_fill.odb
 	@test -f $@
 
 # The stream fails on an empty cell, a lost via or a pin without its shape
 # and label.
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/stream.py
-	$(PYTHON) flow/stream.py $(PNR_DIR)/final.def $(PNR_DIR)/final_partial.gds > $(PNR_DIR)/reports/10_stream.rpt 2> $(PNR_DIR)/logs/stream.log \
-	    || { cat $(PNR_DIR)/reports/10_stream.rpt; exit 1; }
+	$(PYTHON) flow/stream.py $(PNR_DIR)/final.def $(PNR_DIR)/final_partial.gds > $(PNR_DIR)/reports/11_stream.rpt 2> $(PNR_DIR)/logs/stream.log \
+	    || { cat $(PNR_DIR)/reports/11_stream.rpt; exit 1; }
 	@mv $(PNR_DIR)/final_partial.gds $@
-	@cat $(PNR_DIR)/reports/10_stream.rpt
+	@cat $(PNR_DIR)/reports/11_stream.rpt
+
+# ----------------------------------------------------------------------------
+#  Extracted against global-route loads
+# ----------------------------------------------------------------------------
+# The repair margins at global route are set from this ratio.
+.PHONY: route-load-ratio
+route-load-ratio: $(PNR_DIR)/8_route_global.odb $(PNR_DIR)/10_eco.odb
+	@mkdir -p $(PNR_DIR)/logs
+	@for source in global extracted; do \
+	    PNR_DIR=$(PNR_DIR) PNR_SDC=$(PNR_SDC) RATIO_SOURCE=$$source \
+	    $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) -log $(PNR_DIR)/logs/route_load_$$source.log \
+	        scripts/route_load_ratio.tcl > $(PNR_DIR)/logs/route_load_$$source.out 2>&1 \
+	        || { tail -20 $(PNR_DIR)/logs/route_load_$$source.out; exit 1; }; \
+	done
+	@cat $(PNR_DIR)/reports/route_load_ratio.rpt
 
 # ----------------------------------------------------------------------------
 #  Floorplan and scan rules
