@@ -29,6 +29,7 @@ signoff: fw synth gds views
 	$(SIGNOFF) run signoff/wombat_ppe_sky130.toml --early build/synth/sky130/wombat_ppe.v \
 	    --out build/signoff/wombat_ppe_sky130.early || status=1; \
 	$(MAKE) -k signoff-checks || status=1; \
+	$(MAKE) --no-print-directory cell-kinds timing-excerpt || status=1; \
 	exit $$status
 
 # The project's own checks, each with the bad input that it must refuse
@@ -42,3 +43,13 @@ signoff-checks: check-floorplan check-floorplan-bad \
                 check-abstract check-abstract-bad \
                 manifest manifest-bad \
                 port-table
+
+# ----------------------------------------------------------------------------
+#  Report excerpts for the run records
+# ----------------------------------------------------------------------------
+.PHONY: cell-kinds timing-excerpt
+cell-kinds:
+	@CELL_DB=$(PNR_DIR)/final.odb $(OPENROAD) -no_splash -no_init -exit scripts/cell_kinds.tcl
+
+timing-excerpt:
+	@$(PYTHON) scripts/timing_excerpt.py build/signoff/wombat_ppe/timing --count 3
