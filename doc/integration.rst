@@ -10,119 +10,264 @@ Wombat-PPE Integration Notes
 1 Block
 =======
 
-Wombat-PPE is delivered as a hard IHP SG13G2 block, closed flat, of which the chip
-carries four. The block's functions, its outline and its clocking are given in the
-Wombat-PPE specification, and its ports, registers and ordering rules in the
-Wombat-PPE interface.
+Wombat-PPE is delivered as a hard IHP SG13G2 block, closed flat, of which the
+chip carries four. The block's functions, its outline and its clocking are given
+in the Wombat-PPE specification, and its ports, registers and ordering rules in
+the Wombat-PPE interface. The figures in these notes come from run 7 (commit
+``be41d06``), the run that release 1.0 rests on.
 
-2 Clocks
++----------------------------+----------------------------------------------+
+| Figure                     | Value                                        |
++============================+==============================================+
+| die                        | 1837.5 x 1470.0 um (2,701,125 um2)           |
++----------------------------+----------------------------------------------+
+| core clock                 | ``clk``, 115 MHz (8.695 ns)                  |
++----------------------------+----------------------------------------------+
+| bus clock                  | ``axi_clk``, 57.5 MHz, ``clk`` divided by 2  |
++----------------------------+----------------------------------------------+
+| standard cells, no fill    | 35,478                                      |
++----------------------------+----------------------------------------------+
+| memories                   | seven IHP SG13G2 SRAM macros                 |
++----------------------------+----------------------------------------------+
+| power, sustained workload  | 52.5 mW at the typical corner             |
++----------------------------+----------------------------------------------+
+
+2 Pins
+======
+
+The header pins are on the west edge, the descriptor pins on the east edge and
+all other signal pins on the south edge, so the MAC is placed to the west and
+the queue manager is reached from the east. Signal pins are on Metal3 on the
+west and east edges and on Metal2 on the south edge. Each group lies in the
+window that the Wombat-PPE interface, section 2.1, gives it, in the order that
+the placement of the capture and launch flops chose. The LEF abstract carries
+the exact positions, and ``make check-abstract`` holds it to the windows.
+
+3 Clocks
 ========
 
 The tile takes two clocks on the south edge, ``clk`` and ``axi_clk`` at half its
-frequency (Wombat-PPE specification, section 11). ``axi_clk`` must be made by the
-chip's clock controller from the core clock, with its rising edges on every second
-rising edge of ``clk``. The tile uses only the rising edges in the ``func`` and
-``bist`` modes, and all paths between the two clocks are timed as synchronous in
-one core period, with no crossing logic.
+frequency (Wombat-PPE specification, section 11). ``axi_clk`` must be made by
+the chip's clock controller from the core clock, with its rising edges on every
+second rising edge of ``clk``. The tile uses only the rising edges in the
+``func`` and ``bist`` modes, and all paths between the two clocks are timed as
+synchronous in one core period, with no crossing logic.
 
-The skew between the ``clk`` and ``axi_clk`` pins must stay within 150 ps at all
-corners, in either direction. The tile's constraints add this skew to the
-uncertainty of all paths between the two clocks, so a larger skew at the pins is
-not covered by the tile's timing.
+The skew between the ``clk`` and ``axi_clk`` pins must stay within 150 ps at
+all corners, in either direction. The tile's constraints add this skew to the
+uncertainty of all paths between the two clocks, so a larger skew at the pins
+is not covered by the tile's timing.
 
-The insertion delay from each clock pin to the tile's registers is under 2.7 ns at
-the slow corner, and the chip's tree is balanced to it. The Liberty model gives
-the figure of the delivered block. In ``shift`` mode both clock pins carry the
-tester clock, and the eight scan chains use ``scan_in[7:0]`` and ``scan_out[7:0]``
-with ``test_mode`` and ``scan_en`` at 1.
+The chip's tree is balanced to the tile's insertion delay, the delay from each
+clock pin to the tile's registers, listed below as the mean arrival at the
+registers that the sign-off measured with propagated clocks. The latest arrival
+at any register is 2.19 ns at the slow corner, under the 2.7 ns limit. The
+memories' clock pins are reached 0.55 to 0.70 ns before the registers' mean,
+which the tile's own timing already contains.
 
-3 Resets
++-------------+-------------------------+------------------------+-------------------------+
+| Clock       | slow, 1.08 V, 125 C,    | typical, 1.20 V, 25 C, | fast, 1.32 V, -40 C,    |
+|             | maximum RC (ns)         | nominal RC (ns)        | minimum RC (ns)         |
++=============+=========================+========================+=========================+
+| ``clk``     | 1.949              | 1.238              | 0.846              |
++-------------+-------------------------+------------------------+-------------------------+
+| ``axi_clk`` | 2.029              | 1.270              | 0.860              |
++-------------+-------------------------+------------------------+-------------------------+
+
+4 Resets
 ========
 
-``rst_n`` resets the core domain and ``axi_rst_n`` the AXI slave. Both are active
-low and asynchronous at the pins, and each is synchronized on both edges inside
-the tile. Both clocks must run while a reset pin is low, for at least six cycles
-of each clock, so the clock controller must start the clocks before the resets are
-released and keep them running through any later reset. With ``test_mode`` at 1
-the synchronizers are bypassed.
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI slave. Both are
+active low and asynchronous at the pins, and each is synchronized on both edges
+inside the tile. After a pin falls, its domain's ready and valid outputs are low
+from the third rising edge of the domain's clock and its flops are cleared at
+the fifth. After the pin rises, the flops are released at the fifth rising edge
+and the ports accept transfers again from the sixth. Both clocks must run while
+a reset pin is low, for at least six cycles of each clock, so the clock
+controller must start the clocks before the resets are released and keep them
+running through any later reset. With ``test_mode`` at 1 the synchronizers are
+bypassed.
 
 A start-up runs in the following order:
 
 1. Start ``clk`` and ``axi_clk`` with both resets low.
-2. Hold both resets low for at least four ``axi_clk`` cycles.
+2. Hold both resets low for at least six ``axi_clk`` cycles.
 3. Release both resets, in either order.
 4. Load the program, the trie nodes and the rules over AXI4-Lite.
 5. Write the start PCs and set the ``RUN`` bits.
 
 Either reset can later be applied alone in operation. A core reset alone empties
-the pipeline and the queues, halts the threads and clears the start PCs but keeps
-the memories, so the host writes the start PCs and the ``RUN`` bits again. An AXI
-reset alone leaves frame processing running. The effects at the ports are listed
-in the Wombat-PPE interface, section 8.
+the pipeline and the queues, halts the threads and clears the start PCs but
+keeps the memories, so the host writes the start PCs and the ``RUN`` bits again.
+An AXI reset alone leaves frame processing running. The effects at the ports are
+listed in the Wombat-PPE interface, section 8.
 
-4 Outline and Keep-Out
-======================
+5 Outline, Layers and Keep-Out
+==============================
 
-The block is a rectangle of 1.25 to 1 (width to height). Its size follows from the
-first synthesis, and the plan's estimate is given in the Wombat-PPE specification,
-section 13.1. The 200 x 200 um square at the north-east corner is kept out for the
-chip's process monitor. The tile places no cell or pin there and routes no signal
-over it on Metal1 to Metal5. The header pins are on the west edge, the descriptor
-pins on the east edge, and all other pins on the south edge, so the MAC is placed
-to the west and the queue manager is reached from the east.
+The block is a rectangle of 1.25 to 1 (width to height). The 200 x 200 um square
+at the north-east corner of the core, extended to the die edges, is kept out for
+the chip's process monitor: the tile places no cell, pin, wire or obstruction
+there. Signals are routed on Metal2 to Metal5 and the supply straps are on
+TopMetal1. The abstract obstructs Metal1 to TopMetal1 over the rest of the tile.
+TopMetal2 is left wholly to the chip.
 
-5 Supply
+6 Supply
 ========
 
-The tile's supply pins are on TopMetal1, as vertical straps across the whole
-block. The chip's grid connects to them from TopMetal2, which the tile leaves
-free. The tile has one supply pair, ``VDD`` and ``VSS``, and the macros' ``VDD!``
-and ``VDDARRAY!`` pins are connected to ``VDD`` inside the block.
+The tile has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. Its pins are the
+TopMetal1 straps, 2.2 um wide at a 75.6 um pitch, running north to south across
+the whole block, and the chip's grid connects to them from TopMetal2. Inside,
+the Metal1 rails are joined to the straps by via stacks, and the memories'
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins by Metal5 stripes across their Metal4
+pins.
 
-Static IR drop inside the tile is held to 2% per rail, from its TopMetal1 pins to
-the cells, with the activity of the sustained workload. The chip's drop to the
-tile's pins adds to this, because the two levels are in series, so the chip grid
-must hold its drop to the tile within the share of the chip's IR-drop budget that
-is left after the tile's 2%.
+Static IR drop is budgeted per rail. The tile's share is 2% (24 mV) from its
+TopMetal1 pins to the cells, with the activity of the sustained workload, and
+the sign-off measured 0.12% (1.43 mV) with the straps fed along their
+length. The chip's drop to the tile's pins comes on top of this, because the two
+levels are in series, so the chip grid must hold its drop to the tile within the
+share of the chip's budget that is left after the tile's 2%.
 
-6 Timing at the Boundary
-========================
+7 Timing Views
+==============
 
-All ports are registered next to their pins, and the port budgets are the external
-delays listed in the Wombat-PPE interface, section 2. They count from the mean
-clock arrival at the tile's registers, so the chip must meet them with its tree
-balanced to the tile's insertion delay. ``desc_ready``, ``s_axi_bready`` and
-``s_axi_rready`` act on output registers inside the same cycle and have the
-shortest internal paths, so the chip must not exceed their external delays.
+All ports are registered next to their pins, and the port budgets are the
+external delays listed in the Wombat-PPE interface, section 2. They count from
+the mean clock arrival at the tile's registers, so the chip must meet them with
+its tree balanced to the insertion delay of section 3. ``desc_ready``,
+``s_axi_bready`` and ``s_axi_rready`` act on output registers inside the same
+cycle and have the shortest internal paths, so the chip must not exceed their
+external delays.
 
-7 Hand-Off
-==========
+The Liberty models are written from the routed tile, one corner each, each from
+its own RC corner's extraction. The clock pins of the models carry the
+insertion delay, so the chip times the tile's arcs from its own clock arrival at
+the pins. The models have no input driving cell, so the chip's own drivers and
+wires are added by the chip's timing. Clock-to-output arcs can read up to 1.5%
+early at the budget loads, because the model counts the tile's own pin wire
+against the driver only once. ``make check-models`` compares every arc with
+flat timing of the routed tile to 20 ps or 3%, whichever is larger.
+
++--------------------------+------------------------+---------------------+
+| Model                    | Cells and memories     | Parasitics          |
++==========================+========================+=====================+
+| ``wombat_ppe_slow.lib``  | 1.08 V, 125 C          | maximum RC          |
++--------------------------+------------------------+---------------------+
+| ``wombat_ppe_typ.lib``   | 1.20 V, 25 C           | nominal RC          |
++--------------------------+------------------------+---------------------+
+| ``wombat_ppe_fast.lib``  | 1.32 V, -40 C (SRAM    | minimum RC          |
+|                          | -55 C)                 |                     |
++--------------------------+------------------------+---------------------+
+
+Setup is judged with the slow model and hold with the fast one. Hold inside the
+tile has its least margin at the fast corner, +0.018 ns, on a capture flop
+next to a south-edge pin and on memory write data (section 10).
+
+8 Test
+======
+
+8.1 Scan
+--------
+
+The tile has eight scan chains, inserted and stitched by the flow in placement
+order, on ``scan_in[7:0]`` and ``scan_out[7:0]`` on the south edge. With
+``test_mode`` at 1 the reset synchronizers are bypassed and the clock gates are
+held open, and ``scan_en`` at 1 selects the chains. In ``shift`` mode both clock
+pins carry the tester clock, at most 25 MHz, and the port budgets of the
+functional modes apply against it. A chain that passes from the ``axi_clk``
+tree to the ``clk`` tree does so through a lockup latch (``scan_lockup_*``).
+The chains are listed below, as ``make check-scan`` shifted them through the
+final netlist.
+
++-------+-------+----------------+
+| Chain | Flops | Lockup latches |
++=======+=======+================+
+| 0     | 687   | 1              |
++-------+-------+----------------+
+| 1     | 687   | 1              |
++-------+-------+----------------+
+| 2     | 686   | 1              |
++-------+-------+----------------+
+| 3     | 687   | 0              |
++-------+-------+----------------+
+| 4     | 687   | 0              |
++-------+-------+----------------+
+| 5     | 687   | 0              |
++-------+-------+----------------+
+| 6     | 686   | 0              |
++-------+-------+----------------+
+| 7     | 687   | 0              |
++-------+-------+----------------+
+
+8.2 Memory BIST
+---------------
+
+Each memory macro is tested by March C- in parallel with the others, with the
+functional clocks running:
+
+1. Raise ``bist_en``. The tile stops issue, drops ``hdr_ready``, drains the
+   pipeline and raises the macros' BIST enable. The header stream should stay
+   idle while ``bist_en`` is high.
+2. Pulse ``bist_start``. ``bist_done`` and ``bist_fail`` clear and the march
+   runs.
+3. Wait for ``bist_done``. Each ``bist_fail`` bit is one macro's result, in the
+   order prog0, prog1, tbl0, tbl1, hdr0, hdr1, scratch (bits 0 to 6). The same
+   bits are in ``BIST_STATUS`` (done in bit 0, running in bit 1, locked in bit
+   2, fail in bits 14:8), and ``IRQ_STATUS`` bit 3 is set when ``bist_done``
+   rises.
+4. Lower ``bist_en``. The result holds until the next march or a core reset.
+   The march has overwritten the memories, so the threads stay locked until a
+   core reset, after which the program, trie and rules are loaded again.
+
+A core reset in mid-march aborts it and clears ``bist_done`` and the fail bits.
+
+9 Hand-Off Views
+================
 
 The hand-off is built by ``make views`` from a clean checkout into
-``build/views`` and contains the views below. The SDC files are written from the
-constraints as applied after the clock tree, so the port budgets hold figures
-and need none of the project's scripts.
+``build/views``, and ``make manifest`` lists each file with its size and
+SHA-256. The manifest of release 1.0 is ``runs/manifest_1.0.csv``.
 
-+-------------------+-----------------------------------------------------------------------------+
-| View              | Contents                                                                    |
-+===================+=============================================================================+
-| GDS               | IHP SG13G2 layout of ``wombat_ppe``                                         |
-+-------------------+-----------------------------------------------------------------------------+
-| LEF               | abstract with pins, obstructions and the keep-out                           |
-+-------------------+-----------------------------------------------------------------------------+
-| Liberty           | timing models at the slow, typical and fast corners, one session each       |
-+-------------------+-----------------------------------------------------------------------------+
-| netlist           | IHP gate-level netlist with scan                                            |
-+-------------------+-----------------------------------------------------------------------------+
-| SPEF              | parasitics extracted with the platform's nominal rules                      |
-+-------------------+-----------------------------------------------------------------------------+
-| SDC               | constraints for the ``func``, ``shift`` and ``bist`` modes                  |
-+-------------------+-----------------------------------------------------------------------------+
-| reference netlist | sky130hd netlist synthesized at 85 MHz                                      |
-+-------------------+-----------------------------------------------------------------------------+
-| port table        | the Wombat-PPE port table: each sky130 macro and clock cell with its IHP    |
-|                   | replacement and each kit's timing                                           |
-+-------------------+-----------------------------------------------------------------------------+
++---------------------------------+----------------------------------------------------+
+| View                            | Contents                                           |
++=================================+====================================================+
+| ``wombat_ppe.gds``              | IHP SG13G2 layout of ``wombat_ppe``, with fill     |
++---------------------------------+----------------------------------------------------+
+| ``wombat_ppe.lef``              | abstract: pins, obstructions, keep-out left open   |
++---------------------------------+----------------------------------------------------+
+| ``wombat_ppe_{slow,typ,fast}``  | Liberty timing model per corner (section 7)        |
+| ``.lib``                        |                                                    |
++---------------------------------+----------------------------------------------------+
+| ``wombat_ppe_{slow,typ,fast}``  | parasitics per RC corner (maximum, nominal,        |
+| ``.spef``                       | minimum)                                           |
++---------------------------------+----------------------------------------------------+
+| ``wombat_ppe.v``,               | gate-level netlist with scan, without and with     |
+| ``wombat_ppe_pg.v``             | supply pins                                        |
++---------------------------------+----------------------------------------------------+
+| ``wombat_ppe_{func,shift,bist}``| constraints of each mode as applied after the      |
+| ``.sdc``                        | clock tree                                         |
++---------------------------------+----------------------------------------------------+
+| ``wombat_ppe_sky130.v``,        | sky130hd reference netlist at 85 MHz and its       |
+| ``wombat_ppe_sky130.sdc``       | constraints                                        |
++---------------------------------+----------------------------------------------------+
+| ``port_table.rst``              | each sky130 macro and clock cell with its IHP      |
+|                                 | replacement and each kit's timing                  |
++---------------------------------+----------------------------------------------------+
 
 The two netlists are required to produce the same descriptor trace, cycle for
-cycle, on the sustained workload.
+cycle, on the sustained workload, and ``make check-trace`` compares them.
+
+10 Known Limitations
+====================
+
+- Hold margin inside the tile is small at the fast corner (+0.018 ns with
+  the 50 ps hold uncertainty already taken), on a capture flop beside a
+  south-edge pin and on memory write data. The chip must not add hold
+  pessimism on these paths beyond its own tree's skew.
+- The memories' timing rests on the kit's Liberty views of the SRAM macros, and
+  the fast view is characterized at -55 C where the cells are at -40 C.
+- The kit's stricter antenna deck and the metal density rules were not run on
+  the GDS.
+- The sky130 reference is a synthesized netlist without layout, so its timing
+  is judged only by the early constraint checks.

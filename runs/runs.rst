@@ -24,11 +24,22 @@ DRC by the kit's KLayout deck).
    1    a10cc2d       4        placed   +0.65    0.00    -0.71    0         --   1886.25 x 1509.00      39,377
    2    d5eb0d3       3        placed   +0.62    0.00    -0.72    0         --   1837.50 x 1470.00      36,075
    3    fe195f4       3        GDS      +0.201   0.00    +0.013   0         0    1837.50 x 1470.00      39,104
-   4    ae38f48       3        GDS      +0.432    0.00    +0.018    0         0    1837.50 x 1470.00      39,136
+   4    ae38f48       3        GDS      +0.432   0.00    +0.018   0         0    1837.50 x 1470.00      39,136
+   5    ae5af58       3        routed   +0.053   0.00    +0.020   0         --   1837.50 x 1470.00      35,036
+   6    be41d06       3        GDS      +0.201   0.00    +0.016   0         --   1837.50 x 1470.00      39,106
+   7    be41d06       3        GDS      +0.190   0.00    +0.018   0         0    1837.50 x 1470.00      35,478
    ===  ============  =======  =======  =======  ======  =======  ========  ===  =====================  ======
 
 Run 1 ran the tile at the plan's four threads and run 2 at the chosen three
 (record: Trial netlist and choice of THREADS). Runs 3 and 4 are the first full
 passes from a clean checkout (record: First full pass). WNS is the worst setup
 slack, positive where every path is met. Cells are standard cells without fill.
-The sign-off figures of run 4 are recorded in ``runs/signoff.csv``.
+Run 5 took the shared tie cells to detailed routing and was judged by the
+sign-off's timing, electrical, equivalence and structure checks alone (one slew
+pin over). Run 6 is the ECO stage's demonstration on run 4's clock tree
+database with run 3's repair margin, judged by the stage's own extraction at
+the sign-off corners. Run 7 is the closure and release run from a clean
+checkout (record: Closure and release run). The sign-off figures of run 7 are
+recorded in ``runs/signoff.csv``, and the manifest of its views, which is release
+1.0's, in ``runs/manifest_1.0.csv`` (written by ``scripts/manifest.py`` through
+``make manifest`` in that run).
