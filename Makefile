@@ -16,9 +16,11 @@ PNR_DIR      ?= build/pnr
 # ----------------------------------------------------------------------------
 #  Date of the GDS and SPEF
 # ----------------------------------------------------------------------------
-# Both formats carry a date in their header. The commit date stands in for
-# the time of the run, so that a rebuild of one commit is byte-identical.
-SOURCE_DATE_EPOCH ?= $(shell git log -1 --format=%ct 2>/dev/null)
+# Both formats carry a date in their header. The date of the last commit that
+# changed a build input stands in for the time of the run, so that a rebuild
+# is byte-identical, and a later commit of run records and documents alone
+# keeps the date of the run's own commit.
+SOURCE_DATE_EPOCH ?= $(shell git log -1 --format=%ct -- . ':(exclude)runs' ':(exclude)doc' ':(exclude)README.md' 2>/dev/null)
 
 # A changed date restamps the views that carry it
 .PHONY: source-date

@@ -59,7 +59,7 @@ array set old_count {}
 set old_ties {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![string match sg13g2_tie* [$master getName]]} {
+    if {![string match sg13g2_tie* [$master getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]

@@ -15,6 +15,12 @@ global_placement -skip_io -density $place_density
 place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -min_distance 2 -min_distance_in_tracks
 
 global_placement -timing_driven -routability_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+#  Spare cells
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] spares.tcl]
+place_spares $::env(PNR_DIR)/reports/4_spares.rpt
 connect_supply
 
 lassign [unconstrained_endpoints] scan_pins other_pins

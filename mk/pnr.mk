@@ -33,6 +33,7 @@ PNR_SCRIPT_10_eco         = flow/eco.tcl
 PNR_SCRIPT_11_fill        = flow/fill.tcl
 
 # Procedures that a stage sources besides common.tcl
+PNR_SOURCES_4_place_global = flow/spares.tcl
 PNR_SOURCES_8_route_global = flow/macro_antennas.tcl
 
 PNR_INPUT_1_floorplan     = $(PNR_NETLIST)

@@ -11,6 +11,7 @@ read_db $::env(CELL_DB)
 # gives them. Buffers left by synthesis keep their netlist names and count
 # as logic.
 set kinds {
+    spares         {name   {spare_*}}
     flops          {master {sg13g2_sdf* sg13g2_df*}}
     lockup         {master {sg13g2_dllrq*}}
     clock_gates    {master {sg13g2_slgcp* sg13g2_lgcp*}}
@@ -21,7 +22,7 @@ set kinds {
     repair_buffers {name   {place* fanout* wire* load* max_* rebuffer* split* hold* input* output* port_* eco_*}}
 }
 
-set order {logic flops lockup clock_gates clock_buffers repair_buffers ties antenna fill}
+set order {logic flops lockup clock_gates clock_buffers repair_buffers ties antenna spares fill}
 foreach kind $order {
     set count($kind) 0
 }
