@@ -22,6 +22,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 source [file join [file dirname [info script]] spares.tcl]
 place_spares $::env(PNR_DIR)/reports/4_spares.rpt
 connect_supply
+keep_spares
 
 lassign [unconstrained_endpoints] scan_pins other_pins
 if {[llength $other_pins] > 0} {

@@ -178,11 +178,7 @@ proc spare_group {block group x y} {
         incr ties
     }
 
-    # Gates and ties are kept from repair. Flops and the clock gate stay free,
-    # since the tree builder stops at a flop that it may not touch.
-    foreach inst $gates {
-        $inst setDoNotTouch 1
-    }
+    lappend ::spare_kept {*}$gates
     return [list $prefix [expr {[llength $gates] + 1 + $::spare_flop_count}]]
 }
 
@@ -190,6 +186,7 @@ proc spare_group {block group x y} {
 #  Groups and report
 # ----------------------------------------------------------------------------
 proc place_spares {report_file} {
+    set ::spare_kept {}
     set block [ord::get_db_block]
     set places [spare_places $block]
     set report [open $report_file w]
@@ -234,4 +231,14 @@ proc place_spares {report_file} {
     puts $report [format "logic cells %d, spare gates and flops %.2f %% of them" $logic [expr {100.0 * $working / $logic}]]
     close $report
     return $group
+}
+
+# Gates and ties are kept from repair once they are on the supplies, since
+# global_connect skips an instance that may not be touched. Flops and the
+# clock gate stay free, because the tree builder stops at a flop that it may
+# not touch.
+proc keep_spares {} {
+    foreach inst $::spare_kept {
+        $inst setDoNotTouch 1
+    }
 }
