@@ -28,6 +28,17 @@ foreach wrapper {prog0 prog1 tbl0 tbl1 hdr0 hdr1 scr} {
     }
 }
 
+# The spare clock gates hold no live flop, so they are left out of the tree
+# and its balance, and are hung on it afterwards.
+set spare_gates {}
+foreach inst [$block getInsts] {
+    if {[string match spare_*_icg [$inst getName]]} {
+        set iterm [$inst findITerm CLK]
+        lappend spare_gates $iterm
+        $iterm disconnect
+    }
+}
+
 # ----------------------------------------------------------------------------
 #  Trees
 # ----------------------------------------------------------------------------
@@ -205,6 +216,31 @@ foreach wrapper [dict keys $macro_pins] {
 }
 
 # ----------------------------------------------------------------------------
+#  Spare clock gates on the nearest tap
+# ----------------------------------------------------------------------------
+set spare_report {}
+foreach iterm $spare_gates {
+    lassign [location $iterm] x y
+    set best ""
+    set best_distance 1e12
+    foreach tap [tree_taps] {
+        lassign $tap net position
+        lassign $position tx ty
+        set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 133 "no tree net with room for [pin_name $iterm]"
+    }
+    $iterm connect $best
+    lappend spare_report [list [pin_name $iterm] [$best getName]]
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 #  Balance of the two trees
 # ----------------------------------------------------------------------------
 # The shorter tree gets a chain of small buffers at its root, one at a
@@ -284,6 +320,12 @@ foreach item $advance_report {
     lassign $item pin tap size
     set time [arrival $pin]
     puts $file [format "%-40s %9.3f %9.3f  %-14s %s" $pin $time [expr {$flop_mean - $time}] $size $tap]
+}
+puts $file ""
+puts $file [format "%-40s %9s  %s" "spare clock gate" arrival tap]
+foreach item $spare_report {
+    lassign $item pin tap
+    puts $file [format "%-40s %9.3f  %s" $pin [arrival $pin] $tap]
 }
 puts $file ""
 puts $file "balance buffers: [llength $balance_cells] $balance_buffer at the root of [expr {[llength $balance_cells] ? $short : "neither tree"}]"
