@@ -4,8 +4,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage $::env(PNR_DIR)/9_route_detail.odb
-shift_paths_timed
+read_db $::env(PNR_DIR)/9_route_detail.odb
+read_timing_views
+source $rc_table
 
 # Placement estimates stand in for the nets that repair makes. The
 # extracted parasitics are read over them for every other net.
@@ -45,10 +46,10 @@ proc extract_corners {odb} {
     }
     puts $handle "define_process_corner -ext_model_index 0 nominal"
     puts $handle [list extract_parasitics -ext_model_file $::rc_rules]
-    set scale 1.0
+    # adjust_rc scales the extracted values, not the last adjusted ones, so
+    # each corner takes its own factor as it stands.
     foreach corner $::corners {
-        set factor [expr {$::rc_scale($corner) / $scale}]
-        set scale $::rc_scale($corner)
+        set factor $::rc_scale($corner)
         puts $handle "adjust_rc -cc_factor $factor -gndc_factor $factor"
         puts $handle [list write_spef $::env(PNR_DIR)/10_eco_$corner.spef]
     }
@@ -230,6 +231,14 @@ proc connections {} {
 #  Sign-off parasitics and violations before repair
 # ----------------------------------------------------------------------------
 extract_corners $::env(PNR_DIR)/9_route_detail.odb
+
+# The SDC picks the register nearest the mean clock arrival as the port
+# budgets' reference when it is read. Read ahead of the extraction, it chose
+# from unannotated wires and moved the port budgets by tens of picoseconds,
+# so it is read over the extracted parasitics, as at sign-off.
+set_timing_context
+shift_paths_timed
+
 set ::diode_fanout_nets {}
 set before [timing_figures]
 
@@ -237,9 +246,9 @@ set design_violations [count_of $before {slew capacitance fanout}]
 set setup_violations  [count_of $before setup_count]
 set hold_violations   [count_of $before hold_count]
 
-# The extraction here is the sign-off's, but its timing context is not, and
-# the two read hold some picoseconds apart, so endpoints that meet hold by less
-# than the ECO's margin are mended as well.
+# Both corners share one reference register here, where sign-off picks one
+# for each corner, so port paths may read about a picosecond apart. Endpoints
+# that meet hold by less than the ECO's margin are mended as well.
 set hold_short 0
 foreach corner $corners {
     if {[dict get $before $corner hold_wns] < $eco_hold_margin} {

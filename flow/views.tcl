@@ -158,11 +158,10 @@ if {$kind eq "parasitics"} {
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 
-    set applied 1.0
+    # adjust_rc scales the extracted values, not the last adjusted ones, so
+    # each corner takes its own factor as it stands.
     foreach corner {typ slow fast} {
-        set factor [expr {$rc_scale($corner) / $applied}]
-        adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
-        set applied $rc_scale($corner)
+        adjust_rc -res_factor 1.0 -cc_factor $rc_scale($corner) -gndc_factor $rc_scale($corner)
 
         set spef $view_dir/${design}_$corner.spef
         write_spef $spef.draft
