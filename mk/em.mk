@@ -1,0 +1,139 @@
+# ============================================================================
+#  em.mk               Electromigration of the supply grid and busy nets
+# ============================================================================
+
+EM_DIR       ?= build/em
+EM_SIGNOFF   ?= $(SIGNOFF_OUT)/wombat_ppe
+EM_CONFIG    ?= signoff/wombat_ppe.toml
+EM_DB        ?= $(PNR_DIR)/final.odb
+EM_DEF       ?= $(PNR_DIR)/final.def
+EM_CORNER    ?= fast
+EM_WINDOWS   ?= 8
+EM_BUSIEST   ?= 100
+EM_PARALLEL  ?= 2
+EM_LEF        = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+.PHONY: em-grid em-grid-bad em-signal em-signal-bad em-windows
+
+# The sign-off's folder and the database are no prerequisites, so that a
+# check never starts the flow. A missing file fails the check.
+define em_inputs
+	@for file in $(1); do \
+	    test -f $$file || { echo "FAIL $(2): no $$file"; exit 1; }; \
+	done
+endef
+
+# ----------------------------------------------------------------------------
+#  Workload power by window
+# ----------------------------------------------------------------------------
+# The sign-off's power over each eighth of the workload, EM_PARALLEL runs
+# at a time, each at one thread and in a folder of its own
+em-windows:
+	$(call em_inputs,$(EM_SIGNOFF)/report.json $(EM_CONFIG),em_windows)
+	@rm -rf $(EM_DIR)/windows
+	@mkdir -p $(EM_DIR)
+	@$(PYTHON) scripts/em_windows.py $(EM_CONFIG) --report $(EM_SIGNOFF)/report.json \
+	    --work $(EM_DIR)/windows --windows $(EM_WINDOWS) --parallel $(EM_PARALLEL) --signoff $(SIGNOFF) \
+	    > $(EM_DIR)/windows.log 2>&1; \
+	status=$$?; \
+	cat $(EM_DIR)/windows.log; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+#  Supply grid
+# ----------------------------------------------------------------------------
+# The sign-off's currents are at the typical corner. They are scaled by the
+# power at EM_CORNER, or of the busiest window if that is higher, over the
+# typical power, both from the sign-off's activity on the final database.
+EM_POWER = EM_DB=$(EM_DB) EM_WORK=$(EM_DIR) EM_PORTS=$(EM_SIGNOFF)/power/ports.sdc \
+           EM_ACTIVITY=$(EM_SIGNOFF)/activity/activity.tcl
+
+em-grid: em-windows
+	$(call em_inputs,$(EM_DB) $(EM_SIGNOFF)/report.json $(EM_SIGNOFF)/ir/VDD.current.csv \
+	    $(EM_SIGNOFF)/ir/VSS.current.csv $(EM_SIGNOFF)/power/ports.sdc $(EM_SIGNOFF)/activity/activity.tcl,em_grid)
+	@! test -f $(EM_SIGNOFF)/layout/final.odb || cmp -s $(EM_DB) $(EM_SIGNOFF)/layout/final.odb || \
+	    { echo "FAIL em_grid: $(EM_DB) is not the database that $(EM_SIGNOFF) judged"; exit 1; }
+	@rm -f $(EM_DIR)/power_typ.log $(EM_DIR)/power_$(EM_CORNER).log $(EM_DIR)/shapes.txt
+	@$(EM_POWER) EM_CORNER=typ EM_SPEF=$$(ls $(EM_SIGNOFF)/parasitics/typ_*.spef) \
+	    $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/em_power.tcl > $(EM_DIR)/power_typ.log 2>&1 & \
+	$(EM_POWER) EM_CORNER=$(EM_CORNER) EM_SPEF=$$(ls $(EM_SIGNOFF)/parasitics/$(EM_CORNER)_*.spef) \
+	    $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/em_power.tcl > $(EM_DIR)/power_$(EM_CORNER).log 2>&1; \
+	wait
+	@EM_DB=$(EM_DB) EM_SHAPES=$(EM_DIR)/shapes.txt $(OPENROAD) -no_splash -no_init -threads 1 -exit \
+	    scripts/em_grid_shapes.tcl > $(EM_DIR)/shapes.log 2>&1 || { cat $(EM_DIR)/shapes.log; exit 1; }
+	@$(PYTHON) scripts/em_grid.py $(EM_SIGNOFF)/ir --shapes $(EM_DIR)/shapes.txt --lef $(EM_LEF) \
+	    --power-typ $(EM_DIR)/power_typ.log --power-worst $(EM_DIR)/power_$(EM_CORNER).log \
+	    --report $(EM_SIGNOFF)/report.json --windows $(EM_WINDOWS) \
+	    $$(for report in $(EM_DIR)/windows/window*/report.json; do echo --window $$report; done) \
+	    --json $(EM_DIR)/grid.json > $(EM_DIR)/grid.rpt 2>&1; \
+	status=$$?; \
+	cat $(EM_DIR)/grid.rpt; \
+	grep -q '^PASS em_grid:' $(EM_DIR)/grid.rpt && exit $$status; \
+	exit 1
+
+# A Metal5 strap that holds at the fast corner's factor but not at the
+# busiest window's, and a Via1 array over its limit, must be refused, while
+# a Metal1 rail at half its limit stands
+EM_BAD_DIR = $(EM_DIR)/bad
+
+em-grid-bad:
+	@rm -rf $(EM_BAD_DIR)/grid
+	@$(PYTHON) tests/cases/em_grid_bad.py $(EM_BAD_DIR)/grid
+	@if $(PYTHON) scripts/em_grid.py $(EM_BAD_DIR)/grid/ir --shapes $(EM_BAD_DIR)/grid/shapes.txt --lef $(EM_LEF) \
+	        --power-typ $(EM_BAD_DIR)/grid/power_typ.log --power-worst $(EM_BAD_DIR)/grid/power_fast.log \
+	        --report $(EM_BAD_DIR)/grid/report.json --windows 1 --window $(EM_BAD_DIR)/grid/window.json \
+	        > $(EM_BAD_DIR)/grid.rpt 2>&1; then \
+	    cat $(EM_BAD_DIR)/grid.rpt; echo "em_grid passed tests/cases/em_grid_bad.py"; exit 1; \
+	fi
+	@cat $(EM_BAD_DIR)/grid.rpt
+	@grep -q '^scale 1.200: busiest window' $(EM_BAD_DIR)/grid.rpt || \
+	    { echo "em_grid did not take the busiest window's factor"; exit 1; }
+	@grep -q '^FAIL em_grid: VDD Metal5 1.080 of the limit' $(EM_BAD_DIR)/grid.rpt || \
+	    { echo "em_grid did not refuse the Metal5 strap"; exit 1; }
+	@grep -q '^FAIL em_grid: VSS Via1 5 cuts 1.320 of the limit' $(EM_BAD_DIR)/grid.rpt || \
+	    { echo "em_grid did not refuse the Via1 array"; exit 1; }
+	@! grep -q '^FAIL em_grid: .* Metal1 ' $(EM_BAD_DIR)/grid.rpt || \
+	    { echo "em_grid refused the sound Metal1 rail"; exit 1; }
+	@grep -q '^FAIL em_grid: 2 wires and vias over' $(EM_BAD_DIR)/grid.rpt || \
+	    { echo "em_grid refused tests/cases/em_grid_bad.py for another reason"; exit 1; }
+	@echo "em_grid refused tests/cases/em_grid_bad.py, as it must"
+
+# ----------------------------------------------------------------------------
+#  Clock nets and the busiest signal nets
+# ----------------------------------------------------------------------------
+em-signal:
+	$(call em_inputs,$(EM_DB) $(EM_DEF) $(EM_SIGNOFF)/power/mode.sdc $(EM_SIGNOFF)/activity/activity.tcl,em_signal)
+	@! test -f $(EM_SIGNOFF)/layout/final.odb || cmp -s $(EM_DB) $(EM_SIGNOFF)/layout/final.odb || \
+	    { echo "FAIL em_signal: $(EM_DB) is not the database that $(EM_SIGNOFF) judged"; exit 1; }
+	@mkdir -p $(EM_DIR)
+	@rm -f $(EM_DIR)/nets.tsv
+	@EM_DB=$(EM_DB) EM_CORNER=$(EM_CORNER) EM_BUSIEST=$(EM_BUSIEST) EM_NETS=$(EM_DIR)/nets.tsv \
+	    EM_SPEF=$$(ls $(EM_SIGNOFF)/parasitics/$(EM_CORNER)_*.spef) EM_SDC=$(EM_SIGNOFF)/power/mode.sdc \
+	    EM_ACTIVITY=$(EM_SIGNOFF)/activity/activity.tcl \
+	    $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/em_signal_nets.tcl > $(EM_DIR)/nets.log 2>&1 || \
+	    { grep -v WARNING $(EM_DIR)/nets.log; exit 1; }
+	@$(PYTHON) scripts/em_signal.py $(EM_DIR)/nets.tsv --def $(EM_DEF) --lef $(EM_LEF) \
+	    --signal-nets $(EM_BUSIEST) --json $(EM_DIR)/signal.json > $(EM_DIR)/signal.rpt 2>&1; \
+	status=$$?; \
+	cat $(EM_DIR)/signal.rpt; \
+	grep -q '^PASS em_signal:' $(EM_DIR)/signal.rpt && exit $$status; \
+	exit 1
+
+# A clock net whose RMS current overloads its Metal1 wire and a signal net
+# that overloads its single TopVia1 must be refused, while a light net stands
+em-signal-bad:
+	@mkdir -p $(EM_BAD_DIR)
+	@if $(PYTHON) scripts/em_signal.py tests/cases/em_signal_bad.tsv --def tests/cases/em_signal_bad.def \
+	        --lef $(EM_LEF) --signal-nets 2 > $(EM_BAD_DIR)/signal.rpt 2>&1; then \
+	    cat $(EM_BAD_DIR)/signal.rpt; echo "em_signal passed tests/cases/em_signal_bad.tsv"; exit 1; \
+	fi
+	@cat $(EM_BAD_DIR)/signal.rpt
+	@grep -q '^FAIL em_signal: clock net clk_heavy .* in Metal1 0.16 um$$' $(EM_BAD_DIR)/signal.rpt || \
+	    { echo "em_signal did not refuse clk_heavy on its Metal1 wire"; exit 1; }
+	@grep -q '^FAIL em_signal: signal net data_heavy .* in TopVia1 1 cut$$' $(EM_BAD_DIR)/signal.rpt || \
+	    { echo "em_signal did not refuse data_heavy on its TopVia1"; exit 1; }
+	@! grep -q '^FAIL em_signal: .* data_light ' $(EM_BAD_DIR)/signal.rpt || \
+	    { echo "em_signal refused the sound net data_light"; exit 1; }
+	@grep -q '^FAIL em_signal: 2 nets over' $(EM_BAD_DIR)/signal.rpt || \
+	    { echo "em_signal refused tests/cases/em_signal_bad.tsv for another reason"; exit 1; }
+	@echo "em_signal refused tests/cases/em_signal_bad.tsv, as it must"
