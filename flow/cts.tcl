@@ -58,6 +58,62 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+#  Current in the strongest tree drivers
+# ----------------------------------------------------------------------------
+# A buf_16 driving 150 fF or more at the fast corner switches so fast that
+# the RMS current of each edge direction passes the technology LEF's DC
+# limit of a single cut or a minimum-width wire (0.4 mA). Those drivers step
+# down to buf_8, whose slower edge keeps the current under the limit, before
+# the memories and the port budgets are fitted to the tree. Each edge's
+# charge is taken to flow as a triangle over the 20 to 80% slew over 0.6.
+set clock_current_limit 0.4
+set clock_current_share 0.8
+set clock_drive_cell    sg13g2_buf_16
+set clock_step_cell     sg13g2_buf_8
+set clock_supply        1.32
+
+proc clock_rms_current {net} {
+    sta::set_cmd_scene [sta::find_scene fast]
+    tee -variable text -quiet [list report_net -digits 5 [$net getName]]
+    sta::set_cmd_scene [sta::find_scene slow]
+    if {![regexp {Total capacitance: ([0-9.]+)} $text -> load]} {
+        utl::error FLW 134 "no capacitance for [$net getName]"
+    }
+    set driver [$net getFirstOutput]
+    set pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    tee -variable text -quiet [list report_slews -digits 5 -scenes fast [get_pins $pin]]
+    if {![regexp {\^ ([0-9.]+):} $text -> slew]} {
+        utl::error FLW 135 "no fast slew at $pin"
+    }
+    set rate [expr {2.0 / ([get_property [get_clocks clk] period] * 1e-9)}]
+    set charge [expr {$load * 1e-12 * $::clock_supply}]
+    set edge [expr {$slew * 1e-9 / 0.6}]
+    return [expr {$charge * sqrt(2.0 * $rate / (3.0 * $edge)) * 1e3}]
+}
+
+set stepped {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {![string match clknet_* [$net getName]] || $driver eq "NULL" ||
+        [[[$driver getInst] getMaster] getName] ne $clock_drive_cell} {
+        continue
+    }
+    set current [clock_rms_current $net]
+    if {$current > $clock_current_share * $clock_current_limit} {
+        replace_cell [[$driver getInst] getName] $clock_step_cell
+        lappend stepped [list [$net getName] $current]
+    }
+}
+estimate_parasitics -placement
+set file [open $::env(PNR_DIR)/reports/7_clock_current.rpt w]
+puts $file [format "%-36s %9s %9s" "clock net stepped to $clock_step_cell" before_ma after_ma]
+foreach item $stepped {
+    lassign $item name current
+    puts $file [format "%-36s %9.3f %9.3f" $name $current [clock_rms_current [$block findNet $name]]]
+}
+close $file
+
 proc arrival {pin} {
     return [get_property [get_pins $pin] arrival_max_rise]
 }
@@ -84,8 +140,9 @@ proc location {iterm} {
 proc late_mean {clock} {
     set times {}
     foreach pin [all_registers -clock $clock -clock_pins] {
-        if {[[[$pin instance] cell] name] ni $::macro_cells} {
-            lappend times [get_property $pin arrival_max_rise]
+        set time [get_property $pin arrival_max_rise]
+        if {[[[$pin instance] cell] name] ni $::macro_cells && abs($time) < 1e6} {
+            lappend times $time
         }
     }
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
@@ -302,8 +359,10 @@ foreach clock {clk axi_clk} {
         set property [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]
         set times {}
         foreach pin [all_registers -clock $clock -clock_pins] {
-            if {[[[$pin instance] cell] name] ni $macro_cells} {
-                lappend times [get_property $pin $property]
+            set time [get_property $pin $property]
+            # Spare flops behind their held clock gates have no arrival
+            if {[[[$pin instance] cell] name] ni $macro_cells && abs($time) < 1e6} {
+                lappend times $time
             }
         }
         set low  [tcl::mathfunc::min {*}$times]

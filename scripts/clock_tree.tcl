@@ -110,6 +110,7 @@ proc on_memory {pin} {
 }
 
 set clocked {}
+set idle_spares 0
 puts ""
 puts [format "%-10s %9s %9s %9s %9s %9s" clock registers min_ns mean_ns max_ns spread_ns]
 foreach clock $clocks {
@@ -119,7 +120,12 @@ foreach clock $clocks {
             continue
         }
         set time [arrival $pin]
-        if {$time eq ""} {
+        # A spare flop's clock gate holds its enable low until an ECO uses it
+        if {$time eq "" || [string is double -strict $time] && abs($time) > 1e6} {
+            if {[string match spare_* [get_full_name $pin]]} {
+                incr idle_spares
+                continue
+            }
             refuse "no arrival at [get_full_name $pin]"
         }
         lappend times $time
@@ -134,6 +140,8 @@ foreach clock $clocks {
     puts [format "%-10s %9d %9.3f %9.3f %9.3f %9.3f" $clock [llength $times] $low($clock) $mean($clock) \
         $high($clock) [expr {$high($clock) - $low($clock)}]]
 }
+puts "spare flops behind their held clock gates, not counted: $idle_spares"
+
 
 # ----------------------------------------------------------------------------
 #  Memory clock pins
