@@ -7,7 +7,11 @@
 Wombat-PPE Release Notes
 ========================
 
-1 Release 1.1
+Each release is a section of its own, lettered from the newest, and is named
+by the commit that holds it. Section numbers are letters so that none reads as
+a release number.
+
+B Release 1.1
 =============
 
 Release 1.1 is the same tile, RTL and testbench as release 1.0, with a flow
@@ -17,7 +21,7 @@ checkout of that commit, and every figure below comes from it. The release
 commit differs from it only in the records of that run, the manifest, the
 documents and one comment of the ECO stage.
 
-1.1 What changed and why
+B.1 What changed and why
 ------------------------
 
 - Every stage estimates wire parasitics from ``flow/rc_table.tcl``, fitted to
@@ -43,7 +47,7 @@ documents and one comment of the ECO stage.
 - The integration and release notes render, and ``make test`` parses every
   document with docutils.
 
-1.2 Signed off
+B.2 Signed off
 --------------
 
 The sign-off gave SIGNOFF PASS for the IHP tile in the ``func``, ``shift`` and
@@ -75,7 +79,7 @@ release 1.0: the RTL and the testbench are unchanged, and run 10 ran them
 again with the same results. The latest clock arrival is now read at 1.12 times
 the nominal capacitance and nominal resistance, as the sign-off extracts.
 
-1.3 Open
+B.3 Open
 --------
 
 The row of ``signoff/pending`` stands as in release 1.0. The flow's setup slack
@@ -84,7 +88,7 @@ after the clock tree reads 0.109 ns below the extraction, just outside the
 (run record, section 10). The metal density rules and a committed bad input
 for the stream script's own via count were not run.
 
-2 Release 1.0
+C Release 1.0
 =============
 
 Release 1.0 is the IHP SG13G2 tile at ``THREADS`` = 3, closed flat at 115 MHz,
@@ -95,7 +99,7 @@ only in the records of that run, the manifest, these documents and two report
 targets that ``make signoff`` runs last (cells by kind and the worst paths),
 which change no result.
 
-2.1 Signed off
+C.1 Signed off
 --------------
 
 The sign-off gave SIGNOFF PASS for the IHP tile, in the ``func``, ``shift`` and
@@ -134,7 +138,7 @@ synthesized netlist (design, bench, coverage, mutants, size, and the bench on
 the synthesized netlist), and the early constraint checks. Its descriptor trace
 equals the IHP tile's, cycle for cycle.
 
-2.2 Open
+C.2 Open
 --------
 
 One row stands in ``signoff/pending``: the final-netlist items of the sky130
@@ -145,7 +149,7 @@ stream script's own via count.
 The mutant survivors that no test at the ports can show are listed in the
 README.
 
-3 Changes in Release 1.0 since the first full pass
+D Changes in Release 1.0 since the first full pass
 ==================================================
 
 - Flop clears tied high share tie cells, eight at most within 40 um, so the
