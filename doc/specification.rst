@@ -1052,7 +1052,9 @@ Every stage of the flow estimates wire parasitics from one table,
 is fitted to the sign-off extraction of a routed build of this tile (``make
 rc-table``), so that repair before routing sees the loads and delays that the
 sign-off will see. The committed table comes from the routed and extracted
-databases of run 7 (release 1.0).
+databases of run 12, which took run 11's scan-stitched database through the
+clock tree, routing and the ECO stage with the ECO stage's corrected
+minimum-RC extraction (below).
 
 The fit works per net, on every signal net with one driver and at least one
 load. The extracted side is the ECO stage's extraction, which uses the kit's
@@ -1080,17 +1082,17 @@ the fast corner (minimum RC).
 | Layer or wire               | Resistance      | Capacitance,   | Capacitance,   |
 |                             | ohm/um          | slow, fF/um    | fast, fF/um    |
 +=============================+=================+================+================+
-| Metal2                      | 0.440           | 0.113          | 0.080          |
+| Metal2                      | 0.440           | 0.119          | 0.094          |
 +-----------------------------+-----------------+----------------+----------------+
-| Metal3                      | 0.440           | 0.198          | 0.138          |
+| Metal3                      | 0.440           | 0.191          | 0.149          |
 +-----------------------------+-----------------+----------------+----------------+
-| Metal4                      | 0.440           | 0.133          | 0.095          |
+| Metal4                      | 0.440           | 0.136          | 0.107          |
 +-----------------------------+-----------------+----------------+----------------+
-| Metal5                      | 0.440           | 0.218          | 0.152          |
+| Metal5                      | 0.440           | 0.218          | 0.171          |
 +-----------------------------+-----------------+----------------+----------------+
-| signal, placement, H / V    | 0.993           | 0.222 / 0.139  | 0.155 / 0.099  |
+| signal, placement, H / V    | 0.989           | 0.222 / 0.137  | 0.174 / 0.109  |
 +-----------------------------+-----------------+----------------+----------------+
-| clock, placement, H / V     | 0.820           | 0.145 / 0.249  | 0.104 / 0.168  |
+| clock, placement, H / V     | 0.823           | 0.189 / 0.173  | 0.146 / 0.137  |
 +-----------------------------+-----------------+----------------+----------------+
 
 Metal2 reads low because the global route joins each pin at the centre of its
@@ -1117,9 +1119,10 @@ The repair margins follow from the ratios that remain. They are listed below.
 |                              |         | nets at half their capacitance limit or     |
 |                              |         | more                                        |
 +------------------------------+---------+---------------------------------------------+
-| setup, after the clock tree  | 0.40 ns | the 0.35 ns slack target at sign-off and    |
+| setup, after the clock tree  | 0.65 ns | the 0.35 ns slack target at sign-off,       |
 | and at global route          |         | 0.05 ns for the flow reading above the      |
-|                              |         | extracted slack                             |
+|                              |         | extracted slack and 0.25 ns for the chip's  |
+|                              |         | metal fill over the tile (13.10)            |
 +------------------------------+---------+---------------------------------------------+
 | hold, after the clock tree   | 0.03 ns | unchanged; the ECO stage mends what remains |
 | and at global route          |         |                                             |
@@ -1129,8 +1132,131 @@ The repair margins follow from the ratios that remain. They are listed below.
 |                              | 0.01 ns | nets that it routes again                   |
 +------------------------------+---------+---------------------------------------------+
 
-The ECO stage also mends hold endpoints that meet hold by less than its 0.01 ns
-margin. Its extraction is the sign-off's, but its figures can differ from the
-sign-off's by some picoseconds: on run 10 it read +0.013 ns at the fast corner
-on the endpoint where the sign-off read +0.022 ns, and run 8's sign-off read
-+0.0002 ns at the slow corner.
+The ECO stage reads timing as the sign-off does. It extracts the routed
+database once with the kit's nominal rules and writes the SPEF of each RC
+corner after ``adjust_rc`` at that corner's factor, 1.12 at maximum RC and 0.88
+at minimum RC. The factor of ``adjust_rc`` applies to the extracted values and
+not to the last adjusted ones. Run 10's stage passed the ratio to the previous
+corner instead, so its minimum-RC SPEF carried 0.786 of the nominal
+capacitance. On the endpoint where the sign-off read +0.022 ns of hold at the
+fast corner (``tbl0_wdata[30]_reg`` to ``A_DIN[30]`` of ``u_tbl1``), the stage
+read +0.013 ns. Its data arrived 17.6 ps earlier and its memory clock 14.0 ps
+earlier, the memory's hold time read 4.0 ps longer, and pessimism removal gave
+1.0 ps less.
+
+The stage also reads the SDC only after the extracted parasitics. Each port
+budget counts from the register nearest the mean clock arrival (section 13.5),
+and that register is chosen when the SDC is read. Run 10's stage read the SDC
+before any parasitics, so the register was chosen on unannotated wires, and
+its port paths read up to 69 ps away from the sign-off at the slow corner.
+
+The table below compares the stage's readings on run 10's routed database
+before and after both changes with run 10's sign-off. The stage was run with
+each mode's SDC. The last two columns give the largest difference between the
+stage and the sign-off over all endpoints.
+
++-------+--------+-------+----------+---------+---------+-------------+-------------+
+| Mode  | Corner | Check | Sign-off | Stage,  | Stage,  | Largest     | Largest     |
+|       |        |       | ns       | before, | after,  | difference, | difference, |
+|       |        |       |          | ns      | ns      | before, ps  | after, ps   |
++=======+========+=======+==========+=========+=========+=============+=============+
+| func  | slow   | setup | +0.497   | +0.497  | +0.497  | 69.5        | 1.1         |
++-------+--------+-------+----------+---------+---------+-------------+-------------+
+| func  | slow   | hold  | +0.066   | +0.066  | +0.066  | 62.9        | 0.7         |
++-------+--------+-------+----------+---------+---------+-------------+-------------+
+| func  | fast   | setup | +2.884   | +2.892  | +2.883  | 129.4       | 0.8         |
++-------+--------+-------+----------+---------+---------+-------------+-------------+
+| func  | fast   | hold  | +0.022   | +0.013  | +0.022  | 76.4        | 0.7         |
++-------+--------+-------+----------+---------+---------+-------------+-------------+
+| shift | slow   | setup | +1.947   | +1.947  | +1.947  | 40.5        | 1.2         |
++-------+--------+-------+----------+---------+---------+-------------+-------------+
+| shift | slow   | hold  | +0.066   | +0.066  | +0.066  | 36.9        | 0.5         |
++-------+--------+-------+----------+---------+---------+-------------+-------------+
+| shift | fast   | setup | +6.212   | +6.318  | +6.212  | 127.9       | 0.7         |
++-------+--------+-------+----------+---------+---------+-------------+-------------+
+| shift | fast   | hold  | +0.022   | +0.013  | +0.022  | 76.4        | 0.6         |
++-------+--------+-------+----------+---------+---------+-------------+-------------+
+| bist  | slow   | setup | +0.497   | +0.497  | +0.497  | 69.5        | 1.1         |
++-------+--------+-------+----------+---------+---------+-------------+-------------+
+| bist  | slow   | hold  | +0.066   | +0.066  | +0.066  | 62.9        | 0.7         |
++-------+--------+-------+----------+---------+---------+-------------+-------------+
+| bist  | fast   | setup | +2.884   | +2.892  | +2.883  | 129.4       | 0.8         |
++-------+--------+-------+----------+---------+---------+-------------+-------------+
+| bist  | fast   | hold  | +0.022   | +0.013  | +0.022  | 76.4        | 0.7         |
++-------+--------+-------+----------+---------+---------+-------------+-------------+
+
+The residual of about 1 ps lies on port paths alone. The stage loads both
+corners in one session, where one reference register serves both, while the
+sign-off chooses one for each corner. The stage's hold margin of 0.01 ns covers
+it, and the stage also mends every endpoint that meets hold by less than that
+margin.
+
+The table of release 1.1 was fitted to run 7's extraction, whose minimum-RC
+capacitance was 0.786 of nominal, so its fast-corner values were about 11%
+low. The committed table is fitted to run 12's corrected extraction. The
+same scaling error was in the hand-off views of releases 1.0 and 1.1, so
+their minimum-RC SPEF and fast Liberty model were light by as much (the
+integration notes, Known Limitations).
+
+
+13.8 Spare cells
+----------------
+
+The base layers hold groups of spare cells, so that a logic fix after
+tape-out needs new metal masks only. The groups are created right after global
+placement and made legal with the other cells. Each group holds the cells
+listed below, chosen for the usual late fixes: an inverted or added term, a
+changed enable, a select and one or two new register bits.
+
++----------------------+-----------------------+-------+---------------------------------------+
+| Cell                 | Master                | Count | In the base                           |
++======================+=======================+=======+=======================================+
+| inverter             | ``sg13g2_inv_1``      | 2     | input tied low                        |
++----------------------+-----------------------+-------+---------------------------------------+
+| two-input NAND       | ``sg13g2_nand2_1``    | 2     | inputs tied low                       |
++----------------------+-----------------------+-------+---------------------------------------+
+| two-input NOR        | ``sg13g2_nor2_1``     | 2     | inputs tied low                       |
++----------------------+-----------------------+-------+---------------------------------------+
+| AND-OR-invert        | ``sg13g2_a21oi_1``    | 1     | inputs tied low                       |
++----------------------+-----------------------+-------+---------------------------------------+
+| OR-AND-invert        | ``sg13g2_o21ai_1``    | 1     | inputs tied low                       |
++----------------------+-----------------------+-------+---------------------------------------+
+| exclusive OR         | ``sg13g2_xor2_1``     | 1     | inputs tied low                       |
++----------------------+-----------------------+-------+---------------------------------------+
+| multiplexer          | ``sg13g2_mux2_1``     | 1     | inputs tied low                       |
++----------------------+-----------------------+-------+---------------------------------------+
+| buffer               | ``sg13g2_buf_2``      | 1     | input tied low                        |
++----------------------+-----------------------+-------+---------------------------------------+
+| clock gate           | ``sg13g2_slgcp_1``    | 1     | on the clk tree, enables tied low     |
++----------------------+-----------------------+-------+---------------------------------------+
+| flop                 | ``sg13g2_dfrbpq_1``   | 2     | behind the group's clock gate, data   |
+|                      |                       |       | and clear tied low                    |
++----------------------+-----------------------+-------+---------------------------------------+
+| antenna diode        | ``sg13g2_antennanp``  | 2     | unconnected                           |
++----------------------+-----------------------+-------+---------------------------------------+
+| tie-high             | ``sg13g2_tiehi``      | 1     | unconnected, a logic one for an ECO   |
++----------------------+-----------------------+-------+---------------------------------------+
+| tie-low              | ``sg13g2_tielo``      | 4     | eight tied inputs each at most        |
++----------------------+-----------------------+-------+---------------------------------------+
+
+The spare flops cost no clock power until they are used. Their clock gate
+holds its enable low, and an ECO that needs a flop moves that enable to the
+group's tie-high cell by metal. The gate itself is a clock pin of the tree,
+at about 1.7 uW on the workload. It is left out of the tree builder and hung
+on the nearest tree net with room under the fanout limit, so the tree and its
+balance are those of a tile without spares. Gates and ties carry
+``dont_touch``, so that repair neither sizes nor removes them. The flops and
+the clock gate do not, because the tree builder stops at a flop that it may
+not touch.
+
+Groups are placed by a fixed rule. The core is cut into tiles of 360 um, and
+every tile that holds at least 400 standard cells after global placement gets
+one group at the centre of its cells. The quarter of those tiles with the most
+control registers (every register of the core outside the register file, the
+header writer's data path and the rule data) gets a second group at the centre
+of those registers, since late fixes land mostly in control. On this tile the
+rule gives 18 groups, three of them for control. Their 252 gates and flops are
+0.97% of the 25,986 logic cells, within the usual 1%, and the 378 spare cells
+take 4,964 um2, 0.3% of the standard-cell area. A fix that needs more than one
+group's cells takes them from neighbouring groups, which lie at most about
+400 um apart.
