@@ -4,7 +4,10 @@
 
 ECO_CASE_DIR    ?= build/eco_cases
 ECO_CASE_SCRIPT ?= flow/eco.tcl
-ECO_SETUP_CUT   ?= 0.5
+# The clock is cut by the base's own setup slack at the slow corner, as the
+# flow's ECO stage read it, plus ECO_SETUP_MISS, so that the case misses by
+# that much whatever margin the flow kept.
+ECO_SETUP_MISS  ?= 0.15
 
 # The cases run side by side at a thread count of their own, which leaves
 # the stamps of the build at FLOW_THREADS untouched
@@ -57,7 +60,12 @@ ECO_SETUP_SDC = $(ECO_CASE_DIR)/setup/wombat_ppe_func.sdc
 eco-case-setup: $(PNR_DIR)/9_route_detail.odb constraints/wombat_ppe_func.sdc constraints/wombat_ppe_common.sdc
 	$(call eco_case_fresh,setup)
 	@cp constraints/wombat_ppe_common.sdc $(ECO_CASE_DIR)/setup/
-	@awk -v cut=$(ECO_SETUP_CUT) \
+	@slack=$$(awk '$$1 == "setup" && $$2 == "WNS" && $$4 == "slow" { print $$5; exit }' $(PNR_DIR)/reports/10_eco.rpt); \
+	expr "$$slack" : '[+-][0-9.]*$$' > /dev/null || \
+	    { echo "FAIL eco_case setup: no slow setup WNS in $(PNR_DIR)/reports/10_eco.rpt"; exit 1; }; \
+	cut=$$(awk -v slack=$$slack -v miss=$(ECO_SETUP_MISS) 'BEGIN { printf "%.3f", slack + miss }'); \
+	echo "setup slack of the base $$slack ns, clock cut by $$cut ns"; \
+	awk -v cut=$$cut \
 	    '$$1 == "create_clock" && $$3 == "clk" && $$4 == "-period" { $$5 = sprintf("%.3f", $$5 - cut); cut_done = 1 } \
 	     { print } END { exit !cut_done }' \
 	    constraints/wombat_ppe_func.sdc > $(ECO_SETUP_SDC) || \

@@ -87,7 +87,7 @@ FILL_BAD_LINES = 'setup -0.3000 ns in shift at the slow corner' \
                  'no slack for func fast filled' \
                  'unparsed line'
 
-fill-timing-bad:
+fill-timing-bad: fill-timing
 	@test -f $(FILL_DIR)/fill_timing.rpt || { echo "FAIL fill_timing: no run in $(FILL_DIR), make fill-timing first"; exit 1; }
 	@if $(FILL_REPORT) --slacks tests/cases/fill_slacks_bad.txt > $(FILL_DIR)/fill_timing_bad.rpt 2>&1; then \
 	    echo "fill_report passed tests/cases/fill_slacks_bad.txt"; exit 1; \

@@ -17,6 +17,11 @@ SIGNOFF_FLAGS ?=
 # database. Its constraints are judged by the early run.
 SKY130_CHECKS = lock,design,bench,coverage,mutants,size,gatesim,record
 
+# The own checks run side by side, each one's output kept together. The
+# tile's sign-off runs alone before them, since one of its mutant benches
+# takes most of the memory.
+SIGNOFF_JOBS ?= 4
+
 # Everything is rebuilt from the committed files. The command's verdicts and
 # the project's own checks are all run, so that one failure does not hide
 # another; the target fails if any of them failed.
@@ -28,8 +33,7 @@ signoff: fw synth gds views
 	    --out build/signoff/wombat_ppe_sky130 || status=1; \
 	$(SIGNOFF) run signoff/wombat_ppe_sky130.toml --early build/synth/sky130/wombat_ppe.v \
 	    --out build/signoff/wombat_ppe_sky130.early || status=1; \
-	$(MAKE) -k signoff-checks || status=1; \
-	$(MAKE) -j2 eco-cases || status=1; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target signoff-checks eco-cases || status=1; \
 	$(MAKE) --no-print-directory cell-kinds timing-excerpt repair-origin power-excerpt \
 	    repair-origin-bad power-excerpt-bad || status=1; \
 	exit $$status
@@ -47,6 +51,8 @@ signoff-checks: check-floorplan check-floorplan-bad \
                 route-load-ratio route-load-ratio-bad \
                 check-rst check-rst-bad \
                 antenna-strict antenna-strict-bad \
+                em-grid em-grid-bad em-signal em-signal-bad \
+                fill-timing fill-timing-bad \
                 port-table
 
 # ----------------------------------------------------------------------------
