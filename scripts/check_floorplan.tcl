@@ -449,18 +449,23 @@ if {$scan_report ne "" && [file exists $scan_report]} {
 verdict [expr {$chains_reported eq $target_chains}] scan_chains \
     "scan stage configured [expr {$chains_reported eq "" ? "no" : $chains_reported}] chains"
 
+# Spare flops are left off the chains. They hold no state until an ECO
+# uses them, and their clock gate is shut in every mode until then.
 set scan_flops 0
+set spare_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {[string match sg13g2_sdf* $name]} {
         incr scan_flops
+    } elseif {[string match sg13g2_df* $name] && [string match spare_*_flop_* [$inst getName]]} {
+        incr spare_flops
     } elseif {[string match sg13g2_df* $name]} {
         lappend plain_flops [$inst getName]
     }
 }
 verdict [expr {$scan_flops > 0 && [llength $plain_flops] == 0}] scan_flops \
-    "$scan_flops scan flops, flops without scan: [listed $plain_flops]"
+    "$scan_flops scan flops, $spare_flops spare flops, flops without scan: [listed $plain_flops]"
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]
