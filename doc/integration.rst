@@ -264,8 +264,11 @@ cycle, on the sustained workload, and ``make check-trace`` compares them.
 ----------------------
 
 The GDS and the three SPEF files are the only views whose format carries a
-date. Each takes the date of the commit that it is built from, in UTC, instead
-of the time of the run. In the GDS it is the modification and access time of
+date. Each takes, in UTC, the date of the last commit that changed an input of
+the build, instead of the time of the run. Commits that change only the run
+records (``runs/``), the documents (``doc/``) or the README leave that date
+alone, so the release commit, which adds the records of its own run, builds
+the same views as the commit that the run was made from. In the GDS it is the modification and access time of
 the library and of every structure, and in the SPEF it is the ``*DATE`` line of
 the header. ``SOURCE_DATE_EPOCH`` (seconds since 1970) replaces the commit date
 when it is set, and the build stops when neither is available. No view holds a
@@ -273,14 +276,16 @@ path of the build, so a rebuild of one commit reproduces every view byte for
 byte.
 
 ``make manifest`` records the date of each dated view in the column
-``source_date_epoch``, which is empty for the other views. A release's views
-are compared with its manifest as follows:
+``source_date_epoch``, which is empty for the other views. The views of release
+1.2 are compared with its manifest as follows:
 
-1. Check out the release and build the views at the manifest's date with
-   ``make views SOURCE_DATE_EPOCH=<source_date_epoch>``. The date must be given
-   because the manifest is committed after its views were built, so it carries
-   the date of an earlier commit.
-2. Run ``make check-manifest MANIFEST=runs/manifest_<release>.csv``.
+1. Check out the release commit and build the views with ``make views`` (or
+   ``make signoff``). No date is set by hand.
+2. Run ``make check-manifest MANIFEST=runs/manifest_1.2.csv``.
+
+Release 1.1 took the date of the commit itself, so its views match
+``runs/manifest_1.1.csv`` only when they are built with
+``SOURCE_DATE_EPOCH`` set to the manifest's ``source_date_epoch``.
 
 The check passes when every view of the manifest is built with its size and
 SHA-256 and no other view is built. It builds nothing itself, so a view that

@@ -1119,10 +1119,10 @@ The repair margins follow from the ratios that remain. They are listed below.
 |                              |         | nets at half their capacitance limit or     |
 |                              |         | more                                        |
 +------------------------------+---------+---------------------------------------------+
-| setup, after the clock tree  | 0.65 ns | the 0.35 ns slack target at sign-off,       |
+| setup, after the clock tree  | 0.40 ns | the 0.35 ns slack target at sign-off and    |
 | and at global route          |         | 0.05 ns for the flow reading above the      |
-|                              |         | extracted slack and 0.25 ns for the chip's  |
-|                              |         | metal fill over the tile (13.10)            |
+|                              |         | extracted slack; the chip's fill is kept    |
+|                              |         | off the critical wires instead (13.10)      |
 +------------------------------+---------+---------------------------------------------+
 | hold, after the clock tree   | 0.03 ns | unchanged; the ECO stage mends what remains |
 | and at global route          |         |                                             |

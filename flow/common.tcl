@@ -142,11 +142,12 @@ set balance_pitch  4.0
 set balance_offset 12.0
 set tree_balance_tolerance 0.05
 
-# Repair aims at the sign-off target of 0.35 ns, the 0.05 ns by which the
-# flow's setup slack may read above the ECO stage's extracted figure, and
-# the 0.25 ns that the chip's metal fill over the tile takes from the worst
-# path at the slow corner (grounded fill at the density rules, run 10).
-set setup_margin 0.65
+# Repair aims at the sign-off target of 0.35 ns and the 0.05 ns by which
+# the flow's setup slack may read above the ECO stage's extracted figure.
+# The chip's metal fill is kept off the critical wires by no-fill markers in
+# the GDS, not by margin: at 0.65 ns, repair after the tree strung 45
+# buffers on one path that it could not meet and left it at -0.65 ns (run 13).
+set setup_margin 0.40
 set hold_margin  0.03
 
 # ----------------------------------------------------------------------------
