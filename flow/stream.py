@@ -6,10 +6,12 @@ import os
 import struct
 import sys
 import time
+import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
 def_file, gds_file = sys.argv[1], sys.argv[2]
+guard_file = sys.argv[3] if len(sys.argv) > 3 else None
 design = "wombat_ppe"
 
 epoch = os.environ.get("SOURCE_DATE_EPOCH", "")
@@ -66,6 +68,52 @@ final = db.Layout()
 final.dbu = layout.dbu
 final_top = final.create_cell(design)
 final_top.copy_tree(top)
+
+# ----------------------------------------------------------------------------
+#  Fill exclusion
+# ----------------------------------------------------------------------------
+# The chip's filler leaves out every MetalN.nofill and TopMetal1.nofill
+# shape, so the guard around the critical wires is drawn on those layers,
+# with the numbers of the kit's own layer table. TopMetal2 is the chip's.
+guard_layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+guard = {name: db.Region() for name in guard_layers}
+guard_nets = None
+if guard_file:
+    kit_layers = {}
+    table = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout", "tech", "sg13g2.lyp")
+    for entry in ElementTree.parse(table).getroot().iter("properties"):
+        name, source = entry.findtext("name"), entry.findtext("source")
+        if name and source:
+            kit_layers[name] = source.split("@")[0]
+
+    units = None
+    line = ""
+    with open(guard_file) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#") or words[0] in ("die", "net", "end"):
+                continue
+            if words[0] == "units" and len(words) == 2:
+                units = int(words[1])
+            elif words[0] == "nets" and len(words) == 2:
+                guard_nets = int(words[1])
+            elif words[0] in guard and len(words) == 5 and all(word.lstrip("-").isdigit() for word in words[1:]):
+                guard[words[0]].insert(db.Box(*(int(word) for word in words[1:])))
+            else:
+                failures.append(f"{guard_file}:{number}: unknown line '{line.strip()}'")
+    if units is None or guard_nets is None or not line.startswith("end"):
+        failures.append(f"{guard_file} has no units or nets line, or no end")
+    elif abs(units * layout.dbu - 1.0) > 1e-9:
+        failures.append(f"{guard_file} in units of 1/{units} um against the layout's {layout.dbu} um")
+
+    for name in guard_layers:
+        marker = f"{name}.nofill"
+        if marker not in kit_layers:
+            failures.append(f"no {marker} in the kit's layer table")
+            continue
+        layer, datatype = (int(word) for word in kit_layers[marker].split("/"))
+        guard[name].merge()
+        final_top.shapes(final.layer(layer, datatype)).insert(guard[name])
 
 # ----------------------------------------------------------------------------
 #  Checks
@@ -186,6 +234,10 @@ print(f"{'DEF vias':<20} {def_vias}")
 print(f"{'GDS vias':<20} {gds_vias}")
 for name, count in via_counts.items():
     print(f"{name + ' shapes':<20} {count}")
+if guard_file:
+    print(f"{'guarded nets':<20} {guard_nets}")
+    for name in guard_layers:
+        print(f"{name + '.nofill':<20} {guard[name].count()} polygons, {guard[name].area() * layout.dbu ** 2:.0f} um2")
 for failure in failures:
     print(f"FAIL {failure}")
 sys.exit(1 if failures else 0)

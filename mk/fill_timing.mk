@@ -10,16 +10,18 @@ FILL_THREADS   ?= 4
 FILL_SETUP_MIN ?= 0.35
 FILL_HOLD_MIN  ?= 0.0
 
-# Left empty, the kit filler's own spacing between fill shapes holds. A
-# smaller value fills more densely, for a study of denser chip fill.
-FILL_SPACE     ?=
+# The filler's own spacing leaves Metal2 to Metal5 under the kit's density
+# minimum of 25% in a window and 35% over the die. Fill is therefore placed
+# 0.6 um apart, dense enough to meet both, as the chip will need. Left
+# empty, the filler's spacing holds.
+FILL_SPACE     ?= 0.6
 
-# Nets named in FILL_GUARD_NETS keep fill FILL_GUARD_HALO microns away.
-# make fill-guard-nets lists those of the setup paths under FILL_GUARD_SLACK
-# at the slow corner without fill.
-FILL_GUARD_DIR   ?= build/fill_guard
-FILL_GUARD_SLACK ?= 0.75
-FILL_GUARD_NETS  ?=
+# The fill guard of the stream, which the chip's filler keeps clear. The
+# bound is the slow-corner target of 0.35 ns plus the largest loss of one
+# endpoint under 0.6 um fill (0.60 ns, release 1.1's database). Left empty,
+# the tile is filled without a guard.
+FILL_GUARD       ?= $(PNR_DIR)/fill_guard.txt
+FILL_GUARD_SLACK ?= 0.95
 FILL_GUARD_HALO  ?= 2.0
 
 FILL_MODES     = func shift bist
@@ -31,12 +33,15 @@ FILL_KIT_MACROS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/macros
 FILL_REPORT = $(PYTHON) scripts/fill_report.py --work $(FILL_DIR) --source "$(FILL_SOURCE)" \
               --setup-min $(FILL_SETUP_MIN) --hold-min $(FILL_HOLD_MIN)
 
-.PHONY: fill-timing fill-timing-bad fill-guard-nets
+.PHONY: fill-timing fill-timing-bad fill-guard fill-guard-bad
 
-# The database and GDS are no prerequisites, so the check never starts the
-# flow. Every step reruns from them, and build/pnr is only read.
+# The database, GDS and guard are no prerequisites, so the check never
+# starts the flow. Every step reruns from them, and build/pnr is only read.
+# A guard made from another database is refused.
 fill-timing:
-	@for input in $(FILL_DB) $(FILL_GDS); do test -f $$input || { echo "FAIL fill_timing: no $$input"; exit 1; }; done
+	@for input in $(FILL_DB) $(FILL_GDS) $(FILL_GUARD); do test -f $$input || { echo "FAIL fill_timing: no $$input"; exit 1; }; done
+	@$(if $(FILL_GUARD),grep -q "sha1 $$(sha1sum < $(FILL_DB) | cut -c1-40)" $(FILL_GUARD) || \
+	    { echo "FAIL fill_timing: $(FILL_GUARD) was not made from $(FILL_DB)"; exit 1; })
 	@rm -rf $(FILL_DIR)
 	@mkdir -p $(FILL_DIR)/timing
 
@@ -47,13 +52,13 @@ fill-timing:
 	cp $(FILL_DB) $(FILL_DIR)/plain.odb
 	FILL_PLAIN=$(FILL_DIR)/plain.odb FILL_RULES=$(FILL_DIR)/fill_rules.json \
 	FILL_SHAPES=$(FILL_DIR)/fill_shapes.txt FILL_FILLED=$(FILL_DIR)/filled.odb \
-	FILL_GUARD_NETS=$(FILL_GUARD_NETS) FILL_GUARD_HALO=$(FILL_GUARD_HALO) \
+	FILL_GUARD=$(FILL_GUARD) \
 	$(OPENROAD) -no_init -exit -threads $(FILL_THREADS) -log $(FILL_DIR)/fill_tile.log scripts/fill_tile.tcl \
 	    > $(FILL_DIR)/fill_tile.out 2>&1 || { tail -20 $(FILL_DIR)/fill_tile.out; exit 1; }
 	@grep 'FLW-018[126]' $(FILL_DIR)/fill_tile.log
 
 # Density, and both copies extracted, one thread each
-	@( $(PYTHON) scripts/fill_density.py --gds $(FILL_GDS) --shapes $(FILL_DIR)/fill_shapes.txt \
+	@( $(PYTHON) scripts/fill_density.py --gds $(FILL_GDS) --shapes $(FILL_DIR)/fill_shapes.txt $(if $(FILL_GUARD),--guard $(FILL_GUARD)) \
 	    --source "$(FILL_SOURCE)" > $(FILL_DIR)/density.rpt 2> $(FILL_DIR)/density.log ) & density=$$!; \
 	for variant in plain filled; do \
 	    ( FILL_DB=$(FILL_DIR)/$$variant.odb FILL_SPEF=$(FILL_DIR)/$$variant \
@@ -102,23 +107,26 @@ fill-timing-bad: fill-timing
 	@echo "fill_report refused tests/cases/fill_slacks_bad.txt, as it must"
 
 # ----------------------------------------------------------------------------
-#  Nets to keep fill away from
+#  Fill guard of the stream
 # ----------------------------------------------------------------------------
-fill-guard-nets:
-	@test -f $(FILL_DB) || { echo "FAIL fill_guard: no $(FILL_DB)"; exit 1; }
-	@rm -rf $(FILL_GUARD_DIR)
-	@mkdir -p $(FILL_GUARD_DIR)
-	cp $(FILL_DB) $(FILL_GUARD_DIR)/plain.odb
-	FILL_DB=$(FILL_GUARD_DIR)/plain.odb FILL_SPEF=$(FILL_GUARD_DIR)/plain \
-	$(OPENROAD) -no_init -exit -threads 1 -log $(FILL_GUARD_DIR)/extract.log scripts/fill_extract.tcl \
-	    > $(FILL_GUARD_DIR)/extract.out 2>&1 || { tail -20 $(FILL_GUARD_DIR)/extract.out; exit 1; }
-	echo "$(FILL_MODES)" | xargs -n 1 -P $(words $(FILL_MODES)) sh -c \
-	    'FILL_MODE=$$0 FILL_CORNER=slow FILL_VARIANT=plain FILL_DB=$(FILL_GUARD_DIR)/plain.odb \
-	     FILL_SPEF=$(FILL_GUARD_DIR)/plain_slow.spef FILL_SDC=constraints/wombat_ppe_$$0.sdc \
-	     FILL_OUTPUT=$(FILL_GUARD_DIR)/$$0 FILL_GUARD_SLACK=$(FILL_GUARD_SLACK) \
-	     $(OPENROAD) -no_init -exit -threads 1 -log $(FILL_GUARD_DIR)/$$0.log scripts/fill_timing.tcl \
-	         > $(FILL_GUARD_DIR)/$$0.out 2>&1 || { echo "FAIL fill_guard: session $$0 stopped"; exit 1; }'
-	@for mode in $(FILL_MODES); do grep -q '^end$$' $(FILL_GUARD_DIR)/$$mode.nets || { echo "FAIL fill_guard: $$mode ends early"; exit 1; }; done
-	@grep -h '^guard_paths' $(FILL_GUARD_DIR)/*.nets
-	@cat $(FILL_GUARD_DIR)/*.guard | sort -u | { grep . || true; } > $(FILL_GUARD_DIR)/guard_nets.txt
-	@echo "$$(wc -l < $(FILL_GUARD_DIR)/guard_nets.txt) nets on setup paths under $(FILL_GUARD_SLACK) ns in $(FILL_GUARD_DIR)/guard_nets.txt"
+fill-guard: $(PNR_DIR)/fill_guard.txt
+
+# A guard with a shape on TopMetal2, a short line and no end line must be
+# refused by the stream for each of them and for nothing else.
+FILL_GUARD_BAD_LINES = "unknown line 'TopMetal2 " "unknown line 'Metal4 100000 100000'" "no units or nets line, or no end"
+
+fill-guard-bad:
+	@test -f $(PNR_DIR)/final.def || { echo "FAIL fill_guard: no $(PNR_DIR)/final.def"; exit 1; }
+	@mkdir -p $(FILL_DIR)
+	@if SOURCE_DATE_EPOCH=0 $(PYTHON) flow/stream.py $(PNR_DIR)/final.def $(FILL_DIR)/guard_bad.gds tests/cases/fill_guard_bad.txt \
+	        > $(FILL_DIR)/guard_bad.rpt 2> $(FILL_DIR)/guard_bad.log; then \
+	    echo "stream.py passed tests/cases/fill_guard_bad.txt"; exit 1; \
+	fi
+	@grep '^FAIL' $(FILL_DIR)/guard_bad.rpt
+	@for line in $(FILL_GUARD_BAD_LINES); do \
+	    grep '^FAIL' $(FILL_DIR)/guard_bad.rpt | grep -q -F "$$line" || { echo "stream.py did not refuse: $$line"; exit 1; }; \
+	done
+	@test "$$(grep -c '^FAIL' $(FILL_DIR)/guard_bad.rpt)" = 3 || \
+	    { echo "stream.py refused tests/cases/fill_guard_bad.txt for another reason as well"; exit 1; }
+	@rm -f $(FILL_DIR)/guard_bad.gds
+	@echo "stream.py refused tests/cases/fill_guard_bad.txt, as it must"

@@ -108,12 +108,62 @@ $(PNR_FINAL): $(PNR_DIR)/11_fill.odb
 
 # The stream fails on an empty cell, a lost via or a pin without its shape
 # and label. The library and every cell take the commit date.
-$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/stream.py $(PNR_DIR)/source_date
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/stream.py $(PNR_DIR)/fill_guard.txt $(PNR_DIR)/source_date
+	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
 	SOURCE_DATE_EPOCH=$(SOURCE_DATE_EPOCH) \
-	$(PYTHON) flow/stream.py $(PNR_DIR)/final.def $(PNR_DIR)/final_partial.gds > $(PNR_DIR)/reports/11_stream.rpt 2> $(PNR_DIR)/logs/stream.log \
+	$(PYTHON) flow/stream.py $(PNR_DIR)/final.def $(PNR_DIR)/final_partial.gds $(PNR_DIR)/fill_guard.txt \
+	    > $(PNR_DIR)/reports/11_stream.rpt 2> $(PNR_DIR)/logs/stream.log \
 	    || { cat $(PNR_DIR)/reports/11_stream.rpt; exit 1; }
 	@mv $(PNR_DIR)/final_partial.gds $@
 	@cat $(PNR_DIR)/reports/11_stream.rpt
+
+# ----------------------------------------------------------------------------
+#  Fill guard
+# ----------------------------------------------------------------------------
+# The chip fills over the tile at a density that costs the long setup paths
+# more than their slack, so the stream draws fill exclusion around the wires
+# of the nets on setup paths under FILL_GUARD_SLACK at the slow corner, from
+# the flow's own extraction of the final database.
+FILL_GUARD_WORK = $(PNR_DIR)/fill_guard
+
+$(PNR_DIR)/fill_guard.sha1: $(PNR_DIR)/final.odb pnr-inputs
+	@{ $(OPENROAD) -version; \
+	   echo "slack $(FILL_GUARD_SLACK) halo $(FILL_GUARD_HALO) modes $(FILL_MODES)"; \
+	   sha1sum scripts/fill_guard.tcl scripts/fill_extract.tcl scripts/fill_timing.tcl flow/common.tcl flow/rc_table.tcl \
+	       $(PNR_SDC_ALL) $(PNR_DIR)/final.odb; \
+	 } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PNR_DIR)/fill_guard.txt: $(PNR_DIR)/fill_guard.sha1
+	@rm -rf $(FILL_GUARD_WORK)
+	@mkdir -p $(FILL_GUARD_WORK)
+	cp $(PNR_DIR)/final.odb $(FILL_GUARD_WORK)/plain.odb
+	FILL_DB=$(FILL_GUARD_WORK)/plain.odb FILL_SPEF=$(FILL_GUARD_WORK)/plain \
+	$(OPENROAD) -no_init -exit -threads 1 -log $(FILL_GUARD_WORK)/extract.log scripts/fill_extract.tcl \
+	    > $(FILL_GUARD_WORK)/extract.out 2>&1 || { tail -20 $(FILL_GUARD_WORK)/extract.out; exit 1; }
+
+# Timing and nets of each mode, one thread each
+	echo "$(FILL_MODES)" | xargs -n 1 -P $(words $(FILL_MODES)) sh -c \
+	    'FILL_MODE=$$0 FILL_CORNER=slow FILL_VARIANT=plain FILL_DB=$(FILL_GUARD_WORK)/plain.odb \
+	     FILL_SPEF=$(FILL_GUARD_WORK)/plain_slow.spef FILL_SDC=constraints/wombat_ppe_$$0.sdc \
+	     FILL_OUTPUT=$(FILL_GUARD_WORK)/$$0 FILL_GUARD_SLACK=$(FILL_GUARD_SLACK) \
+	     $(OPENROAD) -no_init -exit -threads 1 -log $(FILL_GUARD_WORK)/$$0.log scripts/fill_timing.tcl \
+	         > $(FILL_GUARD_WORK)/$$0.out 2>&1 || { echo "FAIL fill_guard: session $$0 stopped"; exit 1; }'
+	@for mode in $(FILL_MODES); do \
+	    grep -q '^end$$' $(FILL_GUARD_WORK)/$$mode.nets && test -f $(FILL_GUARD_WORK)/$$mode.guard || \
+	        { echo "FAIL fill_guard: $$mode ends early"; exit 1; }; \
+	done
+	@grep -H '^guard_paths' $(FILL_GUARD_WORK)/*.nets
+
+# Wires of those nets, grown by the halo
+	FILL_DB=$(PNR_DIR)/final.odb FILL_GUARD_LISTS="$(addprefix $(FILL_GUARD_WORK)/,$(addsuffix .guard,$(FILL_MODES)))" \
+	FILL_GUARD_OUTPUT=$(FILL_GUARD_WORK)/fill_guard.txt FILL_GUARD_HALO=$(FILL_GUARD_HALO) \
+	FILL_GUARD_SLACK=$(FILL_GUARD_SLACK) FILL_GUARD_MODES="$(FILL_MODES)" \
+	FILL_GUARD_SOURCE="final.odb sha1 $$(sha1sum < $(PNR_DIR)/final.odb | cut -c1-40)" \
+	$(OPENROAD) -no_init -exit -threads 1 -log $(FILL_GUARD_WORK)/fill_guard.log scripts/fill_guard.tcl \
+	    > $(FILL_GUARD_WORK)/fill_guard.out 2>&1 || { tail -20 $(FILL_GUARD_WORK)/fill_guard.out; exit 1; }
+	@grep 'FLW-0192' $(FILL_GUARD_WORK)/fill_guard.log
+	@cp $(FILL_GUARD_WORK)/fill_guard.txt $@
 
 # ----------------------------------------------------------------------------
 #  Wire parasitics against the sign-off extraction

@@ -52,7 +52,7 @@ signoff-checks: check-floorplan check-floorplan-bad \
                 check-rst check-rst-bad \
                 antenna-strict antenna-strict-bad \
                 em-grid em-grid-bad em-signal em-signal-bad \
-                fill-timing fill-timing-bad \
+                fill-timing fill-timing-bad fill-guard-bad \
                 port-table
 
 # ----------------------------------------------------------------------------

@@ -10,6 +10,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--gds", required=True, help="the tile's GDS, without fill")
 parser.add_argument("--shapes", required=True, help="fill shapes written by fill_tile.tcl")
 parser.add_argument("--source", required=True, help="run and database that the GDS comes from")
+parser.add_argument("--guard", help="fill guard that the stream draws as nofill")
 args = parser.parse_args()
 
 # Drawn layer numbers, and the kit's density rules (global and per window)
@@ -49,6 +50,25 @@ with open(args.shapes) as handle:
                 failures.append(f"{args.shapes}:{number}: unknown line '{line.strip()}'")
         except ValueError:
             failures.append(f"{args.shapes}:{number}: unreadable line '{line.strip()}'")
+guard = {name: db.Region() for name in layers}
+if args.guard:
+    ended = False
+    with open(args.guard) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#") or words[0] in ("units", "die", "nets", "net"):
+                continue
+            if words[0] == "end":
+                ended = True
+            elif words[0] in guard and len(words) == 5:
+                guard[words[0]].insert(db.Box(*(int(word) for word in words[1:])))
+            else:
+                failures.append(f"{args.guard}:{number}: unknown line '{line.strip()}'")
+    if not ended:
+        failures.append(f"{args.guard} ends early")
+    for region in guard.values():
+        region.merge()
+
 if units is None or die is None or keepout is None:
     failures.append(f"{args.shapes}: no units, die or keepout line")
 if failures:
@@ -89,8 +109,10 @@ windows = [db.Box(x, y, min(x + size, die[2]), min(y + size, die[3]))
 print(f"# fill_density.py on {args.source}")
 print(f"die {die_area:.1f} um2, keep-out {keepout_box.area() / units ** 2:.1f} um2 left without fill, "
       f"{len(windows)} windows of {window:g} um at a {step:g} um step (clipped to the die)")
+if args.guard:
+    print(f"fill kept clear of the guard in {args.guard}")
 print()
-print(f"{'layer':<10} {'fill shapes':>11} {'fill um2':>11} {'global':>8} {'filled':>8} "
+print(f"{'layer':<10} {'guard um2':>10} {'fill shapes':>11} {'fill um2':>11} {'global':>8} {'filled':>8} "
       f"{'window min':>11} {'filled':>8} {'window max':>11} {'filled':>8}  kit rule (global, window)")
 
 for name, number in layers.items():
@@ -107,6 +129,8 @@ for name, number in layers.items():
     overlap = (drawn & fill[name]).area() / units ** 2
     if overlap > 0:
         failures.append(f"{overlap:.3f} um2 of {name} fill overlaps the layout")
+    if (fill[name] & guard[name]).area() > 0:
+        failures.append(f"{name} fill inside the guard")
     in_keepout = (fill[name] & db.Region(keepout_box)).area()
     if in_keepout > 0:
         failures.append(f"{name} fill in the keep-out")
@@ -121,7 +145,7 @@ for name, number in layers.items():
     low, high, window_low, window_high = limits[name]
     rule = f"{low:.0%} to {high:.0%}"
     rule += f", {window_low:.0%} to {window_high:.0%}" if window_low is not None else ", none"
-    print(f"{name:<10} {fill[name].count():>11} {fill[name].area() / units ** 2:>11.0f} "
+    print(f"{name:<10} {guard[name].area() / units ** 2:>10.0f} {fill[name].count():>11} {fill[name].area() / units ** 2:>11.0f} "
           f"{plain_total:>8.1%} {fill_total:>8.1%} {plain_min:>11.1%} {fill_min:>8.1%} "
           f"{plain_max:>11.1%} {fill_max:>8.1%}  {rule}")
     print(f"density {name} {fill_total:.4f} {fill_min:.4f} {fill_max:.4f}", file=sys.stderr)

@@ -27,37 +27,12 @@ foreach fill [$block getFills] {
 utl::info FLW 181 "$removed fill shapes removed from the keep-out"
 
 # ----------------------------------------------------------------------------
-#  Guarded nets
+#  Fill guard
 # ----------------------------------------------------------------------------
-# Nets listed in FILL_GUARD_NETS keep fill at FILL_GUARD_HALO microns on
-# their own layer and the layers next to it, as fill exclusion drawn around
-# their wires would keep the chip's filler away.
-proc wire_segments {net} {
-    set segments {}
-    set decoder [odb::dbWireDecoder]
-    $decoder begin [$net getWire]
-    set last {}
-    while {[set code [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-        if {$code in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
-            set last {}
-        } elseif {$code in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
-            set layer [[$decoder getLayer] getName]
-            set point [lrange [$decoder getPoint] 0 1]
-            if {[llength $last] == 3 && [lindex $last 0] eq $layer} {
-                lassign $last - x0 y0
-                lassign $point x1 y1
-                lappend segments [list $layer [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] \
-                    [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
-            }
-            set last [list $layer {*}$point]
-        }
-    }
-    return $segments
-}
-
-if {[info exists ::env(FILL_GUARD_NETS)] && $::env(FILL_GUARD_NETS) ne ""} {
-    set stack {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
-    set halo [ord::microns_to_dbu $::env(FILL_GUARD_HALO)]
+# The chip's filler keeps clear of the nofill shapes that the stream draws,
+# so every fill shape that reaches into a rectangle of the same list on its
+# own layer is removed.
+if {[info exists ::env(FILL_GUARD)] && $::env(FILL_GUARD) ne ""} {
     set bucket [ord::microns_to_dbu 20]
     set grid {}
     foreach fill [$block getFills] {
@@ -70,49 +45,48 @@ if {[info exists ::env(FILL_GUARD_NETS)] && $::env(FILL_GUARD_NETS) ne ""} {
         }
     }
 
-    set handle [open $::env(FILL_GUARD_NETS)]
-    set names [lsort -unique [regexp -all -inline {\S+} [read $handle]]]
-    close $handle
     set gone {}
-    set guarded 0
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    set rectangles 0
+    set ended 0
+    set handle [open $::env(FILL_GUARD)]
+    while {[gets $handle line] >= 0} {
+        set words [regexp -all -inline {\S+} $line]
+        switch -glob -- [lindex $words 0] {
+            "" - "#*" - units - die - nets - net {
+                continue
+            }
+            end {
+                set ended 1
+                continue
+            }
         }
-        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-            utl::warn FLW 185 "guarded net $name has no wire"
-            continue
+        if {[llength $words] != 5 || [lindex $words 0] ni {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}} {
+            utl::error FLW 185 "unknown line in $::env(FILL_GUARD): $line"
         }
-        incr guarded
-        foreach segment [wire_segments $net] {
-            lassign $segment layer x0 y0 x1 y1
-            set level [lsearch $stack $layer]
-            set x0 [expr {$x0 - $halo}]
-            set y0 [expr {$y0 - $halo}]
-            set x1 [expr {$x1 + $halo}]
-            set y1 [expr {$y1 + $halo}]
-            foreach near [lrange $stack [expr {max(0, $level - 1)}] [expr {$level + 1}]] {
-                for {set x [expr {$x0 / $bucket}]} {$x <= $x1 / $bucket} {incr x} {
-                    for {set y [expr {$y0 / $bucket}]} {$y <= $y1 / $bucket} {incr y} {
-                        if {![dict exists $grid "$near $x $y"]} {
-                            continue
-                        }
-                        foreach fill [dict get $grid "$near $x $y"] {
-                            set box [$fill getRect]
-                            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-                                dict set gone $fill 1
-                            }
-                        }
+        lassign $words layer x0 y0 x1 y1
+        incr rectangles
+        for {set x [expr {$x0 / $bucket}]} {$x <= $x1 / $bucket} {incr x} {
+            for {set y [expr {$y0 / $bucket}]} {$y <= $y1 / $bucket} {incr y} {
+                if {![dict exists $grid "$layer $x $y"]} {
+                    continue
+                }
+                foreach fill [dict get $grid "$layer $x $y"] {
+                    set box [$fill getRect]
+                    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                        dict set gone $fill 1
                     }
                 }
             }
         }
     }
+    close $handle
+    if {!$ended} {
+        utl::error FLW 187 "$::env(FILL_GUARD) ends early"
+    }
     foreach fill [dict keys $gone] {
         odb::dbFill_destroy $fill
     }
-    utl::info FLW 186 "[dict size $gone] fill shapes removed around $guarded guarded nets"
+    utl::info FLW 186 "[dict size $gone] fill shapes removed under $rectangles guard rectangles"
 }
 
 # ----------------------------------------------------------------------------
