@@ -305,6 +305,53 @@ proc check_grid {args} {
     }
 }
 
+# Setup repair can string dozens of rebuffer cells in series on a short net
+# that it then fails to meet (47 on one path of run 13, which read -0.65 ns
+# once they were legal). Such chains are taken out again, and the path is
+# repaired by sizing alone.
+set rebuffer_chain_limit 4
+
+proc remove_rebuffer_chains {} {
+    set block [ord::get_db_block]
+    set chains {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]]} {
+            continue
+        }
+        set input [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$input ne "NULL" && [string match rebuffer* [[$input getInst] getName]]} {
+            continue
+        }
+
+        # Follow the chain from its first buffer
+        set chain [list [$inst getName]]
+        set current $inst
+        while 1 {
+            set loads {}
+            foreach iterm [[[$current findITerm X] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            if {[llength $loads] != 1 || ![string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
+                break
+            }
+            set current [[lindex $loads 0] getInst]
+            lappend chain [$current getName]
+        }
+        if {[llength $chain] >= $::rebuffer_chain_limit} {
+            lappend chains $chain
+        }
+    }
+
+    set names [concat {*}$chains]
+    utl::info FLW 136 "[llength $chains] rebuffer chains of $::rebuffer_chain_limit or more, [llength $names] buffers removed"
+    if {[llength $names] > 0} {
+        remove_buffers {*}$names
+    }
+    return [llength $names]
+}
+
 # Scan data and enable pins stay open until the chains are stitched, so
 # they are counted apart from the other unconstrained endpoints.
 proc unconstrained_endpoints {} {

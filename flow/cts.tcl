@@ -340,6 +340,10 @@ shift_paths_timed
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+if {[remove_rebuffer_chains] > 0} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

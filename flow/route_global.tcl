@@ -45,6 +45,9 @@ tee -append -file $reports/8_worst_paths.rpt -quiet \
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $setup_margin
+if {[remove_rebuffer_chains] > 0} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering
+}
 repair_timing -hold -hold_margin $hold_margin
 place_macro_diodes $reports/8_macro_diodes_repair.rpt
 detailed_placement
