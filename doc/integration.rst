@@ -112,6 +112,27 @@ there. Signals are routed on Metal2 to Metal5 and the supply straps are on
 TopMetal1. The abstract obstructs Metal1 to TopMetal1 over the rest of the tile.
 TopMetal2 is left wholly to the chip.
 
+5.1 Metal Fill over the Tile
+----------------------------
+
+The tile's GDS carries no metal fill. The chip fills over the tile, as over the
+rest of its area, with the kit's metal filler, and must meet the kit's density
+rules there (at least 35% of each metal over the die and 25% in every window
+of 800 um). At the kit filler's own spacing the tile stays under those
+minimums, so the chip must fill more densely over it. The tile was measured
+with fill at 0.6 um between shapes, which meets them.
+
+Fill adds capacitance to the long wires that end at the memory inputs, and
+the densest fill took 0.24 ns of setup from the worst path at the slow corner
+(run 10). The GDS therefore carries no-fill markers (``MetalN.nofill`` and
+``TopMetal1.nofill``, datatype 23, which the kit's filler keeps out of) 2 um
+around every wire of the nets on setup paths that meet the slow corner by less
+than 0.95 ns, on the wire's own layer and the layers next to it. The chip's
+filler must honour them. Nothing is marked on TopMetal2, which is the chip's
+own layer, and the keep-out takes no fill from the tile's side.
+
+@FILL_TABLES@
+
 6 Supply
 ========
 
