@@ -256,13 +256,17 @@ foreach corner $corners {
     }
 }
 
-if {$design_violations + $setup_violations + $hold_violations + $hold_short == 0} {
+# The slow corner is also held to the release's setup target, by sizing
+# alone, since the flow's margin reads the routed slack only roughly.
+set setup_short [expr {[dict get $before slow setup_wns] < $eco_setup_target}]
+
+if {$design_violations + $setup_violations + $hold_violations + $hold_short + $setup_short == 0} {
     utl::info FLW 120 "no violation at the sign-off parasitics, the routed database is kept as it is"
     save_stage 10_eco
     finish_stage "[table_text [list before $before]]\n\nnothing to repair, no reroute"
     exit
 }
-utl::info FLW 122 "to repair: $design_violations slew, capacitance and fanout pins, $setup_violations setup and $hold_violations hold endpoints[expr {$hold_short ? ", hold under the margin" : ""}]"
+utl::info FLW 122 "to repair: $design_violations slew, capacitance and fanout pins, $setup_violations setup and $hold_violations hold endpoints[expr {$hold_short ? ", hold under the margin" : ""}][expr {$setup_short ? ", setup under the target" : ""}]"
 
 # ----------------------------------------------------------------------------
 #  Repair
@@ -326,8 +330,9 @@ if {$design_violations > 0} {
 # Buffer removal is left out, because the resizer of this OpenROAD build
 # crashes estimating the slews after a removal (Resizer::stitchTrees) when
 # placement estimates stand in for parasitics.
-if {$setup_violations > 0} {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_buffering -skip_gate_cloning
+if {$setup_violations > 0 || $setup_short} {
+    repair_timing -setup -setup_margin [expr {$eco_setup_target + $eco_setup_margin}] \
+        -skip_buffer_removal -skip_buffering -skip_gate_cloning
     if {[sta::worst_slack -max] < 0} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
     }
