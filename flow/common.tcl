@@ -187,7 +187,6 @@ set rc_scale(fast)   0.88
 set eco_slew_margin  5
 set eco_cap_margin   5
 set eco_setup_margin 0.02
-set eco_setup_target 0.35
 set eco_hold_margin  0.01
 set eco_hold_cell    sg13g2_dlygate4sd3_1
 set eco_slew_buffer  sg13g2_buf_4

@@ -258,6 +258,7 @@ foreach corner $corners {
 
 # The slow corner is also held to the release's setup target, by sizing
 # alone, since the flow's margin reads the routed slack only roughly.
+set eco_setup_target 0.35
 set setup_short [expr {[dict get $before slow setup_wns] < $eco_setup_target}]
 
 if {$design_violations + $setup_violations + $hold_violations + $hold_short + $setup_short == 0} {
