@@ -150,6 +150,32 @@ length. The chip's drop to the tile's pins comes on top of this, because the two
 levels are in series, so the chip grid must hold its drop to the tile within the
 share of the chip's budget that is left after the tile's 2%.
 
+6.1 Current Density
+-------------------
+
+The tile's supply grid, clock nets and busiest signal nets stay within the
+direct-current limits of the technology LEF at the fast corner on the
+sustained workload (Wombat-PPE specification, section 12.4). These limits hold for a failure
+rate below 0.01% after 11 years at 105 C. Above a junction temperature of
+105 C the chip must derate them by the foundry's figures, which the open kit
+does not give.
+
+Each TopMetal1 strap delivers at most 3.37 mA at the fast corner, so a single
+TopVia2 cut (10 mA) from the chip's TopMetal2 is enough for each strap, and a
+strap fed at one end only stays at a tenth of its limit.
+
+The kit's views give only a direct-current figure for each layer and cut. A
+chip team needs the following from the foundry before it can sign off
+electromigration:
+
+- limits for bidirectional (AC) average and RMS current, with the recovery
+  that the average of a bidirectional wire may take,
+- peak current limits for short pulses,
+- derating of every limit with temperature, in particular above 105 C, the
+  temperature of the tile's slow corner being 125 C,
+- self-heating (Joule heating) limits, as the temperature rise allowed for an
+  RMS current, and the rise to assume from neighbouring wires.
+
 7 Timing Views
 ==============
 

@@ -11,12 +11,40 @@ Each release is a section of its own, lettered from the newest, and is named
 by the commit that holds it. Section numbers are letters so that none reads as
 a release number.
 
+A Release 1.2
+=============
+
+Release 1.2 is the same tile, RTL and testbench as release 1.1, with spare
+cells in its base layers, a metal-only ECO stage proven on a planted change,
+electromigration checks of the supply grid and the clock nets, and no-fill
+markers that keep the chip's metal fill off the critical wires. Its design,
+flow and checks are those of commit @RUN_COMMIT@. Run 15 ran ``make signoff``
+on a clean checkout of that commit, and every figure below comes from it. The
+release commit differs from it only in the records of that run, the manifest
+and the documents.
+
+A.1 What changed and why
+------------------------
+
+@A1@
+
+A.2 Signed off
+--------------
+
+@A2@
+
+A.3 Open
+--------
+
+@A3@
+
 B Release 1.1
 =============
 
 Release 1.1 is the same tile, RTL and testbench as release 1.0, with a flow
-whose parasitic estimates follow the sign-off extraction. Its design, flow and
-checks are those of commit ``4c3113a``. Run 10 ran ``make signoff`` on a clean
+whose parasitic estimates follow the sign-off extraction. It is held in commit
+``b7643bc``, and its design, flow and checks are those of commit
+``4c3113a``. Run 10 ran ``make signoff`` on a clean
 checkout of that commit, and every figure below comes from it. The release
 commit differs from it only in the records of that run, the manifest, the
 documents and one comment of the ECO stage.
@@ -92,8 +120,8 @@ C Release 1.0
 =============
 
 Release 1.0 is the IHP SG13G2 tile at ``THREADS`` = 3, closed flat at 115 MHz,
-with the sky130hd reference netlist at 85 MHz. Its design, flow and checks are
-those of commit ``be41d06``. Run 7 ran ``make signoff`` on a clean checkout of
+with the sky130hd reference netlist at 85 MHz. It is held in commit
+``414060e``, and its design, flow and checks are those of commit ``be41d06``. Run 7 ran ``make signoff`` on a clean checkout of
 that commit, and every figure below comes from it. The release commit differs from it
 only in the records of that run, the manifest, these documents and two report
 targets that ``make signoff`` runs last (cells by kind and the worst paths),

@@ -886,6 +886,149 @@ supply pins of all macros, and one strap of each net lies inside the band near
 each macro's pin edge where ``VDD!`` is drawn (about 39 um deep, 47 um on the
 two-port macro). Static IR drop must stay within 2% per rail.
 
+12.4 Current density
+--------------------
+
+The supply grid, the clock nets and the busiest signal nets are held to the
+direct-current limits of the technology LEF (``DCCURRENTDENSITY``). They are
+the figures of the SG13G2 Process Specification, section 2.15, and allow a
+failure rate below 0.01% after 11 years of operation at 105 C. The kit gives
+no figure for alternating, RMS or peak current, so the direct-current figure
+is also taken as the bound for the average and the RMS current of each
+direction on clock and signal wires. The limits are listed below.
+
++-----------------------+------------------+
+| Layer                 | Limit            |
++=======================+==================+
+| Metal1                | 1 mA/um of width |
++-----------------------+------------------+
+| Metal2 to Metal5      | 2 mA/um of width |
++-----------------------+------------------+
+| TopMetal1             | 15 mA/um         |
++-----------------------+------------------+
+| Via1 to Via4          | 0.4 mA per cut   |
++-----------------------+------------------+
+| TopVia1               | 1.4 mA per cut   |
++-----------------------+------------------+
+
+The process specification allows a fixed 0.36 mA on Metal1 up to 0.36 um wide
+and 0.6 mA on Metal2 to Metal5 up to 0.3 um wide. The LEF's figure per width
+is lower for such narrow wires and is the one used.
+
+The conditions of both checks are listed below.
+
++---------------------------+--------------------------------------------------+
+| Condition                 | Value                                            |
++===========================+==================================================+
+| activity                  | sustained workload of the sign-off, 145.6 us     |
++---------------------------+--------------------------------------------------+
+| supply currents           | sign-off static analysis at the typical corner   |
+|                           | (1.20 V, 25 C), 52.24 mW                         |
++---------------------------+--------------------------------------------------+
+| scale of supply currents  | 1.233, fast corner power (64.44 mW, 1.32 V) over |
+|                           | typical power on the same activity               |
++---------------------------+--------------------------------------------------+
+| busiest eighth, typical   | 61.59 mW (1.179), below the fast corner's factor |
++---------------------------+--------------------------------------------------+
+| clock and signal nets     | fast corner, 1.32 V, fast-corner extraction      |
++---------------------------+--------------------------------------------------+
+| temperature of the limits | 105 C, 11 years, below 0.01% failures            |
++---------------------------+--------------------------------------------------+
+
+12.4.1 Supply grid
+~~~~~~~~~~~~~~~~~~
+
+``make em-grid`` reads the current of every segment and via of ``VDD`` and
+``VSS`` from the sign-off's static analysis, which runs at the typical corner
+with the activity of the sustained workload. These currents are scaled to the
+worst condition that the tile meets in use. That is the fast corner (1.32 V)
+on the same workload, at 64.44 mW against 52.24 mW at the typical corner, a
+factor of 1.233. Both figures come from the sign-off's activity on the final
+database, and the typical one equals the sign-off's own. The busiest eighth of
+the workload (18.2 us) draws 61.59 mW at the typical corner, a factor of only
+1.179, and the first quarter, which loads the programs, draws 40.8 mW.
+
+Each wire segment is held to its layer's limit times the narrowest
+cross-section of the net's metal along it, and each via array to its cut
+layer's limit times its cuts, with the current shared equally between them.
+The sign-off feeds every TopMetal1 strap along its whole length, so the
+straps' own currents read zero. Each strap is held instead to the whole
+current that it delivers, as if the chip joined it at one end only.
+
+The worst element of each layer at the factor of 1.233 is listed below
+(run 10).
+
++---------------------------+----------+---------+----------+------------------+-------+
+| Layer or array            | Elements | Current | Size     | Place (um)       | Ratio |
++===========================+==========+=========+==========+==================+=======+
+| Metal1 rail               | 389,749  | 68.4 uA | 0.44 um  | VSS, 1687.0 722.0| 0.156 |
++---------------------------+----------+---------+----------+------------------+-------+
+| Metal1, cell supply pin   | 42,181   | 55.5 uA | 0.26 um  | VDD, 1573.1 491.7| 0.213 |
++---------------------------+----------+---------+----------+------------------+-------+
+| Via1 to Via3, rail stack  | 6,042    | 66.4 uA | 5 cuts   | VSS, 1308.9 722.0| 0.033 |
++---------------------------+----------+---------+----------+------------------+-------+
+| Metal4, memory pins       | 4,272    | 30.9 uA | 2.81 um  | VSS, 21.4 352.5  | 0.006 |
++---------------------------+----------+---------+----------+------------------+-------+
+| Via4, rail stack          | 6,042    | 66.4 uA | 5 cuts   | VSS, 1308.9 722.0| 0.033 |
++---------------------------+----------+---------+----------+------------------+-------+
+| Via4, memory pins         | 4,372    | 21.1 uA | 36 cuts  | VDD, 205.5 344.8 | 0.001 |
++---------------------------+----------+---------+----------+------------------+-------+
+| Metal5 memory straps      | 7,655    | 39.4 uA | 3.00 um  | VDD, 214.3 344.8 | 0.007 |
++---------------------------+----------+---------+----------+------------------+-------+
+| TopVia1, rail stack       | 6,042    | 66.4 uA | 2 cuts   | VSS, 1308.9 722.0| 0.024 |
++---------------------------+----------+---------+----------+------------------+-------+
+| TopVia1, memory straps    | 757      | 56.2 uA | 6 cuts   | VDD, 212.7 344.8 | 0.007 |
++---------------------------+----------+---------+----------+------------------+-------+
+| TopMetal1 strap, one end  | 49       | 3.37 mA | 2.20 um  | VSS, x 855.3     | 0.102 |
++---------------------------+----------+---------+----------+------------------+-------+
+
+Every element stays below a quarter of its limit, so the grid needs no change.
+The fast corner during the busiest eighth would be 1.454 times the typical
+current, and the worst ratio 0.252. The cell's own supply pin is the
+library's metal and is listed only because the sign-off's analysis includes
+it.
+
+12.4.2 Clock and signal nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make em-signal`` judges all 1,549 clock nets and the 100 signal nets with
+the highest toggle rate on the workload (42 to 52 million transitions a
+second). Each edge moves the charge of the net's extracted wire and pin
+capacitance at the supply, both at the fast corner (1.32 V). The average current of each direction is that
+charge times the rate of rising edges. For the RMS current of each direction,
+the charge of each edge is taken to flow as a triangle that lasts the
+driver's whole output edge (the Liberty's 20 to 80% slew divided by 0.6). The
+whole current of the net passes the driver's first via and first wire
+segment, and it is held against the narrowest wire and the via with the
+fewest cuts anywhere on the net. The routing has no non-default rule, so the
+bound is 0.4 mA for every net (a single cut or a 0.2 um wire). The results,
+as fractions of that bound, are listed below.
+
++----------------------+-------+---------------+----------------+------------------------+
+| Nets                 | Count | Worst average | Worst RMS      | Worst net              |
++======================+=======+===============+================+========================+
+| clock, fast corner   | 1,549 | 0.073         | 1.094          | clknet_3_0_0_clk_regs  |
++----------------------+-------+---------------+----------------+------------------------+
+| clock, typical corner| 1,549 | 0.069         | 0.753          | clknet_7_8_0_clk_regs  |
++----------------------+-------+---------------+----------------+------------------------+
+| signal, fast corner  | 100   | 0.014         | 0.208          | net16839               |
++----------------------+-------+---------------+----------------+------------------------+
+
+On release 1.1 (run 10), four clock nets exceeded the bound in RMS current at
+the fast corner, by up to 9.4%. Each was driven by an ``sg13g2_buf_16`` into
+150 to 195 fF with a 20 to 32 ps edge, while its average current stayed below
+7% of the limit. The clock tree stage now steps such drivers down at the
+cause. Right after the tree is built, it estimates the RMS current of every
+clock net driven by an ``sg13g2_buf_16`` with the same model, from the
+placement estimate at the fast corner, and every driver above 0.8 of the bound
+becomes an ``sg13g2_buf_8``, whose slower edge keeps the current under it. The
+memory clock advance, the balance of the two trees and the repair that follow
+are fitted to the changed tree. A non-default rule of double width with
+double-cut vias was the other remedy, but the router's use of double cuts at
+the driver pins is not controlled by the flow.
+
+@EM_SIGNAL@
+
 13 Sizes and Margins
 ====================
 
