@@ -210,7 +210,7 @@ flat timing of the routed tile to 20 ps or 3%, whichever is larger.
 Setup is judged with the slow model and hold with the fast one. Hold inside the
 tile has its least margin at the fast corner, +0.022 ns, on memory write data,
 with the capture flops next to the south-edge BIST pins at +0.027 ns
-(section 10).
+(section 11).
 
 8 Test
 ======
@@ -361,7 +361,33 @@ views by hash. The other twelve views match it. The release 1.0 database
 restreamed and extracted again differs from the released GDS only in its date
 records and from each released SPEF only in the ``*DATE`` line.
 
-10 Known Limitations
+10 Spare Cells and Metal-Only ECOs
+==================================
+
+The base layers hold 18 groups of spare cells (Wombat-PPE specification,
+section 13.8), so that a logic fix after tape-out needs new metal masks only.
+Each group has two inverters, two NAND2, two NOR2, an AND-OR-invert, an
+OR-AND-invert, an XOR2, a multiplexer, a buffer, two flops behind a clock gate
+whose enable is tied low, two unconnected antenna diodes and its tie cells.
+``build/pnr/reports/4_spares.rpt`` lists each group with its place. The spare
+flops are clocked by ``clk`` only and are not on a scan chain, so a fix that
+needs a register on ``axi_clk``, or one that must be scanned, needs new base
+layers.
+
+A metal-only ECO is ordered as a case folder like ``tests/cases/eco_metal``:
+a unified diff of ``rtl/`` and the matching diff of the testbench's reference
+model. ``make eco-metal`` then builds the patched copies, synthesizes them,
+computes and maps the patch onto the spares, routes it, and writes the new
+database, GDS, netlists and views into ``build/eco_metal``. Its report
+(``build/eco_metal/eco_metal.rpt``) lists the spares used, the nets rerouted,
+the layers changed and the slack before and after, and the case's sign-off run
+judges it against the base (specification, section 13.9). The base layers,
+pins and outline stay as released, so the chip takes only the changed metal
+and via masks.
+
+@ECO_TABLE@
+
+11 Known Limitations
 ====================
 
 - Hold margin inside the tile is small at the fast corner (+0.022 ns with

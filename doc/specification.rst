@@ -1403,3 +1403,64 @@ rule gives 18 groups, three of them for control. Their 252 gates and flops are
 take 4,964 um2, 0.3% of the standard-cell area. A fix that needs more than one
 group's cells takes them from neighbouring groups, which lie at most about
 400 um apart.
+
+13.9 Metal-only ECO
+-------------------
+
+A functional change after tape-out is made on the spare cells by
+``make eco-metal``. It takes a released routed database and a patch of the
+RTL with the matching patch of the reference model, and writes a new
+database, GDS and views beside the base, never over it. Both patches are
+applied to copies in the build folder, and ``rtl/`` and ``tb/`` are not
+touched. The patched copy is synthesized by the project's own synthesis with
+the same settings.
+
+No tool computes the patch. ``scripts/eco_patch.py`` simulates the base's
+final netlist and the patched netlist with random vectors, with the registers,
+ports and memory outputs as cut points, and finds the registers whose next
+state changed. For each changed register's fan-in cone it looks for base nets
+that a patched net can replace at loads that lead only to changed registers,
+so that only the logic that is really new is built from spares. The remaining
+gates are mapped by ABC onto the spare masters alone, each is given the
+nearest free spare of its master, and a second simulation checks the edited
+netlist against the patched one. A gate that the change leaves without loads
+stays in place with its inputs moved to its group's tie-low net. A new
+register takes a spare flop, whose group's clock gate is opened by moving its
+enable to the group's tie-high cell.
+
+``flow/eco_metal.tcl`` applies the edits to the base's database by metal only.
+It destroys the wires of every touched net, routes them incrementally, and
+reads the antenna check. A net that breaks an antenna rule takes a free spare
+diode of its group and is routed again. The stage stops if any cell was added,
+moved or removed. The patch is refused, with no edit written, when a new
+register has no spare flop of its master and clock (a register on
+``axi_clk``, since the spare flops hang on the ``clk`` tree), when an output
+port changes, when a net would pass the fanout limit of 8, and when the spares
+run out. ``make eco-metal-bad`` holds the stage to the first of these.
+
+The case is judged by its own sign-off run. Its configuration names the
+patched copies and holds ``[frozen]`` base layers, pins and outline against
+the base, ``equiv`` against the patched RTL's netlist, ``rtl`` and the bench
+on the patched copy, and every other check but mutants. One mutant of the draw
+makes the bench grow past 30 GB until the machine runs out of memory, and the
+draw judges the RTL and bench rather than the change, so mutants are left to
+the tile's own sign-off. The kit's stricter antenna deck runs on the case's
+GDS.
+
+13.10 Metal fill over the tile
+------------------------------
+
+The chip fills over the tile with the kit's metal filler. At the density that
+the kit's rules need over the tile (0.6 um between fill shapes), grounded fill
+took slow-corner setup from +0.497 to +0.254 ns on release 1.1's database,
+with the loss spread from 0.1 to 0.6 ns over the endpoints. A margin large
+enough to cover it everywhere is not practical, and raising the flow's setup
+margin to 0.65 ns made repair string long buffer chains (13.7). The stream
+therefore draws the kit's no-fill markers 2 um around every wire of the nets
+on slow-corner setup paths under 0.95 ns (the 0.35 ns target and the largest
+loss seen at one endpoint), on the wire's own layer and the layers next to
+it. The list comes from the flow's own extraction of the final database.
+``make fill-timing`` fills a scratch copy of the final database at 0.6 um,
+keeps out of the same rectangles, and times every mode at both corners with
+and without the fill. These are the project's own figures, since the
+sign-off judges the tile without fill.
