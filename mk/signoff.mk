@@ -34,7 +34,7 @@ signoff: fw synth gds views
 	$(SIGNOFF) run signoff/wombat_ppe_sky130.toml --early build/synth/sky130/wombat_ppe.v \
 	    --out build/signoff/wombat_ppe_sky130.early || status=1; \
 	$(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target signoff-checks eco-cases eco-metal eco-metal-bad || status=1; \
-	$(MAKE) --no-print-directory cell-kinds timing-excerpt repair-origin power-excerpt \
+	$(MAKE) --no-print-directory cell-kinds timing-excerpt repair-origin power-excerpt spare-picture \
 	    repair-origin-bad power-excerpt-bad || status=1; \
 	exit $$status
 
@@ -60,9 +60,13 @@ signoff-checks: check-floorplan check-floorplan-bad \
 # ----------------------------------------------------------------------------
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: cell-kinds timing-excerpt repair-origin repair-origin-bad power-excerpt power-excerpt-bad
+.PHONY: cell-kinds timing-excerpt repair-origin repair-origin-bad power-excerpt power-excerpt-bad spare-picture
 cell-kinds:
 	@CELL_DB=$(PNR_DIR)/final.odb $(OPENROAD) -no_splash -no_init -exit scripts/cell_kinds.tcl
+
+# The routed tile with each spare cell marked, for the run records
+spare-picture:
+	@$(PYTHON) scripts/spare_picture.py $(PNR_DIR)/final.def $(PNR_DIR)/spares.png 600 2> /dev/null
 
 timing-excerpt:
 	@$(PYTHON) scripts/timing_excerpt.py $(SIGNOFF_OUT)/wombat_ppe/timing --count 3
