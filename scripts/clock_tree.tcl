@@ -110,7 +110,7 @@ proc on_memory {pin} {
 }
 
 set clocked {}
-set idle_spares 0
+set idle_spares {}
 puts ""
 puts [format "%-10s %9s %9s %9s %9s %9s" clock registers min_ns mean_ns max_ns spread_ns]
 foreach clock $clocks {
@@ -123,7 +123,7 @@ foreach clock $clocks {
         # A spare flop's clock gate holds its enable low until an ECO uses it
         if {$time eq "" || [string is double -strict $time] && abs($time) > 1e6} {
             if {[string match spare_* [get_full_name $pin]]} {
-                incr idle_spares
+                dict set idle_spares [get_full_name $pin] 1
                 continue
             }
             refuse "no arrival at [get_full_name $pin]"
@@ -140,7 +140,7 @@ foreach clock $clocks {
     puts [format "%-10s %9d %9.3f %9.3f %9.3f %9.3f" $clock [llength $times] $low($clock) $mean($clock) \
         $high($clock) [expr {$high($clock) - $low($clock)}]]
 }
-puts "spare flops behind their held clock gates, not counted: $idle_spares"
+puts "spare flops behind their held clock gates, not counted: [dict size $idle_spares]"
 
 
 # ----------------------------------------------------------------------------
@@ -188,7 +188,8 @@ foreach clock $clocks {
 
 set unreached {}
 foreach pin [all_registers -clock_pins] {
-    if {![on_memory $pin] && ![dict exists $clocked [get_full_name $pin]]} {
+    if {![on_memory $pin] && ![dict exists $clocked [get_full_name $pin]] &&
+        ![dict exists $idle_spares [get_full_name $pin]]} {
         lappend unreached [get_full_name $pin]
     }
 }
