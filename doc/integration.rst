@@ -131,7 +131,71 @@ than 0.95 ns, on the wire's own layer and the layers next to it. The chip's
 filler must honour them. Nothing is marked on TopMetal2, which is the chip's
 own layer, and the keep-out takes no fill from the tile's side.
 
-@FILL_TABLES@
+The fill over the tile must keep to the kit filler's shapes and spacing to
+metal, listed below, at 0.6 um between fill shapes on Metal1 to Metal5.
+
++------------------+---------------------+----------------+--------------------+
+| Layer            | Fill shapes (um)    | Space to metal | Space between fill |
+|                  |                     | (um)           | shapes (um)        |
++==================+=====================+================+====================+
+| Metal1, Metal2   | 3.5 x 3.5 and 1 x 1 | 0.42           | 0.6                |
++------------------+---------------------+----------------+--------------------+
+| Metal3 to Metal5 | 4 x 4 and 1 x 1     | 0.42           | 0.6                |
++------------------+---------------------+----------------+--------------------+
+| TopMetal1        | 5 x 10              | 3.0            | 3.05               |
++------------------+---------------------+----------------+--------------------+
+
+With that fill and the markers in place, the tile reaches the densities below
+(run 15, ``make fill-timing``), over the whole die and over windows of 800 um
+at a 400 um step.
+
++-----------+-----------------+-----------------+-------------------+
+| Layer     | Global, without | Global, with    | Windows, with     |
+|           | fill (%)        | fill (%)        | fill, min/max (%) |
++===========+=================+=================+===================+
+| Metal1    | 27.0            | 33.4            | 30.3 / 35.6       |
++-----------+-----------------+-----------------+-------------------+
+| Metal2    | 16.9            | 35.1            | 26.7 / 39.0       |
++-----------+-----------------+-----------------+-------------------+
+| Metal3    | 20.4            | 36.3            | 27.8 / 39.6       |
++-----------+-----------------+-----------------+-------------------+
+| Metal4    | 18.0            | 42.6            | 33.2 / 46.5       |
++-----------+-----------------+-----------------+-------------------+
+| Metal5    | 10.1            | 49.8            | 37.9 / 56.0       |
++-----------+-----------------+-----------------+-------------------+
+| TopMetal1 | 5.6             | 41.5            | 38.9 / 43.9       |
++-----------+-----------------+-----------------+-------------------+
+
+Metal1 stays under the 35% global minimum over the tile, so the chip's fill
+over its own area, or Activ and GatPoly fill, must make it up.
+
+The effect of the fill was measured by extracting the tile with and without
+it at both RC corners and timing every mode at each corner. Fill was extracted
+as grounded metal, which bounds the added capacitance from above. These are the
+project's own figures, since the sign-off's figures hold for the tile without
+fill.
+The worst slack is listed below.
+
++--------------+--------+----------------+----------------+----------------+----------------+
+| Mode         | Corner | Setup, no fill | Setup, fill    | Hold, no fill  | Hold, fill     |
+|              |        | (ns)           | (ns)           | (ns)           | (ns)           |
++==============+========+================+================+================+================+
+| func, bist   | slow   | +0.417         | +0.384         | +0.017         | +0.048         |
++--------------+--------+----------------+----------------+----------------+----------------+
+| func, bist   | fast   | +2.831         | +2.821         | +0.011         | +0.021         |
++--------------+--------+----------------+----------------+----------------+----------------+
+| shift        | slow   | +1.368         | +1.250         | +0.017         | +0.048         |
++--------------+--------+----------------+----------------+----------------+----------------+
+| shift        | fast   | +6.075         | +6.040         | +0.011         | +0.021         |
++--------------+--------+----------------+----------------+----------------+----------------+
+
+Fill delays both clock trees. At the slow corner the mean arrival at the
+registers of ``clk`` moves from 1.955 to 2.016 ns and that of ``axi_clk`` from
+2.021 to 2.051 ns, so a chip tree balanced to the tile with fill in place
+should allow for the filled figures. The capacitance that fill adds at the slow
+corner is 7.3% at the median and 21.8% at the 95th percentile on the clock
+nets, 1.8% and 12.1% on the nets of the 200 worst setup paths, and 9.8% and
+26.4% on the nets at half a slew or load limit or more.
 
 6 Supply
 ========
@@ -145,7 +209,7 @@ pins.
 
 Static IR drop is budgeted per rail. The tile's share is 2% (24 mV) from its
 TopMetal1 pins to the cells, with the activity of the sustained workload, and
-the sign-off measured 0.12% (1.43 mV) with the straps fed along their
+the sign-off measured 0.106% (1.27 mV, run 15) with the straps fed along their
 length. The chip's drop to the tile's pins comes on top of this, because the two
 levels are in series, so the chip grid must hold its drop to the tile within the
 share of the chip's budget that is left after the tile's 2%.
@@ -208,9 +272,8 @@ flat timing of the routed tile to 20 ps or 3%, whichever is larger.
 +--------------------------+------------------------+---------------------+
 
 Setup is judged with the slow model and hold with the fast one. Hold inside the
-tile has its least margin at the fast corner, +0.022 ns, on memory write data,
-with the capture flops next to the south-edge BIST pins at +0.027 ns
-(section 11).
+tile has its least margin at the fast corner, +0.011 ns in run 15, on memory
+write data (section 11).
 
 8 Test
 ======
@@ -275,13 +338,14 @@ A core reset in mid-march aborts it and clears ``bist_done`` and the fail bits.
 
 The hand-off is built by ``make views`` from a clean checkout into
 ``build/views``, and ``make manifest`` lists each file with its size and
-SHA-256. The manifest of release 1.1 is ``runs/manifest_1.1.csv``, and that of
-release 1.0 ``runs/manifest_1.0.csv``.
+SHA-256. The manifest of release 1.2 is ``runs/manifest_1.2.csv``, those of
+releases 1.1 and 1.0 ``runs/manifest_1.1.csv`` and ``runs/manifest_1.0.csv``.
 
 +---------------------------------+----------------------------------------------------+
 | View                            | Contents                                           |
 +=================================+====================================================+
-| ``wombat_ppe.gds``              | IHP SG13G2 layout of ``wombat_ppe``, with fill     |
+| ``wombat_ppe.gds``              | IHP SG13G2 layout of ``wombat_ppe``, with filler   |
+|                                 | cells and no-fill markers, no metal fill           |
 +---------------------------------+----------------------------------------------------+
 | ``wombat_ppe.lef``              | abstract: pins, obstructions, keep-out left open   |
 +---------------------------------+----------------------------------------------------+
@@ -390,13 +454,23 @@ and via masks.
 11 Known Limitations
 ====================
 
-- Hold margin inside the tile is small at the fast corner (+0.022 ns with
-  the 50 ps hold uncertainty already taken), on memory write data and on the
-  capture flops beside the south-edge BIST pins. The chip must not add hold
-  pessimism on these paths beyond its own tree's skew.
+- Hold margin inside the tile is small at the fast corner (+0.011 ns with
+  the 50 ps hold uncertainty already taken), on the memory write data into
+  ``u_tbl1``. The chip must not add hold pessimism on these paths beyond its
+  own tree's skew.
 - The memories' timing rests on the kit's Liberty views of the SRAM macros, and
   the fast view is characterized at -55 C where the cells are at -40 C.
-- The metal density rules were not run on the GDS. The kit's stricter antenna
-  deck was (``make antenna-strict``) and flagged nothing.
+- The minimum-RC SPEF and the fast Liberty model of releases 1.0 and 1.1 were
+  written at 0.786 of the nominal capacitance instead of 0.88, so their fast
+  views are about 11% light on wire capacitance. Release 1.2's views are not.
+- The kit's density deck was not run on the GDS, which carries no fill. The
+  densities with fill in section 5.1 come from the project's own fill in a
+  scratch database, and the timing with fill from grounded fill.
+- Electromigration is judged against the kit's direct-current figures alone
+  (section 6.1). The worst clock net reads 0.973 of the RMS bound at the fast
+  corner.
+- The spare flops are clocked by ``clk`` only and are on no scan chain. A fix
+  that needs a register on ``axi_clk`` or a scanned register needs new base
+  layers.
 - The sky130 reference is a synthesized netlist without layout, so its timing
   is judged only by the early constraint checks.

@@ -11,45 +11,50 @@ reference. The design is specified in `doc/specification.rst` and
 `doc/interface.rst`, and chip integration takes it from `doc/integration.rst`
 and the views of `make views`.
 
-![Routed tile, run 10](runs/img/routed_run10.png)
+![Routed tile with its spare groups, run 15](runs/img/spares_run15.png)
 
-The picture shows run 10 after the ECO stage, before fill: header banks along
-the north edge, the program-bank pair on the west, scratch on the east, table
-banks at the south corners with the pin window between them, and the keep-out
-at the north-east corner.
+The picture shows run 15's routed tile with every spare cell marked in red:
+header banks along the north edge, the program-bank pair on the west, scratch
+on the east, table banks at the south corners with the pin window between
+them, and the keep-out at the north-east corner.
 
 ## Status
 
-This commit is release 1.1 (`doc/release_notes.rst`, section 1). The IHP tile
-is signed off: `make signoff` on a clean checkout of commit `4c3113a` (run 10)
-gave SIGNOFF PASS in the `func`, `shift` and `bist` modes, and every own check
-passed. The figures below come from that run (table in `runs/runs.rst`, record
-in `runs/04_release_1_1.rst`, recorded figures in `runs/signoff.csv`, manifest
-of the views in `runs/manifest_1.1.csv`). This commit adds to it only the
-records of that run, the documents and one comment of the ECO stage. Release 1.0 (run 7) stays buildable from
-its commit `414060e` (tag `v1.0`).
+This commit is release 1.2 (`doc/release_notes.rst`, section A). The IHP tile
+is signed off: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
+commit `cbdcd6a`, with the ECO stage script of commit `986c0ce` in place before
+that stage ran (run 15), gave SIGNOFF PASS in the `func`, `shift` and `bist`
+modes. The figures below come from that run (table in `runs/runs.rst`, record
+in `runs/05_release_1_2.rst`, recorded figures in `runs/signoff.csv`, manifest
+of the views in `runs/manifest_1.2.csv`). The metal-only ECO case ran on run
+15's base from this commit's makefiles. This commit adds to them only the
+records of that run and the documents. Release 1.1 is held in commit
+`b7643bc` (flow of `4c3113a`, run 10) and release 1.0 in commit `414060e`
+(flow of `be41d06`, run 7); both stay buildable from those commits.
 
 The RTL is frozen at commit `d5eb0d3`, the last change to `rtl/`, and the
 testbench is locked as released.
 
-| Target                                   | Release 1.0, run 7          | Release 1.1, run 10             | Source                              |
+| Target                                   | Release 1.1, run 10         | Release 1.2, run 15             | Source                              |
 |------------------------------------------|-----------------------------|---------------------------------|-------------------------------------|
-| Core clock 115 MHz, slow corner, 5% OCV  | setup slack +0.190 ns       | +0.497 ns, every mode           | sign-off `slack`                    |
-| Setup slack at least +0.35 ns (1.1)      | missed                      | met                             | sign-off `slack`                    |
+| Core clock 115 MHz, slow corner, 5% OCV  | +0.497 ns, every mode       | +0.417 ns, every mode           | sign-off `slack`                    |
+| Setup slack at least +0.35 ns            | met                         | met                             | sign-off `slack`                    |
 | AXI4-Lite 57.5 MHz, derived from clk     | met                         | met                             | sign-off `slack`                    |
-| Hold, every mode and corner              | +0.018 ns                   | +0.022 ns                       | sign-off `slack`                    |
-| Scan shift 25 MHz, memory BIST           | met                         | `shift` and `bist` modes met    | sign-off `slack`                    |
+| Hold positive, every mode and corner     | +0.022 ns                   | +0.011 ns                       | sign-off `slack`                    |
+| Scan shift 25 MHz, memory BIST           | met                         | `shift` +1.368 ns, `bist` met   | sign-off `slack`                    |
 | 38 cycles per minimum-size frame at most | 30.73                       | 30.73                           | bench `+test=workload`              |
-| About 31,000 cells as placed             | 31,950 placed               | 31,961 placed                   | `scripts/cell_kinds.tcl`            |
-| Fewer routed cells than release 1.0      | 35,478                      | 35,162                          | `make cell-kinds`                   |
-| Power no higher than release 1.0         | 52.53 mW                    | 52.24 mW                        | sign-off `power`                    |
-| Die within the locked outline            | 2,701,125 um2               | 2,701,125 um2 (at most 2,702,000) | sign-off `goals`                  |
-| Pin edges, macro orientation, keep-out   | held                        | held                            | `make check-floorplan`, `check-abstract` |
-| Clock insertion delay under 2.7 ns       | at most 2.19 ns             | at most 2.17 ns                 | `make check-clocks`                 |
-| Static IR drop 2% per rail               | 0.12%                       | 0.08%                           | sign-off `ir`                       |
+| Power no higher than 52.5 mW             | 52.24 mW                    | 52.15 mW, spares in place       | sign-off `power`                    |
+| Die within the locked outline            | 2,701,125 um2               | 2,701,125 um2                   | sign-off `goals`                    |
+| Spare cells, about 1% of the logic       | none                        | 18 groups, 252 gates and flops (0.97%) | `flow/spares.tcl`            |
+| Metal-only ECO on the spares             | none                        | @ECO_STATUS@ | `make eco-metal`                    |
+| Clock insertion delay under 2.7 ns       | at most 2.17 ns             | at most 2.255 ns                | `make check-clocks`                 |
+| Static IR drop 2% per rail               | 0.08%                       | 0.11%                           | sign-off `ir`                       |
+| Supply grid within the DC current limits | not judged                  | @EM_GRID@ | `make em-grid`                      |
+| Clock and busiest nets within the limits | not judged (4 nets at 1.09) | worst 0.973 of the limit        | `make em-signal`                    |
+| Timing under the chip's fill             | not judged                  | setup +0.384 ns, hold +0.021 ns | `make fill-timing`                  |
 | DRC and LVS, no waiver                   | 0, clean                    | 0, clean                        | sign-off `drc`, `lvs`               |
-| Stricter antenna deck                    | not run (1 gate at 245)     | nothing flagged                 | `make antenna-strict`               |
-| Estimates against extraction             | median load ratio 0.87      | 0.949 (bound 0.9 to 1.1)        | `make route-load-ratio`             |
+| Stricter antenna deck                    | nothing flagged             | nothing flagged                 | `make antenna-strict`               |
+| Estimates against extraction             | median load ratio 0.949     | 0.943 (bound 0.9 to 1.1)        | `make route-load-ratio`             |
 | Descriptor traces of both kits match     | 400 descriptors equal       | 400 descriptors equal           | `make check-trace`                  |
 | Scan chains, eight                       | all shift exactly           | all shift exactly               | `make check-scan`                   |
 | Timing models true to the layout         | within 20 ps or 3%          | within 20 ps or 3%              | `make check-models`                 |
@@ -66,24 +71,41 @@ netlist, and the early constraint checks.
   reference's gatesim check. The reference is a synthesized netlist without a
   layout, so the checks that read a routed database cannot apply to it, and
   only the early run judges its constraints.
-- The flow's setup slack after the clock tree reads 0.109 ns below the ECO
-  stage's extraction, just outside the 0.1 ns aim, because the estimates
-  overstate the load of the short nets on long logic paths. Wire delay of the
-  estimates is recorded, not bounded (`runs/04_release_1_1.rst`, section 4).
-- Timing-driven global placement records no cause for its buffers (4,388 in
-  run 10), so the repair-origin table lists them apart.
+- Run 15's own `check-clocks` failed, because its script counted the 36 idle
+  spare flops as registers on neither tree. The script of this commit leaves
+  them out and passes on run 15's database (`runs/05_release_1_2.rst`,
+  section 3).
+@OPEN_ECO@
+- Hold at the fast corner is +0.011 ns on the memory write data into
+  `u_tbl1`, positive but half of release 1.1's, since the ECO stage now reads
+  as the sign-off does and mends only endpoints under its 0.01 ns margin.
+- The clock-current step works from the placement estimate: the worst clock
+  net after routing reads 0.973 of the limit (`clknet_7_116_0_clk_regs`),
+  which the step did not take, since it estimated the net under 0.8.
+- Electromigration is judged against the kit's direct-current figures only,
+  with the RMS current of clock and signal wires held to the same figure; the
+  open kit gives no AC, peak or temperature-derated limits.
+- Fill over the tile is measured as grounded metal and with OpenROAD's
+  density fill, not the kit's filler. Metal1 reaches 33.4% with it, under the
+  kit's 35% global minimum, which the chip's fill must make up.
+- Timing-driven global placement records no cause for its buffers, so the
+  repair-origin table lists them apart. The flow's setup slack after the clock
+  tree reads 0.124 ns above the ECO stage's extraction, outside the 0.1 ns
+  aim, and wire delay of the estimates is recorded, not bounded.
 - Mutant survivors that no test at the ports can show: the BIST read strobe
   during BIST writes in the memory wrappers (no read data is used in those
   cycles), the BIST start flag in the cycles that a core reset then clears, one
   walker pick term that only reloads registers before they are read, and one
   scheduler term that adds at most one bubble when a host request is granted
-  as its wait count saturates.
+  as its wait count saturates. One mutant's bench (`ppe_control.sv`, the
+  scratch region stuck at 1, `test=axi_traffic`) grows past 30 GB and is
+  caught only when nothing else holds the machine's memory (run 11 lost it).
 - The locked limits state a planned size of 62,000 cells for each kit, twice
   the requirements' 31,000, so the size check allows up to 93,000 synthesized
   cells. The design is far below either.
-- Not run: the metal density rules and a committed bad input for the stream
-  script's own via count check. The ECO stage's second, buffering setup repair
-  has not been reached by a case.
+- Not run: a committed bad input for the stream script's own via count check,
+  and a full rebuild of the release commit against its manifest. The ECO
+  stage's second, buffering setup repair has not been reached by a case.
 
 ## Tools
 
@@ -100,7 +122,7 @@ document check. `.ci/run` installs the last two.
 | Command              | Result                                                                 |
 |----------------------|------------------------------------------------------------------------|
 | `make test`          | the landing checks (also `make ci`; `.ci/run` calls it)                |
-| `make signoff`       | everything from a clean checkout to GDS and views, the whole sign-off, every own check, the ECO cases and the report excerpts (about 60 minutes) |
+| `make signoff`       | everything from a clean checkout to GDS and views, the whole sign-off, every own check, the ECO cases, the metal-only ECO case and the report excerpts (about 100 minutes) |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, renewing `runs/signoff.csv`                 |
 | `make fw`            | test firmware from `tests/cases/*.S` into `build/fw/`                  |
 | `make synth`         | IHP and sky130 netlists with reports in `build/synth/`                 |
@@ -112,6 +134,10 @@ document check. `.ci/run` installs the last two.
 | `make route-load-ratio` | the flow's estimates against the extraction, bounded at global route; `route-load-ratio-bad` sees the stock table fail |
 | `make eco-cases`     | the ECO stage on a planted setup miss and on an input that its guard must refuse |
 | `make antenna-strict` | the kit's stricter antenna deck on the final GDS (about 7 minutes)    |
+| `make eco-metal`     | the metal-only ECO of `tests/cases/eco_metal` on the spares of `build/pnr`, with its own sign-off run (about 40 minutes); `eco-metal-bad` must refuse a register on `axi_clk` |
+| `make em-grid`, `make em-signal` | current density of the supply grid (after `em-windows`, eight sign-off power runs over the workload) and of the clock and busiest signal nets, against the technology LEF's DC limits |
+| `make fill-timing`   | the final database filled at the kit's density in a scratch copy, with slack per mode and corner with and without fill; `fill-guard` writes the no-fill list that the GDS draws |
+| `make spare-picture` | `build/pnr/spares.png`, the routed tile with its spare cells marked     |
 | `make check-manifest MANIFEST=...` | the built views against a release manifest (`doc/integration.rst`, section 9.1) |
 | `make check-rst`     | every document of `doc/` and `runs/` parsed by docutils               |
 | `make cell-kinds`, `make timing-excerpt` | cells by kind and the worst sign-off paths         |
