@@ -64,6 +64,7 @@ set causes {
 
 # Cells that the flow adds for other reasons, by name or by master
 set other_rules {
+    name   {^spare_}                              spares
     name   {^(clkbuf_|clkload|delaybuf_)}         clock_tree
     name   {^(tree_balance_|clock_advance_)}      clock_balance
     name   {^clone\d+$}                           clones
@@ -80,6 +81,7 @@ set others {
     ties          "tie cells"
     antenna       "antenna diodes"
     lockup        "lockup latches"
+    spares        "spare cells"
     logic         "other cells"
 }
 
@@ -398,7 +400,8 @@ foreach side {over within} text [list "over the fanout limit ($fanout_limit)" "w
 # not split its count by cause, so the log confirms the stage and the
 # command, and the name gives the cause. A placement rebuffer replaces every
 # buffer tree, those of an earlier repair_design included. Buffers removed
-# by setup repair may come from any command, so they widen the match.
+# by setup repair, or with the rebuffer chains that the flow takes out, may
+# come from any command, so they widen the match.
 set log_rules {
     {\[INFO RSZ-00(?:38|48|55)\] Inserted (\d+) buffers in}   repair_design
     {\[INFO RSZ-0027\] Inserted (\d+) \S+ input buffers}       buffer_ports
@@ -426,7 +429,7 @@ foreach stage $stages {
                 dict incr logged $family $value
             }
         }
-        if {[regexp {\[INFO RSZ-0059\] Removed (\d+) buffers} $line -> value]} {
+        if {[regexp {\[INFO RSZ-00(?:59|26)\] Removed (\d+) buffers} $line -> value]} {
             incr removed $value
         }
         if {[regexp {^\s*Iter\s*\|\s*Area\s*\|\s*Removed\s*\|\s*Inserted} $line]} {
