@@ -236,50 +236,51 @@ the design as listed below, with the check that shows it.
 The plan of release 1.2 (spare cells and a metal-only ECO stage,
 electromigration, and timing under the chip's fill) was reviewed in the same
 way. Each finding is answered in the design as listed below. The status column
-gives the result of run 12, the release run.
+gives the result of run 15, the release run.
 
 +---------+--------------------------+----------+-----------------------+---------------------------+------------------+
 | Finding | Failing case             | Severity | Fix                   | Test or run               | Status           |
 +=========+==========================+==========+=======================+===========================+==================+
-| R19     | The planted ECO change   | minor    | The case carries the  | The ECO case's sign-off   | @R19@            |
-|         | alters a counter, so the |          | RTL patch and the     | run (``make eco-metal``): |                  |
-|         | locked bench and the     |          | matching patch of the | ``frozen``, ``equiv``,    |                  |
-|         | ``rtl`` check fail on    |          | reference model,      | ``rtl``, the bench on the |                  |
-|         | the patched design, and  |          | applied to a copy in  | patched copy, DRC, LVS    |                  |
-|         | a run limited by         |          | the build folder. Its | and timing                |                  |
-|         | ``--only`` is partial.   |          | configuration names   |                           |                  |
+| R19     | The planted ECO change   | minor    | The case carries the  | The ECO case's sign-off   | met, run 15      |
+|         | alters a counter, so the |          | RTL patch and the     | run (``make eco-metal``): | base: frozen,    |
+|         | locked bench and the     |          | matching patch of the | ``frozen``, ``equiv``,    | equiv, rtl,      |
+|         | ``rtl`` check fail on    |          | reference model,      | ``rtl``, the bench on the | bench, DRC, LVS  |
+|         | the patched design, and  |          | applied to a copy in  | patched copy, DRC, LVS    | and slack        |
+|         | a run limited by         |          | the build folder. Its | and timing                | passed; mutants  |
+|         | ``--only`` is partial.   |          | configuration names   |                           | left out         |
 |         |                          |          | that copy, and what   |                           |                  |
 |         |                          |          | ``--only`` leaves out |                           |                  |
 |         |                          |          | is listed.            |                           |                  |
 +---------+--------------------------+----------+-----------------------+---------------------------+------------------+
-| R20     | An ECO net routed 150 to | minor    | Each spare group      | ``frozen`` on the case    | @R20@            |
-|         | 200 um to a spare gate   |          | holds two unconnected | (base layers, pins,       |                  |
-|         | breaks the antenna       |          | diodes. The ECO stage | outline) and the stricter |                  |
-|         | ratio, and the flow's    |          | adds, moves and       | antenna deck on its GDS   |                  |
-|         | remedy adds a diode      |          | removes no cell, and  |                           |                  |
-|         | cell, which a base-layer |          | ties dead gates by    |                           |                  |
+| R20     | An ECO net routed 150 to | minor    | Each spare group      | ``frozen`` on the case    | met, run 15      |
+|         | 200 um to a spare gate   |          | holds two unconnected | (base layers, pins,       | base: base       |
+|         | breaks the antenna       |          | diodes. The ECO stage | outline) and the stricter | layers unchanged,|
+|         | ratio, and the flow's    |          | adds, moves and       | antenna deck on its GDS   | no diode needed, |
+|         | remedy adds a diode      |          | removes no cell, and  |                           | strict antenna   |
+|         | cell, which a base-layer |          | ties dead gates by    |                           | deck clean       |
 |         | freeze refuses. A new    |          | metal.                |                           |                  |
 |         | tie cell for a dead gate |          |                       |                           |                  |
 |         | is refused the same way. |          |                       |                           |                  |
 +---------+--------------------------+----------+-----------------------+---------------------------+------------------+
-| R21     | Fill drawn in the GDS    | minor    | The fill goes into a  | ``make fill-timing``:     | @R21@            |
-|         | alone, or by the kit's   |          | scratch copy of the   | density per layer,        |                  |
-|         | filler without a seal    |          | database. Its density |                           |                  |
-|         | ring, is not seen by the |          | per layer and a clock | capacitance increase per  |                  |
-|         | database extraction, so  |          | net whose extracted   | net class, slack per mode |                  |
-|         | the timing with fill     |          | capacitance rose are  | and corner                |                  |
-|         | equals the plain one.    |          | shown first.          |                           |                  |
+| R21     | Fill drawn in the GDS    | minor    | The fill goes into a  | ``make fill-timing``:     | met, run 15:     |
+|         | alone, or by the kit's   |          | scratch copy of the   | density per layer,        | density per      |
+|         | filler without a seal    |          | database. Its density |                           | layer, a clock   |
+|         | ring, is not seen by the |          | per layer and a clock | capacitance increase per  | net 164.8 to     |
+|         | database extraction, so  |          | net whose extracted   | net class, slack per mode | 195.9 fF, setup  |
+|         | the timing with fill     |          | capacitance rose are  | and corner                | +0.384 ns, hold  |
+|         | equals the plain one.    |          | shown first.          |                           | +0.021 ns with   |
+|         |                          |          |                       |                           | fill             |
 +---------+--------------------------+----------+-----------------------+---------------------------+------------------+
-| R22     | Spare flops on the clock | minor    | The spare flops wait  | Power by group of run 12  | @R22@            |
-|         | tree cost about 7 uW     |          | behind one clock gate | against run 10            |                  |
-|         | each, and release 1.1    |          | per group whose       |                           |                  |
-|         | left 0.26 mW below       |          | enable is tied low,   |                           |                  |
+| R22     | Spare flops on the clock | minor    | The spare flops wait  | Power by group of run 15  | met, run 15:     |
+|         | tree cost about 7 uW     |          | behind one clock gate | against run 10            | spares 31 uW,    |
+|         | each, and release 1.1    |          | per group whose       |                           | 52.15 mW against |
+|         | left 0.26 mW below       |          | enable is tied low,   |                           | 52.24 mW         |
 |         | 52.5 mW, so about 40     |          | and the gates are     |                           |                  |
 |         | clocked spares would     |          | hung on the finished  |                           |                  |
 |         | break the power target.  |          | tree.                 |                           |                  |
 +---------+--------------------------+----------+-----------------------+---------------------------+------------------+
-| R23     | The README names tags    | minor    | Releases are named by | The README and the        | @R23@            |
-|         | that do not reach the    |          | commit in the README  | release notes of release  |                  |
+| R23     | The README names tags    | minor    | Releases are named by | The README and the        | done, release    |
+|         | that do not reach the    |          | commit in the README  | release notes of release  | 1.2              |
 |         | landed repository, so    |          | and the release       | 1.2                       |                  |
 |         | "buildable from its tag" |          | notes, and tag names  |                           |                  |
 |         | cannot be checked.       |          | are dropped.          |                           |                  |

@@ -449,7 +449,12 @@ judges it against the base (specification, section 13.9). The base layers,
 pins and outline stay as released, so the chip takes only the changed metal
 and via masks.
 
-@ECO_TABLE@
+On release 1.2's base, the planted case of ``tests/cases/eco_metal`` (``HDR_DROPS``
+counting halt drops as well) took five spare gates and both spare flops of
+group 04, rerouted 15 nets on Metal2 to Metal5, and left the worst setup slack
+at +0.416 ns against the base's +0.417 ns, with hold unchanged. Its sign-off
+run passed every check but mutants, which it leaves out (run record, section
+9).
 
 11 Known Limitations
 ====================

@@ -18,25 +18,98 @@ Release 1.2 is the same tile, RTL and testbench as release 1.1, with spare
 cells in its base layers, a metal-only ECO stage proven on a planted change,
 electromigration checks of the supply grid and the clock nets, and no-fill
 markers that keep the chip's metal fill off the critical wires. Its design,
-flow and checks are those of commit @RUN_COMMIT@. Run 15 ran ``make signoff``
-on a clean checkout of that commit, and every figure below comes from it. The
-release commit differs from it only in the records of that run, the manifest
-and the documents.
+flow and checks are those of commit ``f214224``. Run 15 ran ``make signoff``
+on a clean checkout of ``cbdcd6a`` with the ECO stage script of ``986c0ce`` in
+place before that stage ran, so its databases are those of ``f214224``, and
+every figure below comes from it. Two own checks failed in it on the spare
+cells (``check-clocks`` and ``repair-origin``), and the first form of the
+planted ECO missed setup. Their fixes are in ``f214224``, whose own checks, ECO
+cases, metal-only ECO case and views were then run on run 15's build. The
+release commit differs from ``f214224`` only in the records of that run, the
+manifest and the documents.
 
 A.1 What changed and why
 ------------------------
 
-@A1@
+- Every base holds 18 groups of spare cells, placed after global placement by
+  a stated rule: 252 gates and flops, 0.97% of the logic cells, with two
+  spare diodes a group. The spare flops wait behind a clock gate whose enable
+  is tied low, so the spares cost 31 uW, all in their clock gates
+  (specification, section 13.8).
+- ``make eco-metal`` makes a functional change on the spares by metal and
+  vias only, from a patch of the RTL and of the reference model, and judges
+  it by its own sign-off run against the base (section 13.9). A planted
+  change (``HDR_DROPS`` counting halt drops too, with a carry and a count
+  flop) passes it on release 1.2's base.
+- ``make em-grid`` and ``make em-signal`` judge the current density of the
+  supply grid, the clock nets and the busiest signal nets against the
+  technology LEF. The grid reads 0.206 of its limit. Four clock nets of
+  release 1.1 read up to 1.09 in RMS current, and the clock tree stage now
+  steps such drivers down to ``sg13g2_buf_8``.
+- The chip's fill at the kit's density took 0.243 ns of setup from release
+  1.1. The GDS now carries no-fill markers around the wires of the setup
+  paths under 0.95 ns, and ``make fill-timing`` measures every mode and corner
+  with the fill in a scratch database (section 13.10).
+- The ECO stage read fast hold 9 ps below the sign-off. Its fast extraction
+  was scaled to 0.786 of nominal instead of 0.88, and it read the SDC before
+  any parasitics. Both are mended, and the stage now reads the sign-off's
+  figures. The same scaling error was in the fast views of releases 1.0 and
+  1.1, and the wire table is refitted.
+- Setup repair strung 47 buffers in series on one short net and left it at
+  -0.57 ns. Such chains are taken out again and the path repaired by sizing.
+  The ECO stage also sizes the slow corner up to the 0.35 ns target.
+- The views take the date of the last commit that changed a build input, so
+  a clean checkout of this release builds views that match its manifest with
+  no date set by hand.
 
 A.2 Signed off
 --------------
 
-@A2@
+The sign-off gave SIGNOFF PASS for the IHP tile in the ``func``, ``shift`` and
+``bist`` modes. The table below sets the figures against release 1.1.
+
++-----------------------------------------+----------------+----------------+
+| Figure                                  | Release 1.1    | Release 1.2    |
++=========================================+================+================+
+| worst setup slack, slow corner          | +0.497 ns      | +0.417 ns      |
++-----------------------------------------+----------------+----------------+
+| worst hold slack, fast corner           | +0.022 ns      | +0.011 ns      |
++-----------------------------------------+----------------+----------------+
+| standard cells, routed, no fill         | 35,162         | 35,504, of     |
+|                                         |                | them 378 spare |
++-----------------------------------------+----------------+----------------+
+| power on the sustained workload         | 52.24 mW       | 52.15 mW       |
++-----------------------------------------+----------------+----------------+
+| static IR drop                          | 0.08%          | 0.11%          |
++-----------------------------------------+----------------+----------------+
+| DRC markers, LVS                        | 0, clean       | 0, clean       |
++-----------------------------------------+----------------+----------------+
+| stricter antenna deck                   | none flagged   | none flagged   |
++-----------------------------------------+----------------+----------------+
+| clock insertion delay, latest           | 2.17 ns        | 2.255 ns       |
++-----------------------------------------+----------------+----------------+
+| supply grid, worst of the DC limit      | not judged     | 0.206          |
++-----------------------------------------+----------------+----------------+
+| clock nets, worst of the DC limit       | 1.094          | 0.973          |
++-----------------------------------------+----------------+----------------+
+| setup with the chip's fill, slow corner | not judged     | +0.384 ns      |
++-----------------------------------------+----------------+----------------+
+
+Setup fell by 80 ps and hold by 11 ps, because the ECO stage now reads as the
+sign-off does and mends only what misses its margins. Both stay within their
+targets. Coverage, mutants, the workload and the sky130 reference's results
+are as in release 1.1.
 
 A.3 Open
 --------
 
-@A3@
+The row of ``signoff/pending`` stands as in release 1.0. Hold at the fast
+corner is +0.011 ns. The worst clock net reads 0.973 of the DC bound in RMS
+current, and the kit gives no AC or peak limit. Metal1 reaches 33.4% with the
+fill of the measurement, under the kit's 35% global minimum, and the kit's
+density deck was not run. The spare flops are clocked by ``clk`` only and are
+on no scan chain. A clean rebuild of the release commit against its manifest
+was not run (run record, section 10).
 
 B Release 1.1
 =============

@@ -923,12 +923,12 @@ The conditions of both checks are listed below.
 | activity                  | sustained workload of the sign-off, 145.6 us     |
 +---------------------------+--------------------------------------------------+
 | supply currents           | sign-off static analysis at the typical corner   |
-|                           | (1.20 V, 25 C), 52.24 mW                         |
+|                           | (1.20 V, 25 C), 52.15 mW (run 15)                |
 +---------------------------+--------------------------------------------------+
-| scale of supply currents  | 1.233, fast corner power (64.44 mW, 1.32 V) over |
+| scale of supply currents  | 1.233, fast corner power (64.31 mW, 1.32 V) over |
 |                           | typical power on the same activity               |
 +---------------------------+--------------------------------------------------+
-| busiest eighth, typical   | 61.59 mW (1.179), below the fast corner's factor |
+| busiest eighth, typical   | 61.50 mW (1.179), below the fast corner's factor |
 +---------------------------+--------------------------------------------------+
 | clock and signal nets     | fast corner, 1.32 V, fast-corner extraction      |
 +---------------------------+--------------------------------------------------+
@@ -942,11 +942,11 @@ The conditions of both checks are listed below.
 ``VSS`` from the sign-off's static analysis, which runs at the typical corner
 with the activity of the sustained workload. These currents are scaled to the
 worst condition that the tile meets in use. That is the fast corner (1.32 V)
-on the same workload, at 64.44 mW against 52.24 mW at the typical corner, a
+on the same workload, at 64.31 mW against 52.15 mW at the typical corner, a
 factor of 1.233. Both figures come from the sign-off's activity on the final
 database, and the typical one equals the sign-off's own. The busiest eighth of
-the workload (18.2 us) draws 61.59 mW at the typical corner, a factor of only
-1.179, and the first quarter, which loads the programs, draws 40.8 mW.
+the workload (18.2 us) draws 61.50 mW at the typical corner, a factor of only
+1.179, and the first quarter, which loads the programs, draws 40.7 mW.
 
 Each wire segment is held to its layer's limit times the narrowest
 cross-section of the net's metal along it, and each via array to its cut
@@ -956,42 +956,40 @@ straps' own currents read zero. Each strap is held instead to the whole
 current that it delivers, as if the chip joined it at one end only.
 
 The worst element of each layer at the factor of 1.233 is listed below
-(run 10).
+(run 15).
 
 +---------------------------+----------+---------+----------+------------------+-------+
 | Layer or array            | Elements | Current | Size     | Place (um)       | Ratio |
 +===========================+==========+=========+==========+==================+=======+
-| Metal1 rail               | 389,749  | 68.4 uA | 0.44 um  | VSS, 1687.0 722.0| 0.156 |
+| Metal1 rail               | 390,733  | 70.0 uA | 0.44 um  | VSS, 1384.6 427.1| 0.159 |
 +---------------------------+----------+---------+----------+------------------+-------+
-| Metal1, cell supply pin   | 42,181   | 55.5 uA | 0.26 um  | VDD, 1573.1 491.7| 0.213 |
+| Metal1, cell supply pin   | 43,221   | 51.5 uA | 0.25 um  | VSS, 334.9 948.6 | 0.206 |
 +---------------------------+----------+---------+----------+------------------+-------+
-| Via1 to Via3, rail stack  | 6,042    | 66.4 uA | 5 cuts   | VSS, 1308.9 722.0| 0.033 |
+| Via1 to Via4, rail stack  | 6,042    | 81.9 uA | 5 cuts   | VSS, 1686.9 714.4| 0.041 |
 +---------------------------+----------+---------+----------+------------------+-------+
 | Metal4, memory pins       | 4,272    | 30.9 uA | 2.81 um  | VSS, 21.4 352.5  | 0.006 |
-+---------------------------+----------+---------+----------+------------------+-------+
-| Via4, rail stack          | 6,042    | 66.4 uA | 5 cuts   | VSS, 1308.9 722.0| 0.033 |
 +---------------------------+----------+---------+----------+------------------+-------+
 | Via4, memory pins         | 4,372    | 21.1 uA | 36 cuts  | VDD, 205.5 344.8 | 0.001 |
 +---------------------------+----------+---------+----------+------------------+-------+
 | Metal5 memory straps      | 7,655    | 39.4 uA | 3.00 um  | VDD, 214.3 344.8 | 0.007 |
 +---------------------------+----------+---------+----------+------------------+-------+
-| TopVia1, rail stack       | 6,042    | 66.4 uA | 2 cuts   | VSS, 1308.9 722.0| 0.024 |
+| TopVia1, rail stack       | 6,042    | 81.9 uA | 2 cuts   | VSS, 1686.9 714.4| 0.029 |
 +---------------------------+----------+---------+----------+------------------+-------+
-| TopVia1, memory straps    | 757      | 56.2 uA | 6 cuts   | VDD, 212.7 344.8 | 0.007 |
+| TopVia1, memory straps    | 757      | 56.1 uA | 6 cuts   | VDD, 212.7 344.8 | 0.007 |
 +---------------------------+----------+---------+----------+------------------+-------+
 | TopMetal1 strap, one end  | 49       | 3.37 mA | 2.20 um  | VSS, x 855.3     | 0.102 |
 +---------------------------+----------+---------+----------+------------------+-------+
 
 Every element stays below a quarter of its limit, so the grid needs no change.
 The fast corner during the busiest eighth would be 1.454 times the typical
-current, and the worst ratio 0.252. The cell's own supply pin is the
+current, and the worst ratio 0.243. The cell's own supply pin is the
 library's metal and is listed only because the sign-off's analysis includes
 it.
 
 12.4.2 Clock and signal nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make em-signal`` judges all 1,549 clock nets and the 100 signal nets with
+``make em-signal`` judges all 1,561 clock nets and the 100 signal nets with
 the highest toggle rate on the workload (42 to 52 million transitions a
 second). Each edge moves the charge of the net's extracted wire and pin
 capacitance at the supply, both at the fast corner (1.32 V). The average current of each direction is that
@@ -1004,15 +1002,15 @@ fewest cuts anywhere on the net. The routing has no non-default rule, so the
 bound is 0.4 mA for every net (a single cut or a 0.2 um wire). The results,
 as fractions of that bound, are listed below.
 
-+----------------------+-------+---------------+----------------+------------------------+
-| Nets                 | Count | Worst average | Worst RMS      | Worst net              |
-+======================+=======+===============+================+========================+
-| clock, fast corner   | 1,549 | 0.073         | 1.094          | clknet_3_0_0_clk_regs  |
-+----------------------+-------+---------------+----------------+------------------------+
-| clock, typical corner| 1,549 | 0.069         | 0.753          | clknet_7_8_0_clk_regs  |
-+----------------------+-------+---------------+----------------+------------------------+
-| signal, fast corner  | 100   | 0.014         | 0.208          | net16839               |
-+----------------------+-------+---------------+----------------+------------------------+
++----------------------+-------+---------------+----------------+--------------------------+
+| Nets                 | Count | Worst average | Worst RMS      | Worst net                |
++======================+=======+===============+================+==========================+
+| clock, fast corner   | 1,561 | 0.066         | 0.973          | clknet_7_116_0_clk_regs  |
++----------------------+-------+---------------+----------------+--------------------------+
+| signal, fast corner  | 100   | 0.009         | 0.137          | net15397                 |
++----------------------+-------+---------------+----------------+--------------------------+
+
+The table gives run 15's figures, as fractions of the bound.
 
 On release 1.1 (run 10), four clock nets exceeded the bound in RMS current at
 the fast corner, by up to 9.4%. Each was driven by an ``sg13g2_buf_16`` into
@@ -1027,7 +1025,10 @@ are fitted to the changed tree. A non-default rule of double width with
 double-cut vias was the other remedy, but the router's use of double cuts at
 the driver pins is not controlled by the flow.
 
-@EM_SIGNAL@
+In run 15 the step took seven nets, estimated at 0.327 to 0.380 mA before and
+0.241 to 0.289 mA after. The worst net after routing, at 0.973 of the bound,
+was estimated under 0.8 from the placement parasitics and kept its
+``sg13g2_buf_16``.
 
 13 Sizes and Margins
 ====================

@@ -31,6 +31,11 @@ DRC by the kit's KLayout deck).
    8    2e0839e       3        GDS      +0.453   0.00    +0.000   0         --   1837.50 x 1470.00      34,914
    9    09b1cb7       3        GDS      +0.497   0.00    +0.022   0         0    1837.50 x 1470.00      35,162
    10   4c3113a       3        GDS      +0.497   0.00    +0.022   0         0    1837.50 x 1470.00      35,162
+   11   8c585f0       3        GDS      +0.569   0.00    +0.029   0         0    1837.50 x 1470.00      35,555
+   12   5dc7614       3        routed   +0.695   0.00    +0.002   0         --   1837.50 x 1470.00      --
+   13   b5f0271       3        routed   -0.650   -0.65   --       0         --   1837.50 x 1470.00      --
+   14   986c0ce       3        routed   +0.417   0.00    +0.011   0         --   1837.50 x 1470.00      --
+   15   986c0ce       3        GDS      +0.417   0.00    +0.011   0         0    1837.50 x 1470.00      35,504
    ===  ============  =======  =======  =======  ======  =======  ========  ===  =====================  ======
 
 Run 1 ran the tile at the plan's four threads and run 2 at the chosen three
@@ -56,3 +61,19 @@ diodes, and added DRC, LVS and the stricter antenna deck. Run 10 is the release
 1.1 run from a clean checkout, and its database equals run 9's. Its sign-off
 figures are recorded in ``runs/signoff.csv`` and the manifest of its views in
 ``runs/manifest_1.1.csv``.
+
+Runs 11 to 15 add spare cells, the electromigration and fill checks and the
+metal-only ECO stage (record: Spare cells, electromigration, fill and release
+1.2). Run 11 is ``make signoff`` with the spare groups, on ``8c585f0`` with
+the clock tree stage of ``b0c1738``; its cells include the 378 spares. Run 12
+took run 11's scan-stitched database through stages 7 to 10 with trial
+settings and is the source of the committed parasitics table; its hold is the
+sign-off's, in the shift mode. Run 13 stopped in the ECO stage on a chain of
+47 repair buffers, and its WNS is the stage's reading before repair. Run 14
+stopped after routing and took its scan-stitched database through stages 7
+to 10 again with the chain removal and the ECO stage's setup target; its
+figures are the ECO stage's, which equal the sign-off's. Run 15 is the release
+1.2 run from a clean checkout of ``cbdcd6a`` with the ECO stage script of
+``986c0ce``, whose stage inputs it has, and its databases equal run 14's. Its
+sign-off figures are recorded in ``runs/signoff.csv`` and the manifest of its
+views in ``runs/manifest_1.2.csv``.

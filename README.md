@@ -46,10 +46,10 @@ testbench is locked as released.
 | Power no higher than 52.5 mW             | 52.24 mW                    | 52.15 mW, spares in place       | sign-off `power`                    |
 | Die within the locked outline            | 2,701,125 um2               | 2,701,125 um2                   | sign-off `goals`                    |
 | Spare cells, about 1% of the logic       | none                        | 18 groups, 252 gates and flops (0.97%) | `flow/spares.tcl`            |
-| Metal-only ECO on the spares             | none                        | @ECO_STATUS@ | `make eco-metal`                    |
+| Metal-only ECO on the spares             | none                        | planted change passes, setup +0.416 ns, base layers unchanged | `make eco-metal`     |
 | Clock insertion delay under 2.7 ns       | at most 2.17 ns             | at most 2.255 ns                | `make check-clocks`                 |
 | Static IR drop 2% per rail               | 0.08%                       | 0.11%                           | sign-off `ir`                       |
-| Supply grid within the DC current limits | not judged                  | @EM_GRID@ | `make em-grid`                      |
+| Supply grid within the DC current limits | not judged                  | worst 0.206 of the limit        | `make em-grid`                      |
 | Clock and busiest nets within the limits | not judged (4 nets at 1.09) | worst 0.973 of the limit        | `make em-signal`                    |
 | Timing under the chip's fill             | not judged                  | setup +0.384 ns, hold +0.021 ns | `make fill-timing`                  |
 | DRC and LVS, no waiver                   | 0, clean                    | 0, clean                        | sign-off `drc`, `lvs`               |
@@ -75,7 +75,16 @@ netlist, and the early constraint checks.
   spare flops as registers on neither tree. The script of this commit leaves
   them out and passes on run 15's database (`runs/05_release_1_2.rst`,
   section 3).
-@OPEN_ECO@
+- Run 15's `repair-origin` failed too: it did not count the buffers that the
+  rebuffer-chain removal takes out, nor the spare cells. The script of this
+  commit does, and passes on run 15's database. The own checks were then run
+  again from this commit's flow on run 15's build.
+- The metal-only ECO case's sign-off leaves out mutants (one mutant's bench
+  grows past 30 GB), so its verdict is PARTIAL with every other check passed.
+  Its frozen figures read one added cell that was not traced, although the
+  base layers match cell for cell. The first form of the planted change
+  missed setup by 0.310 ns on spare gates 150 to 230 um from the counter it
+  fed; the committed form registers the enable.
 - Hold at the fast corner is +0.011 ns on the memory write data into
   `u_tbl1`, positive but half of release 1.1's, since the ECO stage now reads
   as the sign-off does and mends only endpoints under its 0.01 ns margin.
