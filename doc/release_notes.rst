@@ -108,8 +108,8 @@ corner is +0.011 ns. The worst clock net reads 0.973 of the DC bound in RMS
 current, and the kit gives no AC or peak limit. Metal1 reaches 33.4% with the
 fill of the measurement, under the kit's 35% global minimum, and the kit's
 density deck was not run. The spare flops are clocked by ``clk`` only and are
-on no scan chain. A clean rebuild of the release commit against its manifest
-was not run (run record, section 10).
+on no scan chain. A clean checkout of ``f214224`` built by ``make views``
+matched all 16 views of ``runs/manifest_1.2.csv``.
 
 B Release 1.1
 =============

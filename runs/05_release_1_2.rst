@@ -310,7 +310,10 @@ own checks ran from ``cbdcd6a``'s makefiles, which do not yet run the
 metal-only ECO case. That case ran afterwards on run 15's base from the
 release's makefiles (section 9). The views were dated, as the release commit
 dates them, by ``make views`` on run 15's build after the release's last
-build-input commit, and ``runs/manifest_1.2.csv`` lists them.
+build-input commit, and ``runs/manifest_1.2.csv`` lists them. A clean
+checkout of ``f214224``, built by ``make views`` at 8 flow threads, then
+matched all 16 views of the manifest byte for byte (``make check-manifest``),
+so the whole flow reproduced run 15's database.
 
 7 Electromigration
 ==================
@@ -578,8 +581,10 @@ and the spare flops hang on the clk tree``) and wrote no edit.
   passed on its database once their scripts learned of them (section 3 and
   the ``repair-origin`` log count of the removed rebuffer chain). The own
   checks were then run again from ``f214224`` on run 15's build.
-- A clean rebuild of the release commit against ``runs/manifest_1.2.csv`` was
-  @REBUILD@
+- The flow scripts repeat some lines of each other (the metal-only stage's
+  incremental route and the ECO stage's, the spare picture's layout loading
+  and the stage picture's, the two electromigration sessions' set-up). They
+  were left as run 15 ran them.
 - Mutants were left out of the ECO case's sign-off, and the unpatched bench
   was not run on the registered form of the change.
 - The kit's density deck was not run; Metal1 reaches 33.4% with the

@@ -20,15 +20,18 @@ them, and the keep-out at the north-east corner.
 
 ## Status
 
-This commit is release 1.2 (`doc/release_notes.rst`, section A). The IHP tile
-is signed off: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
-commit `cbdcd6a`, with the ECO stage script of commit `986c0ce` in place before
-that stage ran (run 15), gave SIGNOFF PASS in the `func`, `shift` and `bist`
-modes. The figures below come from that run (table in `runs/runs.rst`, record
-in `runs/05_release_1_2.rst`, recorded figures in `runs/signoff.csv`, manifest
-of the views in `runs/manifest_1.2.csv`). The metal-only ECO case ran on run
-15's base from this commit's makefiles. This commit adds to them only the
-records of that run and the documents. Release 1.1 is held in commit
+This commit is release 1.2 (`doc/release_notes.rst`, section A). Its design,
+flow and checks are those of commit `f214224`, and this commit adds only the
+records of its run and the documents. The IHP tile is signed off: `make
+signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit `cbdcd6a`, with
+the ECO stage script of `f214224` in place before that stage ran (run 15),
+gave SIGNOFF PASS in the `func`, `shift` and `bist` modes, and its databases
+are those of `f214224`. The figures below come from that run (table in
+`runs/runs.rst`, record in `runs/05_release_1_2.rst`, recorded figures in
+`runs/signoff.csv`, manifest of the views in `runs/manifest_1.2.csv`, which a
+clean checkout of `f214224` built by `make views` matched view for view). The
+own checks, the ECO cases and the metal-only ECO case ran from `f214224` on
+run 15's build, and all passed. Release 1.1 is held in commit
 `b7643bc` (flow of `4c3113a`, run 10) and release 1.0 in commit `414060e`
 (flow of `be41d06`, run 7); both stay buildable from those commits.
 
@@ -113,8 +116,8 @@ netlist, and the early constraint checks.
   the requirements' 31,000, so the size check allows up to 93,000 synthesized
   cells. The design is far below either.
 - Not run: a committed bad input for the stream script's own via count check,
-  and a full rebuild of the release commit against its manifest. The ECO
-  stage's second, buffering setup repair has not been reached by a case.
+  and the kit's density deck. The ECO stage's second, buffering setup repair
+  has not been reached by a case.
 
 ## Tools
 
