@@ -1253,6 +1253,13 @@ slow corner and 0.78 at the fast corner on run 10). Wire delay is recorded but
 not bounded: a per-micron table cannot follow the vias of short nets, and the
 extracted wire delay spreads to about twice the estimate at the 95th percentile.
 
+Setup repair after the clock tree and at global route can string long chains
+of ``rebuffer`` cells in series on a short net, which it reports as met and
+which fail once they are legal (47 cells and -0.57 ns in runs 13 and 14).
+Both stages therefore take out every chain of four or more such cells and
+repair the path again by sizing alone. The ECO stage also sizes the slow
+corner up to the 0.35 ns setup target when the routed slack falls under it.
+
 The repair margins follow from the ratios that remain. They are listed below.
 
 +------------------------------+---------+---------------------------------------------+
