@@ -8,6 +8,7 @@ module ppe_axi_slave (
     input  logic        rst_n,
     input  logic        rst_block,
     input  logic        core_rst_block,
+    input  logic        test_mode,
 
     input  logic [15:0] s_axi_awaddr,
     input  logic        s_axi_awvalid,
@@ -77,6 +78,8 @@ module ppe_axi_slave (
     logic        b_load;
     logic        r_load;
     logic [1:0]  response;
+    logic        request_load;
+    logic        request_clk;
 
     // The ready flops see a block at the next axi_clk edge, so a beat can
     // still be taken in the first cycle of a core block. Like every buffered
@@ -187,15 +190,13 @@ module ppe_axi_slave (
 
     always_ff @(posedge axi_clk or negedge rst_n) begin
         if (!rst_n) begin
-            busy       <= 1'b0;
-            failed     <= 1'b0;
-            host_req   <= 1'b0;
-            host_write <= 1'b0;
+            busy     <= 1'b0;
+            failed   <= 1'b0;
+            host_req <= 1'b0;
         end else if (start) begin
-            busy       <= 1'b1;
-            failed     <= core_rst_block;
-            host_req   <= !core_rst_block;
-            host_write <= !pick_read;
+            busy     <= 1'b1;
+            failed   <= core_rst_block;
+            host_req <= !core_rst_block;
         end else if (finish) begin
             busy     <= 1'b0;
             failed   <= 1'b0;
@@ -206,8 +207,29 @@ module ppe_axi_slave (
         end
     end
 
-    always_ff @(posedge axi_clk) begin
-        if (start) begin
+    // -- Request fields -----------------------------------------------------
+
+    assign request_load = start;
+
+    ppe_clock_gate u_request_gate (
+        .clk     (axi_clk),
+        .en      (request_load),
+        .test_en (test_mode),
+        .gclk    (request_clk)
+    );
+
+    // The hold terms stay for test mode. With the gate open the buffer
+    // pointers have already moved past the request in flight.
+    always_ff @(posedge request_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            host_write <= 1'b0;
+        end else if (request_load) begin
+            host_write <= !pick_read;
+        end
+    end
+
+    always_ff @(posedge request_clk) begin
+        if (request_load) begin
             host_addr  <= pick_read ? ar_entry[ar_out_pointer] : aw_entry[aw_out_pointer];
             host_wdata <= w_entry[w_out_pointer][31:0];
             host_wstrb <= w_entry[w_out_pointer][35:32];

@@ -7,6 +7,7 @@ module ppe_bist (
     input  logic       clk,
     input  logic       rst_n,
     input  logic       rst_block,
+    input  logic       test_mode,
 
     input  logic       bist_en,
     input  logic       bist_start,
@@ -58,6 +59,10 @@ module ppe_bist (
     logic       last_address;
     logic [8:0] next_address;
     logic       issue;
+    logic       address_load;
+    logic       address_clk;
+    logic       mem_bist_load;
+    logic       mem_bist_clk;
 
     logic       check_delay;
     logic       expect_delay;
@@ -111,7 +116,6 @@ module ppe_bist (
             mem_bist_check <= 1'b0;
             check_delay    <= 1'b0;
             element        <= 3'd0;
-            address        <= 9'd0;
             phase          <= 1'b0;
         end else begin
             mem_bist_req   <= issue;
@@ -173,7 +177,6 @@ module ppe_bist (
                             bist_done     <= 1'b0;
                             bist_fail     <= 7'd0;
                             element       <= 3'd0;
-                            address       <= 9'd0;
                             phase         <= 1'b0;
                         end
                     end
@@ -186,13 +189,10 @@ module ppe_bist (
                             phase <= 1'b1;
                         end else begin
                             phase <= 1'b0;
-                            if (!last_address) begin
-                                address <= next_address;
-                            end else if (element == 3'd5) begin
+                            if (last_address && element == 3'd5) begin
                                 state <= FLUSH;
-                            end else begin
+                            end else if (last_address) begin
                                 element <= element + 3'd1;
-                                address <= (element >= 3'd2) ? 9'd511 : 9'd0;
                             end
                         end
                     end
@@ -222,13 +222,50 @@ module ppe_bist (
         end
     end
 
+    // -- March address ------------------------------------------------------
+
+    // Loads at the start of a march and after the last operation on an
+    // address, except after the last address of the last element
+    assign address_load = !rst_block && enable_pin
+                          && ((state == READY && start_pending)
+                              || (state == MARCH && last_op && !(last_address && element == 3'd5)));
+
+    ppe_clock_gate u_address_gate (
+        .clk     (clk),
+        .en      (address_load),
+        .test_en (test_mode),
+        .gclk    (address_clk)
+    );
+
+    always_ff @(posedge address_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            address <= 9'd0;
+        end else if (state != MARCH) begin
+            address <= 9'd0;
+        end else if (!last_address) begin
+            address <= next_address;
+        end else begin
+            address <= (element >= 3'd2) ? 9'd511 : 9'd0;
+        end
+    end
+
     // -- Request and compare data -------------------------------------------
 
+    assign mem_bist_load = issue;
+
+    ppe_clock_gate u_mem_bist_gate (
+        .clk     (clk),
+        .en      (mem_bist_load),
+        .test_en (test_mode),
+        .gclk    (mem_bist_clk)
+    );
+
+    always_ff @(posedge mem_bist_clk) begin
+        mem_bist_addr <= address;
+        mem_bist_data <= op_value;
+    end
+
     always_ff @(posedge clk) begin
-        if (issue) begin
-            mem_bist_addr <= address;
-            mem_bist_data <= op_value;
-        end
         expect_delay    <= mem_bist_data;
         mem_bist_expect <= expect_delay;
     end

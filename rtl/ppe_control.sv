@@ -9,6 +9,7 @@ module ppe_control #(
     input  logic                   clk,
     input  logic                   rst_n,
     input  logic                   block,
+    input  logic                   test_mode,
 
     input  logic                   host_req,
     input  logic                   host_write,
@@ -95,26 +96,36 @@ module ppe_control #(
     logic        region_thread;
     logic        region_global;
     logic        accept;
+    logic        request_load;
+    logic        request_clk;
 
     assign accept = host_state == HOST_IDLE && host_req && !block;
+    assign request_load = accept;
 
-    always_ff @(posedge clk) begin
-        if (accept) begin
-            request_write <= host_write;
-            request_addr <= host_addr[12:2];
-            request_wdata <= host_wdata;
-            request_wstrb <= host_wstrb;
-        end
+    ppe_clock_gate u_request_gate (
+        .clk     (clk),
+        .en      (request_load),
+        .test_en (test_mode),
+        .gclk    (request_clk)
+    );
+
+    // The AXI slave holds the request fields until the acknowledge falls,
+    // so an open gate in test mode reloads the same request.
+    always_ff @(posedge request_clk) begin
+        request_write <= host_write;
+        request_addr <= host_addr[12:2];
+        request_wdata <= host_wdata;
+        request_wstrb <= host_wstrb;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge request_clk or negedge rst_n) begin
         if (!rst_n) begin
             region_program <= 1'b0;
             region_table <= 1'b0;
             region_scratch <= 1'b0;
             region_thread <= 1'b0;
             region_global <= 1'b0;
-        end else if (accept) begin
+        end else begin
             region_program <= host_addr[15:12] == 4'h0;
             region_table <= host_addr[15:13] == 3'b001;
             region_scratch <= host_addr[15:11] == 5'b01000;
@@ -198,9 +209,22 @@ module ppe_control #(
     end
 
     logic [31:0] table_staged;
+    logic        table_staged_load;
+    logic        table_staged_clk;
 
-    always_ff @(posedge clk) begin
-        if (dispatch_memory && table_stage) begin
+    assign table_staged_load = dispatch_memory && table_stage;
+
+    ppe_clock_gate u_table_staged_gate (
+        .clk     (clk),
+        .en      (table_staged_load),
+        .test_en (test_mode),
+        .gclk    (table_staged_clk)
+    );
+
+    // The hold term stays so that the lower word survives the upper word's
+    // request with the gate open in test mode.
+    always_ff @(posedge table_staged_clk) begin
+        if (table_staged_load) begin
             table_staged <= request_wdata;
         end
     end
@@ -244,10 +268,24 @@ module ppe_control #(
         // cycle, so that an instruction selected in the same cycle is counted.
         assign drain_finish[t] = drain_pending[t] && drain_aged[t] && !restart[t] && drained[t] && !walk_busy[t];
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        logic start_word_load;
+        logic start_word_clk;
+
+        assign start_word_load = thread_write[t];
+
+        ppe_clock_gate u_start_word_gate (
+            .clk     (clk),
+            .en      (start_word_load),
+            .test_en (test_mode),
+            .gclk    (start_word_clk)
+        );
+
+        // Hold term kept for test mode, where the gate is open and a later
+        // RUN write would otherwise replace the start address
+        always_ff @(posedge start_word_clk or negedge rst_n) begin
             if (!rst_n) begin
                 start_word[t] <= 10'd0;
-            end else if (thread_write[t]) begin
+            end else if (start_word_load) begin
                 start_word[t] <= request_wdata[11:2];
             end
         end
@@ -289,18 +327,70 @@ module ppe_control #(
     logic [31:0] descriptors;
     logic [31:0] header_drops;
     logic [31:0] halt_drops;
+    logic        frames_clk;
+    logic        descriptors_clk;
+    logic        header_drops_clk;
+    logic        halt_drops_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    ppe_clock_gate u_frames_gate (
+        .clk     (clk),
+        .en      (frame_event),
+        .test_en (test_mode),
+        .gclk    (frames_clk)
+    );
+
+    ppe_clock_gate u_descriptors_gate (
+        .clk     (clk),
+        .en      (desc_sent_event),
+        .test_en (test_mode),
+        .gclk    (descriptors_clk)
+    );
+
+    ppe_clock_gate u_header_drops_gate (
+        .clk     (clk),
+        .en      (hdr_drop_event),
+        .test_en (test_mode),
+        .gclk    (header_drops_clk)
+    );
+
+    ppe_clock_gate u_halt_drops_gate (
+        .clk     (clk),
+        .en      (halt_drop_event),
+        .test_en (test_mode),
+        .gclk    (halt_drops_clk)
+    );
+
+    // Each counter adds its event bit rather than a constant one, so that it
+    // still counts events alone when test mode holds its gate open.
+    always_ff @(posedge frames_clk or negedge rst_n) begin
         if (!rst_n) begin
             frames <= 32'd0;
+        end else begin
+            frames <= frames + 32'(frame_event);
+        end
+    end
+
+    always_ff @(posedge descriptors_clk or negedge rst_n) begin
+        if (!rst_n) begin
             descriptors <= 32'd0;
+        end else begin
+            descriptors <= descriptors + 32'(desc_sent_event);
+        end
+    end
+
+    always_ff @(posedge header_drops_clk or negedge rst_n) begin
+        if (!rst_n) begin
             header_drops <= 32'd0;
+        end else begin
+            header_drops <= header_drops + 32'(hdr_drop_event);
+        end
+    end
+
+    always_ff @(posedge halt_drops_clk or negedge rst_n) begin
+        if (!rst_n) begin
             halt_drops <= 32'd0;
         end else begin
-            if (frame_event) frames <= frames + 32'd1;
-            if (desc_sent_event) descriptors <= descriptors + 32'd1;
-            if (hdr_drop_event) header_drops <= header_drops + 32'd1;
-            if (halt_drop_event) halt_drops <= halt_drops + 32'd1;
+            halt_drops <= halt_drops + 32'(halt_drop_event);
         end
     end
 
@@ -336,6 +426,11 @@ module ppe_control #(
     // -- Read data and response ----------------------------------------------
 
     logic [31:0] register_data;
+    logic        prog_read_done;
+    logic        scr_read_done;
+    logic        tbl_read_done;
+    logic        host_rdata_load;
+    logic        host_rdata_clk;
 
     always_comb begin
         register_data = 32'd0;
@@ -371,14 +466,28 @@ module ppe_control #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    assign prog_read_done = prog_req && prog_done && !request_write;
+    assign scr_read_done = scr_req && scr_done && !request_write;
+    assign tbl_read_done = tbl_req && tbl_done && !request_write;
+    assign host_rdata_load = host_state == HOST_DISPATCH || prog_read_done || scr_read_done || tbl_read_done;
+
+    ppe_clock_gate u_host_rdata_gate (
+        .clk     (clk),
+        .en      (host_rdata_load),
+        .test_en (test_mode),
+        .gclk    (host_rdata_clk)
+    );
+
+    // Hold term kept for test mode, where the gate is open and the read data
+    // must last until the AXI slave takes it in HOST_ACK
+    always_ff @(posedge host_rdata_clk) begin
         if (host_state == HOST_DISPATCH) begin
             host_rdata <= (region_thread || region_global) && !request_write ? register_data : 32'd0;
-        end else if (prog_req && prog_done && !request_write) begin
+        end else if (prog_read_done) begin
             host_rdata <= prog_rdata;
-        end else if (scr_req && scr_done && !request_write) begin
+        end else if (scr_read_done) begin
             host_rdata <= scr_rdata;
-        end else if (tbl_req && tbl_done && !request_write) begin
+        end else if (tbl_read_done) begin
             host_rdata <= upper_word ? tbl_rdata[63:32] : tbl_rdata[31:0];
         end
     end

@@ -260,6 +260,7 @@ module ppe_core #(
     ) u_sched (
         .clk           (clk),
         .rst_n         (rst_n),
+        .test_mode     (test_mode),
         .rst_block     (rst_block),
         .bist_hold     (bist_hold),
         .bist_lock     (bist_lock),
@@ -563,6 +564,7 @@ module ppe_core #(
     ) u_hdr_writer (
         .clk             (clk),
         .rst_n           (rst_n),
+        .test_mode       (test_mode),
         .block           (rst_block || bist_hold),
         .hdr_valid       (hdr_valid),
         .hdr_ready       (hdr_ready),
@@ -603,6 +605,7 @@ module ppe_core #(
     ppe_desc_queue u_desc_queue (
         .clk        (clk),
         .rst_n      (rst_n),
+        .test_mode  (test_mode),
         .block      (rst_block),
         .push       (push),
         .push_data  (push_data),
@@ -623,6 +626,7 @@ module ppe_core #(
     ) u_walker (
         .clk            (clk),
         .rst_n          (rst_n),
+        .test_mode      (test_mode),
         .block          (bist_hold),
         .start          (walk_start),
         .start_thread   (walk_start_thread),
@@ -674,6 +678,7 @@ module ppe_core #(
         .clk             (clk),
         .rst_n           (rst_n),
         .block           (rst_block),
+        .test_mode       (test_mode),
         .host_req        (host_req),
         .host_write      (host_write),
         .host_addr       (host_addr),

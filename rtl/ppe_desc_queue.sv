@@ -6,6 +6,7 @@
 module ppe_desc_queue (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
     input  logic        block,
 
     input  logic        push,
@@ -20,21 +21,36 @@ module ppe_desc_queue (
     output logic        empty
 );
 
-    logic [63:0] entry [4];
-    logic [1:0]  write_pointer;
-    logic [1:0]  read_pointer;
-    logic [2:0]  count;
-    logic [2:0]  count_next;
-    logic        output_valid;
-    logic [63:0] output_data;
-    logic        output_load;
-    logic        pop;
+    // Each entry is written on its own gated clock.
+    /* verilator lint_off MULTIDRIVEN */
+    logic [3:0][63:0] entry;
+    /* verilator lint_on MULTIDRIVEN */
+    logic [1:0]       write_pointer;
+    logic [1:0]       read_pointer;
+    logic [2:0]       count;
+    logic [2:0]       count_next;
+    logic             output_valid;
+    logic [63:0]      output_data;
+    logic             output_load;
+    logic             pop;
 
     // -- Queue entries -------------------------------------------------------
 
-    always_ff @(posedge clk) begin
-        if (push) begin
-            entry[write_pointer] <= push_data;
+    for (genvar row = 0; row < 4; row++) begin : g_entry
+        logic entry_load;
+        logic entry_clk;
+
+        assign entry_load = push && write_pointer == 2'(row);
+
+        ppe_clock_gate u_entry_gate (
+            .clk     (clk),
+            .en      (entry_load),
+            .test_en (test_mode),
+            .gclk    (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            entry[row] <= push_data;
         end
     end
 

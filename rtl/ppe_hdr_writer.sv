@@ -8,6 +8,7 @@ module ppe_hdr_writer #(
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  test_mode,
     input  logic                  block,
 
     input  logic                  hdr_valid,
@@ -100,14 +101,17 @@ module ppe_hdr_writer #(
 
     // -- Skid buffer ---------------------------------------------------------
 
-    entry_t      skid [2];
-    logic [1:0]  skid_count;
-    logic [1:0]  skid_count_next;
-    logic        skid_push;
-    logic        skid_pop;
-    logic        head_valid;
-    entry_t      head;
-    logic        consume;
+    // Each row is written on its own gated clock.
+    /* verilator lint_off MULTIDRIVEN */
+    entry_t [1:0] skid;
+    /* verilator lint_on MULTIDRIVEN */
+    logic [1:0]   skid_count;
+    logic [1:0]   skid_count_next;
+    logic         skid_push;
+    logic         skid_pop;
+    logic         head_valid;
+    entry_t       head;
+    logic         consume;
 
     assign head_valid = (skid_count != 2'd0) || input_valid;
     assign head = (skid_count != 2'd0) ? skid[0] : input_entry;
@@ -124,15 +128,30 @@ module ppe_hdr_writer #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (skid_pop) begin
-            skid[0] <= skid[1];
-        end
-        if (skid_push && (skid_count - {1'b0, skid_pop}) == 2'd0) begin
-            skid[0] <= input_entry;
-        end
-        if (skid_push && (skid_count - {1'b0, skid_pop}) == 2'd1) begin
-            skid[1] <= input_entry;
+    for (genvar row = 0; row < 2; row++) begin : g_skid
+        logic skid_fill;
+        logic skid_load;
+        logic skid_clk;
+
+        assign skid_fill = skid_push && (skid_count - {1'b0, skid_pop}) == 2'(row);
+        assign skid_load = skid_fill || (skid_pop && row == 0);
+
+        ppe_clock_gate u_skid_gate (
+            .clk     (clk),
+            .en      (skid_load),
+            .test_en (test_mode),
+            .gclk    (skid_clk)
+        );
+
+        // Head row shifts up on a pop unless the input lands in it
+        if (row == 0) begin : g_head
+            always_ff @(posedge skid_clk) begin
+                skid[row] <= skid_fill ? input_entry : skid[row + 1];
+            end
+        end else begin : g_tail
+            always_ff @(posedge skid_clk) begin
+                skid[row] <= input_entry;
+            end
         end
     end
 
@@ -166,6 +185,8 @@ module ppe_hdr_writer #(
     logic [8:0]  write_row_odd;
     logic [31:0] write_data;
     logic        write_odd;
+    logic        write_load;
+    logic        write_clk;
 
     assign consume = head_valid && !block && fill_open;
     assign slot_start = consume && (beat_count == 6'd0);
@@ -182,27 +203,38 @@ module ppe_hdr_writer #(
         end
     end
 
-    // Beat k puts its low half in the upper lanes of word k and its high half
-    // in the lower lanes of word k + 1, which is always in the other bank.
-    // Beat 31 wraps to word 0 of the same slot (the pad lanes).
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_enable <= 1'b0;
-            write_odd <= 1'b0;
         end else begin
             write_enable <= consume && !beat_count[5];
-            if (consume) begin
-                write_odd <= beat_count[0];
-            end
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (consume) begin
-            write_row_odd <= {fill_pointer, beat_count[4:1]};
-            write_row_even <= {fill_pointer, beat_count[4:1] + {3'b0, beat_count[0]}};
-            write_data <= {head.beat.data[15:0], head.beat.data[31:16]};
+    assign write_load = consume;
+
+    ppe_clock_gate u_write_gate (
+        .clk     (clk),
+        .en      (write_load),
+        .test_en (test_mode),
+        .gclk    (write_clk)
+    );
+
+    // Beat k puts its low half in the upper lanes of word k and its high half
+    // in the lower lanes of word k + 1, which is always in the other bank.
+    // Beat 31 wraps to word 0 of the same slot (the pad lanes).
+    always_ff @(posedge write_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_odd <= 1'b0;
+        end else begin
+            write_odd <= beat_count[0];
         end
+    end
+
+    always_ff @(posedge write_clk) begin
+        write_row_odd <= {fill_pointer, beat_count[4:1]};
+        write_row_even <= {fill_pointer, beat_count[4:1] + {3'b0, beat_count[0]}};
+        write_data <= {head.beat.data[15:0], head.beat.data[31:16]};
     end
 
     assign hdr0_wen = write_enable && !block;
@@ -219,24 +251,49 @@ module ppe_hdr_writer #(
 
     // -- Sequence number and slot details ------------------------------------
 
-    logic [9:0]  sequence_number;
-    logic [9:0]  slot_seq [32];
-    logic        slot_port [32];
-    logic [10:0] slot_len [32];
+    logic [9:0]        sequence_number;
+    /* verilator lint_off MULTIDRIVEN */
+    logic [31:0][9:0]  slot_seq;
+    logic [31:0]       slot_port;
+    logic [31:0][10:0] slot_len;
+    /* verilator lint_on MULTIDRIVEN */
+    logic              sequence_load;
+    logic              sequence_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign sequence_load = slot_end;
+
+    ppe_clock_gate u_sequence_gate (
+        .clk     (clk),
+        .en      (sequence_load),
+        .test_en (test_mode),
+        .gclk    (sequence_clk)
+    );
+
+    always_ff @(posedge sequence_clk or negedge rst_n) begin
         if (!rst_n) begin
             sequence_number <= 10'd0;
-        end else if (slot_end) begin
+        end else begin
             sequence_number <= sequence_number + 10'd1;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (slot_end) begin
-            slot_seq[fill_pointer] <= sequence_number;
-            slot_port[fill_pointer] <= head.beat.port;
-            slot_len[fill_pointer] <= head.beat.len;
+    for (genvar row = 0; row < 32; row++) begin : g_detail
+        logic detail_load;
+        logic detail_clk;
+
+        assign detail_load = slot_end && fill_pointer == 5'(row);
+
+        ppe_clock_gate u_detail_gate (
+            .clk     (clk),
+            .en      (detail_load),
+            .test_en (test_mode),
+            .gclk    (detail_clk)
+        );
+
+        always_ff @(posedge detail_clk) begin
+            slot_seq[row] <= sequence_number;
+            slot_port[row] <= head.beat.port;
+            slot_len[row] <= head.beat.len;
         end
     end
 
@@ -300,14 +357,16 @@ module ppe_hdr_writer #(
 
     // -- Claim records -------------------------------------------------------
 
-    logic [4:0]         record_slot [THREADS];
-    logic [9:0]         record_seq [THREADS];
-    logic               record_port [THREADS];
-    logic [THREADS-1:0] claim_mask;
-    logic [THREADS-1:0] reclaim_mask;
-    logic [THREADS-1:0] send_mask;
-    logic [THREADS-1:0] halt_mask;
-    logic [THREADS-1:0] free_mask;
+    /* verilator lint_off MULTIDRIVEN */
+    logic [THREADS-1:0][4:0] record_slot;
+    logic [THREADS-1:0][9:0] record_seq;
+    logic [THREADS-1:0]      record_port;
+    /* verilator lint_on MULTIDRIVEN */
+    logic [THREADS-1:0]      claim_mask;
+    logic [THREADS-1:0]      reclaim_mask;
+    logic [THREADS-1:0]      send_mask;
+    logic [THREADS-1:0]      halt_mask;
+    logic [THREADS-1:0]      free_mask;
 
     for (genvar t = 0; t < THREADS; t++) begin : g_record
         assign claim_mask[t] = claim_take && claim_thread == 3'(t);
@@ -330,12 +389,22 @@ module ppe_hdr_writer #(
             end
         end
 
-        always_ff @(posedge clk) begin
-            if (claim_mask[t]) begin
-                record_slot[t] <= claim_pointer;
-                record_seq[t] <= avail_seq;
-                record_port[t] <= avail_port;
-            end
+        logic record_load;
+        logic record_clk;
+
+        assign record_load = claim_mask[t];
+
+        ppe_clock_gate u_record_gate (
+            .clk     (clk),
+            .en      (record_load),
+            .test_en (test_mode),
+            .gclk    (record_clk)
+        );
+
+        always_ff @(posedge record_clk) begin
+            record_slot[t] <= claim_pointer;
+            record_seq[t] <= avail_seq;
+            record_port[t] <= avail_port;
         end
 
         assign held_slot[t*5 +: 5] = record_slot[t];

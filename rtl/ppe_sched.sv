@@ -8,6 +8,7 @@ module ppe_sched #(
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  test_mode,
     input  logic                  rst_block,
     input  logic                  bist_hold,
     input  logic                  bist_lock,
@@ -67,8 +68,11 @@ module ppe_sched #(
 
     localparam logic [6:0] OP_CUSTOM1 = 7'b0101011;
 
+    // Rows are written on separate gated clocks.
+    /* verilator lint_off MULTIDRIVEN */
     logic [9:0]         pc_word [THREADS];
     logic [8:0]         pc_row0 [THREADS];
+    /* verilator lint_on MULTIDRIVEN */
     logic [2:0]         sleep_wait [THREADS];
     logic [THREADS-1:0] ready;
     logic [THREADS-1:0] above;
@@ -88,18 +92,28 @@ module ppe_sched #(
     for (genvar t = 0; t < THREADS; t++) begin : g_thread
         logic [9:0] start_word;
         logic [8:0] start_row0;
+        logic       pc_load;
+        logic       pc_clk;
 
         assign start_word = start_pc[t*12+2 +: 10];
         assign start_row0 = 9'((start_word + 10'd1) >> 1);
+        assign pc_load = restart[t] || (pc_write && ex_busy[t]);
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        ppe_clock_gate u_pc_gate (
+            .clk     (clk),
+            .en      (pc_load),
+            .test_en (test_mode),
+            .gclk    (pc_clk)
+        );
+
+        always_ff @(posedge pc_clk or negedge rst_n) begin
             if (!rst_n) begin
                 pc_word[t] <= 10'd0;
                 pc_row0[t] <= 9'd0;
             end else if (restart[t]) begin
                 pc_word[t] <= start_word;
                 pc_row0[t] <= start_row0;
-            end else if (pc_write && ex_busy[t]) begin
+            end else begin
                 pc_word[t] <= pc_write_word;
                 pc_row0[t] <= pc_write_row0;
             end

@@ -8,6 +8,7 @@ module ppe_walker #(
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
+    input  logic                   test_mode,
     input  logic                   block,
 
     input  logic                   start,
@@ -69,8 +70,13 @@ module ppe_walker #(
     // -- Request slots -------------------------------------------------------
 
     logic [THREADS-1:0] request;
+    // Rows are written on separate gated clocks. Each row is assigned as a
+    // concatenation so that synthesis keeps the array as flops, because its
+    // memory mapper takes a single write clock only.
+    /* verilator lint_off MULTIDRIVEN */
     logic [31:0]        request_key [THREADS];
     logic [9:0]         request_root [THREADS];
+    /* verilator lint_on MULTIDRIVEN */
     logic               pick_valid;
     logic [2:0]         pick_thread;
     logic [31:0]        pick_key;
@@ -79,21 +85,30 @@ module ppe_walker #(
     logic               walk_pick;
 
     for (genvar t = 0; t < THREADS; t++) begin : g_request
+        logic slot_load;
+        logic slot_clk;
+
+        assign slot_load = start && start_thread == 3'(t);
+
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 request[t] <= 1'b0;
-            end else if (start && start_thread == 3'(t)) begin
+            end else if (slot_load) begin
                 request[t] <= 1'b1;
             end else if ((walk_pick && pick_thread == 3'(t)) || clear[t]) begin
                 request[t] <= 1'b0;
             end
         end
 
-        always_ff @(posedge clk) begin
-            if (start && start_thread == 3'(t)) begin
-                request_key[t] <= start_key;
-                request_root[t] <= start_root;
-            end
+        ppe_clock_gate u_slot_gate (
+            .clk     (clk),
+            .en      (slot_load),
+            .test_en (test_mode),
+            .gclk    (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
+            {request_key[t], request_root[t]} <= {start_key, start_root};
         end
     end
 
@@ -249,24 +264,55 @@ module ppe_walker #(
     always_ff @(posedge clk) begin
         if (walk_pick) begin
             walk_thread <= pick_thread;
+        end
+    end
+
+    // Walk position
+    logic walk_load;
+    logic walk_clk;
+
+    assign walk_load = walk_pick || (walk_state == WALK_EVAL && walk_continue);
+
+    ppe_clock_gate u_walk_gate (
+        .clk     (clk),
+        .en      (walk_load),
+        .test_en (test_mode),
+        .gclk    (walk_clk)
+    );
+
+    always_ff @(posedge walk_clk) begin
+        if (walk_pick) begin
             walk_key <= pick_key;
             walk_node <= pick_root;
             walk_consumed <= 6'd0;
-        end else if (walk_state == WALK_EVAL && walk_continue) begin
+        end else begin
             walk_key <= walk_key << ({3'b0, node_stride} + 6'd1);
             walk_node <= next_node;
             walk_consumed <= walk_consumed + {3'b0, node_stride} + 6'd1;
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Best match
+    logic best_load;
+    logic best_clk;
+
+    assign best_load = walk_pick || (walk_state == WALK_EVAL && node_result);
+
+    ppe_clock_gate u_best_gate (
+        .clk     (clk),
+        .en      (best_load),
+        .test_en (test_mode),
+        .gclk    (best_clk)
+    );
+
+    always_ff @(posedge best_clk) begin
         if (walk_pick) begin
             best_hit <= 1'b0;
             best_leaf <= 32'd0;
             best_length <= 6'd0;
             best_rule_valid <= 1'b0;
             best_rule <= 5'd0;
-        end else if (walk_state == WALK_EVAL && node_result) begin
+        end else begin
             best_hit <= 1'b1;
             best_leaf <= node_word[31:0];
             best_length <= walk_consumed;
@@ -315,11 +361,25 @@ module ppe_walker #(
         end
     end
 
+    // Rule target
+    logic rule_load;
+    logic rule_clk;
+
+    assign rule_load = load_start;
+
+    ppe_clock_gate u_rule_gate (
+        .clk     (clk),
+        .en      (rule_load),
+        .test_en (test_mode),
+        .gclk    (rule_clk)
+    );
+
+    always_ff @(posedge rule_clk) begin
+        load_thread <= walk_thread;
+        load_rule <= best_rule;
+    end
+
     always_ff @(posedge clk) begin
-        if (load_start) begin
-            load_thread <= walk_thread;
-            load_rule <= best_rule;
-        end
         arrive_first_word <= load_issued[2:0];
         arrive_second_word <= arrive_first_word;
     end
@@ -327,10 +387,14 @@ module ppe_walker #(
     // -- Per-thread results --------------------------------------------------
 
     logic               finish_plain;
+    // Rows, and the words of a rule row, are written on separate gated clocks
+    // and assigned as concatenations, as the request slots are.
+    /* verilator lint_off MULTIDRIVEN */
     logic [31:0]        result_leaf [THREADS];
     logic [31:0]        result_info [THREADS];
     logic [4:0]         result_rule [THREADS];
     logic [255:0]       result_words [THREADS];
+    /* verilator lint_on MULTIDRIVEN */
 
     assign finish_plain = walk_state == WALK_FINISH && !best_rule_valid;
 
@@ -361,18 +425,45 @@ module ppe_walker #(
             end
         end
 
+        // Walk result
+        logic result_load;
+        logic result_clk;
+
+        assign result_load = finish_here;
+
+        ppe_clock_gate u_result_gate (
+            .clk     (clk),
+            .en      (result_load),
+            .test_en (test_mode),
+            .gclk    (result_clk)
+        );
+
+        always_ff @(posedge result_clk) begin
+            {result_leaf[t], result_info[t]} <= {best_leaf, best_hit, 17'b0, best_rule_valid, best_rule, 2'b0, best_length};
+        end
+
         always_ff @(posedge clk) begin
-            if (finish_here) begin
-                result_leaf[t] <= best_leaf;
-                result_info[t] <= {best_hit, 17'b0, best_rule_valid, best_rule, 2'b0, best_length};
-            end
             if (load_here) begin
                 result_rule[t] <= best_rule;
             end
-            for (int w = 0; w < 8; w++) begin
-                if (arrive_second && load_thread == 3'(t) && arrive_second_word == 3'(w)) begin
-                    result_words[t][w*32 +: 32] <= scr_rdata;
-                end
+        end
+
+        // One gate per rule word, since each word arrives in a cycle of its own.
+        for (genvar w = 0; w < 8; w++) begin : g_word
+            logic word_load;
+            logic word_clk;
+
+            assign word_load = arrive_second && load_thread == 3'(t) && arrive_second_word == 3'(w);
+
+            ppe_clock_gate u_word_gate (
+                .clk     (clk),
+                .en      (word_load),
+                .test_en (test_mode),
+                .gclk    (word_clk)
+            );
+
+            always_ff @(posedge word_clk) begin
+                {result_words[t][w*32 +: 32]} <= scr_rdata;
             end
         end
 

@@ -155,6 +155,7 @@ module wombat_ppe #(
         .rst_n          (axi_rst_n_sync),
         .rst_block      (axi_rst_block),
         .core_rst_block (core_rst_block),
+        .test_mode      (test_mode),
         .s_axi_awaddr   (s_axi_awaddr),
         .s_axi_awvalid  (s_axi_awvalid),
         .s_axi_awready  (s_axi_awready),
@@ -265,6 +266,7 @@ module wombat_ppe #(
         .clk             (clk),
         .rst_n           (core_rst_n),
         .rst_block       (core_rst_block),
+        .test_mode       (test_mode),
         .bist_en         (bist_en),
         .bist_start      (bist_start),
         .bist_done       (bist_done),
@@ -287,6 +289,7 @@ module wombat_ppe #(
 
     ppe_mem_sp512x32 u_prog0 (
         .clk         (clk),
+        .test_mode   (test_mode),
         .en          (prog0_en),
         .we          (prog0_we),
         .addr        (prog0_addr),
@@ -305,6 +308,7 @@ module wombat_ppe #(
 
     ppe_mem_sp512x32 u_prog1 (
         .clk         (clk),
+        .test_mode   (test_mode),
         .en          (prog1_en),
         .we          (prog1_we),
         .addr        (prog1_addr),
@@ -325,6 +329,7 @@ module wombat_ppe #(
 
     ppe_mem_sp512x64 u_tbl0 (
         .clk         (clk),
+        .test_mode   (test_mode),
         .en          (tbl0_en),
         .we          (tbl0_we),
         .addr        (tbl0_addr),
@@ -342,6 +347,7 @@ module wombat_ppe #(
 
     ppe_mem_sp512x64 u_tbl1 (
         .clk         (clk),
+        .test_mode   (test_mode),
         .en          (tbl1_en),
         .we          (tbl1_we),
         .addr        (tbl1_addr),
@@ -361,6 +367,7 @@ module wombat_ppe #(
 
     ppe_mem_tp512x32 u_hdr0 (
         .clk         (clk),
+        .test_mode   (test_mode),
         .wen         (hdr0_wen),
         .waddr       (hdr0_waddr),
         .wdata       (hdr0_wdata),
@@ -380,6 +387,7 @@ module wombat_ppe #(
 
     ppe_mem_tp512x32 u_hdr1 (
         .clk         (clk),
+        .test_mode   (test_mode),
         .wen         (hdr1_wen),
         .waddr       (hdr1_waddr),
         .wdata       (hdr1_wdata),
@@ -401,6 +409,7 @@ module wombat_ppe #(
 
     ppe_mem_sp512x32 u_scr (
         .clk         (clk),
+        .test_mode   (test_mode),
         .en          (scr_en),
         .we          (scr_we),
         .addr        (scr_addr),

@@ -5,6 +5,7 @@
 
 module ppe_mem_sp512x64 (
     input  logic        clk,
+    input  logic        test_mode,
     input  logic        en,
     input  logic        we,
     input  logic [8:0]  addr,
@@ -25,8 +26,9 @@ module ppe_mem_sp512x64 (
     logic        bist_read;
     logic [63:0] macro_dout;
     logic [63:0] capture;
+    logic        capture_load;
+    logic        capture_clk;
     logic        bist_en_seen;
-    logic        access_seen;
 
     // -- Macro --------------------------------------------------------------
 
@@ -55,9 +57,21 @@ module ppe_mem_sp512x64 (
 
     // -- Read capture -------------------------------------------------------
 
-    // The macro holds its output from one read to the next, so the capture
-    // flop loads on every edge and has nothing in front of its D pin.
+    // The output changes only after an access edge, so the capture flop is
+    // clocked on the edge after any access, functional or BIST, read or
+    // write.
     always_ff @(posedge clk) begin
+        capture_load <= en | bist_req;
+    end
+
+    ppe_clock_gate u_capture_gate (
+        .clk     (clk),
+        .en      (capture_load),
+        .test_en (test_mode),
+        .gclk    (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
         capture <= macro_dout;
     end
 
@@ -71,9 +85,8 @@ module ppe_mem_sp512x64 (
 
     always_ff @(posedge clk) begin
         bist_en_seen <= bist_en;
-        access_seen  <= en | bist_req;
         if (bist_en != bist_en_seen) begin
-            assert (!(en | bist_req) && !access_seen);
+            assert (!(en | bist_req) && !capture_load);
         end
     end
 

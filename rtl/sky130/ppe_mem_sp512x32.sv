@@ -5,6 +5,7 @@
 
 module ppe_mem_sp512x32 (
     input  logic        clk,
+    input  logic        test_mode,
     input  logic        en,
     input  logic        we,
     input  logic [8:0]  addr,
@@ -30,8 +31,9 @@ module ppe_mem_sp512x32 (
     logic [31:0] macro_din;
     logic [3:0]  macro_wmask;
     logic [31:0] macro_dout;
-    logic        read_issued;
     logic [31:0] capture;
+    logic        capture_load;
+    logic        capture_clk;
     logic        bist_en_seen;
     logic        access_seen;
 
@@ -65,16 +67,22 @@ module ppe_mem_sp512x32 (
 
     // -- Read capture -------------------------------------------------------
 
-    // The macro drives dout0 only in the cycle after a read and leaves it
-    // unknown otherwise, so the capture flop loads only after a read.
+    // The macro drives dout0 only in the cycle after a read, functional or
+    // BIST, and leaves it unknown otherwise, so the capture flop is clocked
+    // only on the edge after a read.
     always_ff @(posedge clk) begin
-        read_issued <= select & ~write;
+        capture_load <= select & ~write;
     end
 
-    always_ff @(posedge clk) begin
-        if (read_issued) begin
-            capture <= macro_dout;
-        end
+    ppe_clock_gate u_capture_gate (
+        .clk     (clk),
+        .en      (capture_load),
+        .test_en (test_mode),
+        .gclk    (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+        capture <= macro_dout;
     end
 
     assign rdata = capture;

@@ -5,6 +5,7 @@
 
 module ppe_mem_sp512x64 (
     input  logic        clk,
+    input  logic        test_mode,
     input  logic        en,
     input  logic        we,
     input  logic [8:0]  addr,
@@ -28,8 +29,9 @@ module ppe_mem_sp512x64 (
     logic [8:0]  macro_addr;
     logic [63:0] macro_din;
     logic [63:0] macro_dout;
-    logic        read_issued;
     logic [63:0] capture;
+    logic        capture_load;
+    logic        capture_clk;
     logic        bist_en_seen;
     logic        access_seen;
 
@@ -78,16 +80,22 @@ module ppe_mem_sp512x64 (
 
     // -- Read capture -------------------------------------------------------
 
-    // The macros drive dout0 only in the cycle after a read and leave it
-    // unknown otherwise, so the capture flops load only after a read.
+    // The macros drive dout0 only in the cycle after a read, functional or
+    // BIST, and leave it unknown otherwise, so the capture flop is clocked
+    // only on the edge after a read.
     always_ff @(posedge clk) begin
-        read_issued <= select & ~write;
+        capture_load <= select & ~write;
     end
 
-    always_ff @(posedge clk) begin
-        if (read_issued) begin
-            capture <= macro_dout;
-        end
+    ppe_clock_gate u_capture_gate (
+        .clk     (clk),
+        .en      (capture_load),
+        .test_en (test_mode),
+        .gclk    (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+        capture <= macro_dout;
     end
 
     assign rdata = capture;

@@ -5,6 +5,7 @@
 
 module ppe_mem_tp512x32 (
     input  logic        clk,
+    input  logic        test_mode,
     input  logic        wen,
     input  logic [8:0]  waddr,
     input  logic [31:0] wdata,
@@ -32,8 +33,9 @@ module ppe_mem_tp512x32 (
     logic [31:0] macro_din;
     logic [3:0]  macro_wmask;
     logic [31:0] macro_dout;
-    logic        read_issued;
     logic [31:0] capture;
+    logic        capture_load;
+    logic        capture_clk;
     logic        bist_en_seen;
     logic        access_seen;
 
@@ -69,16 +71,22 @@ module ppe_mem_tp512x32 (
 
     // -- Read capture -------------------------------------------------------
 
-    // The macro drives dout1 only in the cycle after a read and leaves it
-    // unknown otherwise, so the capture flop loads only after a read.
+    // The macro drives dout1 only in the cycle after a read, functional or
+    // BIST, and leaves it unknown otherwise, so the capture flop is clocked
+    // only on the edge after a read.
     always_ff @(posedge clk) begin
-        read_issued <= read_select;
+        capture_load <= read_select;
     end
 
-    always_ff @(posedge clk) begin
-        if (read_issued) begin
-            capture <= macro_dout;
-        end
+    ppe_clock_gate u_capture_gate (
+        .clk     (clk),
+        .en      (capture_load),
+        .test_en (test_mode),
+        .gclk    (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+        capture <= macro_dout;
     end
 
     assign rdata = capture;
