@@ -161,7 +161,13 @@ proc spare_group {block group x y} {
         lappend gates [spare_create $block ${prefix}_diode_$index $::spare_diode \
             [expr {$x - ($index + 1) * $step}] $y]
     }
-    lappend gates [spare_create $block ${prefix}_tiehi_0 $::spare_tie_high [expr {$x - 3 * $step}] $y]
+    # The tie-high has its net from the start, so that an ECO which opens the
+    # spare clock gate only adds wire and the frozen netlist counts no new cell.
+    set tie_high [spare_create $block ${prefix}_tiehi_0 $::spare_tie_high [expr {$x - 3 * $step}] $y]
+    set one [odb::dbNet_create $block ${prefix}_one]
+    [$tie_high findITerm L_HI] connect $one
+    $one setDoNotTouch 1
+    lappend gates $tie_high
 
     # Tie-low cells of at most the kit's fanout
     set ties 0
