@@ -64,16 +64,19 @@ estimate_parasitics -placement
 # A buf_16 driving 150 fF or more at the fast corner switches so fast that
 # the RMS current of each edge direction passes the technology LEF's DC
 # limit of a single cut or a minimum-width wire (0.4 mA). Those drivers step
-# down to buf_8, whose slower edge keeps the current under the limit, before
-# the memories and the port budgets are fitted to the tree. Each edge's
-# charge is taken to flow as a triangle over the 20 to 80% slew over 0.6.
+# down to buf_8, and a buf_8 that still passes to buf_4, whose slower edges
+# keep the current under the limit. Each edge's charge is taken to flow as a
+# triangle over the 20 to 80% slew over 0.6, at the rate of the fastest
+# clock on the driver.
+# The routed current of a clock net came to at most 1.34 times this
+# estimate on release 1.2 (scripts/clock_current_ratio.py), so a driver
+# steps above 0.9 / 1.34 of the limit to stay under 0.9 of it after routing.
 set clock_current_limit 0.4
-set clock_current_share 0.8
-set clock_drive_cell    sg13g2_buf_16
-set clock_step_cell     sg13g2_buf_8
+set clock_current_share 0.67
+set clock_step_cells    {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 set clock_supply        1.32
 
-proc clock_rms_current {net} {
+proc clock_estimate {net} {
     sta::set_cmd_scene [sta::find_scene fast]
     tee -variable text -quiet [list report_net -digits 5 [$net getName]]
     sta::set_cmd_scene [sta::find_scene slow]
@@ -86,33 +89,49 @@ proc clock_rms_current {net} {
     if {![regexp {\^ ([0-9.]+):} $text -> slew]} {
         utl::error FLW 135 "no fast slew at $pin"
     }
-    set rate [expr {2.0 / ([get_property [get_clocks clk] period] * 1e-9)}]
+    set periods [lmap clock [get_property [get_pins $pin] clocks] {get_property $clock period}]
+    if {$periods eq ""} {
+        set periods [get_property [get_clocks clk] period]
+    }
+    set rate [expr {2.0 / ([tcl::mathfunc::min {*}$periods] * 1e-9)}]
     set charge [expr {$load * 1e-12 * $::clock_supply}]
     set edge [expr {$slew * 1e-9 / 0.6}]
-    return [expr {$charge * sqrt(2.0 * $rate / (3.0 * $edge)) * 1e3}]
+    return [list $load $slew [expr {$charge * sqrt(2.0 * $rate / (3.0 * $edge)) * 1e3}]]
 }
 
-set stepped {}
-foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {![string match clknet_* [$net getName]] || $driver eq "NULL" ||
-        [[[$driver getInst] getMaster] getName] ne $clock_drive_cell} {
-        continue
-    }
-    set current [clock_rms_current $net]
-    if {$current > $clock_current_share * $clock_current_limit} {
-        replace_cell [[$driver getInst] getName] $clock_step_cell
-        lappend stepped [list [$net getName] $current]
-    }
+proc clock_rms_current {net} {
+    return [lindex [clock_estimate $net] 2]
 }
-estimate_parasitics -placement
-set file [open $::env(PNR_DIR)/reports/7_clock_current.rpt w]
-puts $file [format "%-36s %9s %9s" "clock net stepped to $clock_step_cell" before_ma after_ma]
-foreach item $stepped {
-    lassign $item name current
-    puts $file [format "%-36s %9.3f %9.3f" $name $current [clock_rms_current [$block findNet $name]]]
+
+proc step_tree_drivers {} {
+    set stepped {}
+    foreach net [$::block getNets] {
+        set driver [$net getFirstOutput]
+        if {![string match clknet_* [$net getName]] || $driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        set before [[$inst getMaster] getName]
+        set index [lsearch -exact $::clock_step_cells $before]
+        if {$index < 0} {
+            continue
+        }
+        set current [clock_rms_current $net]
+        while {$current > $::clock_current_share * $::clock_current_limit &&
+               $index < [llength $::clock_step_cells] - 1} {
+            incr index
+            replace_cell [$inst getName] [lindex $::clock_step_cells $index]
+            set current [clock_rms_current $net]
+        }
+        if {[[$inst getMaster] getName] ne $before} {
+            lappend stepped [list [$net getName] $before [[$inst getMaster] getName]]
+        }
+    }
+    estimate_parasitics -placement
+    return $stepped
 }
-close $file
+
+set stepped [step_tree_drivers]
 
 proc arrival {pin} {
     return [get_property [get_pins $pin] arrival_max_rise]
@@ -131,12 +150,14 @@ proc location {iterm} {
 #  Memory clock advance
 # ----------------------------------------------------------------------------
 # Each memory gets a buffer of its own at its pin edge, fed from the tree
-# net whose arrival plus that buffer and its wire comes nearest the flops'
-# mean less the advance. The upper tree levels that arrive early enough lie
-# up to 600 um from the pin edges. The first guess of the buffer delay is
-# corrected by what is measured, for at most six picks.
-# The advance is counted between late arrivals at the slow corner, the
-# memories' against the mean of the flops'.
+# net whose arrival plus that buffer and its wire comes nearest the mean of
+# its own flops less the advance. The upper tree levels that arrive early
+# enough lie up to 600 um from the pin edges. The first guess of the buffer
+# delay is corrected by what is measured, for at most six picks.
+# The advance is counted between late arrivals at the slow corner, against
+# the flops that launch into the memory and capture from it. Most flops sit
+# behind clock gates and arrive later than the free ones, so the mean of all
+# flops would take the memory clock past its ungated launching flops.
 proc late_mean {clock} {
     set times {}
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -148,11 +169,62 @@ proc late_mean {clock} {
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-set macro_target [expr {[late_mean clk] - $macro_clock_advance}]
+proc memory_flop_clocks {inst} {
+    set name [$inst getName]
+    set inputs {}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        set mterm [[$iterm getMTerm] getName]
+        if {[$iterm getNet] eq "NULL" || $mterm in $::macro_clock_pins} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            lappend inputs [get_pins $name/$mterm]
+        } elseif {[$iterm isOutputSignal]} {
+            lappend outputs [get_pins $name/$mterm]
+        }
+    }
+    set clocks {}
+    foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[get_property $pin is_register_clock]} {
+            lappend clocks [get_full_name $pin]
+        }
+    }
+    foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set owner [$pin instance]
+        if {[[$owner cell] name] in $::macro_cells} {
+            continue
+        }
+        foreach clock_pin [get_pins -quiet -of_objects $owner -filter "is_register_clock==1"] {
+            lappend clocks [get_full_name $clock_pin]
+        }
+    }
+    return [lsort -unique $clocks]
+}
+
+proc memory_flop_mean {pins} {
+    set times {}
+    foreach pin $pins {
+        set time [get_property [get_pins $pin] arrival_max_rise]
+        if {abs($time) < 1e6} {
+            lappend times $time
+        }
+    }
+    if {[llength $times] == 0} {
+        utl::error FLW 136 "no clocked flop around a memory"
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 
 # Taps are buffer outputs of the clk tree that are not behind a clock
-# gate and still have room under the fanout limit.
+# gate, still have room under the fanout limit and feed no other memory.
+# The wire to a memory buffer can reach 700 um, and two memories on one
+# upper tree net took it to 0.99 of the clock current limit in release 1.2.
 proc ungated_clk_tree {net} {
     while {[llength [$net getBTerms]] == 0} {
         set driver [$net getFirstOutput]
@@ -170,7 +242,8 @@ proc tree_taps {} {
         if {![string match clknet_* [$net getName]] || ![ungated_clk_tree $net]} {
             continue
         }
-        if {[llength [$net getITerms]] - 1 >= $::cts_cluster_size} {
+        if {[llength [$net getITerms]] - 1 >= $::cts_cluster_size ||
+            [lsearch -exact $::memory_taps [$net getName]] >= 0} {
             continue
         }
         set driver [$net getFirstOutput]
@@ -180,10 +253,15 @@ proc tree_taps {} {
 }
 
 set advance_report {}
+set memory_taps {}
+set memory_flops {}
 foreach wrapper [dict keys $macro_pins] {
     set pins [dict get $macro_pins $wrapper]
     set inst [macro_instance u_$wrapper]
     set box  [$inst getBBox]
+    set flop_clocks [memory_flop_clocks $inst]
+    set macro_target [expr {[memory_flop_mean $flop_clocks] - $macro_clock_advance}]
+    dict set memory_flops $wrapper $flop_clocks
 
     # Buffer just outside the pin edge, level with the pins' mean position
     set x 0
@@ -245,12 +323,15 @@ foreach wrapper [dict keys $macro_pins] {
         $input connect $best
         set chosen $best
         estimate_parasitics -placement
+
         set measured [arrival [pin_name [lindex $pins 0]]]
         set guess [expr {$measured - $best_path}]
         if {abs($measured - $macro_target) < $macro_clock_tolerance} {
             break
         }
     }
+
+    lappend memory_taps [$chosen getName]
 
     # Finer steps come from the size of the memory's own buffer
     set best_size  [[$buffer getMaster] getName]
@@ -268,7 +349,7 @@ foreach wrapper [dict keys $macro_pins] {
     estimate_parasitics -placement
 
     foreach iterm $pins {
-        lappend advance_report [list [pin_name $iterm] [$chosen getName] $best_size]
+        lappend advance_report [list $wrapper [pin_name $iterm] [$chosen getName] $best_size]
     }
 }
 
@@ -296,6 +377,46 @@ foreach iterm $spare_gates {
     lappend spare_report [list [pin_name $iterm] [$best getName]]
 }
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+#  Clock current report
+# ----------------------------------------------------------------------------
+# A tap can take its net over the share. Stepping the net now would move
+# the fitted memory advance, so it is only listed.
+set file [open $::env(PNR_DIR)/reports/7_clock_current.rpt w]
+puts $file [format "%-40s %-14s %-14s %9s" "stepped clock net" before after ma]
+foreach item $stepped {
+    lassign $item name before after
+    puts $file [format "%-40s %-14s %-14s %9.3f" $name $before $after [clock_rms_current [$block findNet $name]]]
+}
+puts $file ""
+puts $file [format "%-40s %-14s %9s" "over the share once tapped" cell ma]
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[string match clknet_* [$net getName]] && $driver ne "NULL" &&
+        [[[$driver getInst] getMaster] getName] in $clock_step_cells} {
+        set current [clock_rms_current $net]
+        if {$current > $clock_current_share * $clock_current_limit} {
+            puts $file [format "%-40s %-14s %9.3f" [$net getName] [[[$driver getInst] getMaster] getName] $current]
+        }
+    }
+}
+close $file
+
+# Every clock net's estimate, for the routed current's ratio to it. The
+# file is generated.
+set file [open $::env(PNR_DIR)/reports/7_clock_current.tsv w]
+puts $file "# generated by flow/cts.tcl"
+puts $file "net\tcell\tload_pf\tslew_ns\tcurrent_ma"
+foreach net [sta::find_all_clk_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        lassign [clock_estimate $net] load slew current
+        puts $file [format "%s\t%s\t%.6f\t%.5f\t%.5f" [$net getName] \
+            [[[$driver getInst] getMaster] getName] $load $slew $current]
+    }
+}
+close $file
 
 # ----------------------------------------------------------------------------
 #  Balance of the two trees
@@ -376,13 +497,17 @@ foreach clock {clk axi_clk} {
     }
 }
 puts $file ""
-# Memory clock pins against the flops' mean late arrival
+# Memory clock pins against the mean late arrival of their own flops, and
+# of all flops for comparison
 set flop_mean [late_mean clk]
-puts $file [format "%-40s %9s %9s  %-14s %s" "memory clock pin" arrival advance buffer tap]
+puts $file [format "%-40s %9s %9s %9s %9s  %-14s %s" "memory clock pin" arrival flops mean advance all_adv buffer tap]
 foreach item $advance_report {
-    lassign $item pin tap size
+    lassign $item wrapper pin tap size
     set time [arrival $pin]
-    puts $file [format "%-40s %9.3f %9.3f  %-14s %s" $pin $time [expr {$flop_mean - $time}] $size $tap]
+    set clocks [dict get $memory_flops $wrapper]
+    set own_mean [memory_flop_mean $clocks]
+    puts $file [format "%-40s %9.3f %9d %9.3f %9.3f %9.3f  %-14s %s" $pin $time [llength $clocks] $own_mean \
+        [expr {$own_mean - $time}] [expr {$flop_mean - $time}] $size $tap]
 }
 puts $file ""
 puts $file [format "%-40s %9s  %s" "spare clock gate" arrival tap]
