@@ -13,7 +13,7 @@ EM_BUSIEST   ?= 100
 EM_PARALLEL  ?= 2
 EM_LEF        = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
-.PHONY: em-grid em-grid-bad em-signal em-signal-bad em-windows
+.PHONY: em-grid em-grid-bad em-signal em-signal-bad em-windows clock-current-ratio
 
 # The sign-off's folder and the database are no prerequisites, so that a
 # check never starts the flow. A missing file fails the check.
@@ -137,3 +137,12 @@ em-signal-bad:
 	@grep -q '^FAIL em_signal: 2 nets over' $(EM_BAD_DIR)/signal.rpt || \
 	    { echo "em_signal refused tests/cases/em_signal_bad.tsv for another reason"; exit 1; }
 	@echo "em_signal refused tests/cases/em_signal_bad.tsv, as it must"
+
+# ----------------------------------------------------------------------------
+#  Routed clock current against the tree estimate
+# ----------------------------------------------------------------------------
+# The ratio of each clock net's routed current to the estimate that the
+# tree stage steps its drivers by, for the threshold of flow/cts.tcl
+clock-current-ratio:
+	$(call em_inputs,$(PNR_DIR)/reports/7_clock_current.tsv $(EM_DIR)/signal.json,clock_current_ratio)
+	@$(PYTHON) scripts/clock_current_ratio.py $(PNR_DIR)/reports/7_clock_current.tsv $(EM_DIR)/signal.json

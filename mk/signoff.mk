@@ -35,7 +35,7 @@ signoff: fw synth gds views
 	    --out build/signoff/wombat_ppe_sky130.early || status=1; \
 	$(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target signoff-checks eco-cases eco-metal eco-metal-bad || status=1; \
 	$(MAKE) --no-print-directory cell-kinds timing-excerpt repair-origin power-excerpt spare-picture \
-	    repair-origin-bad power-excerpt-bad || status=1; \
+	    power-groups repair-origin-bad power-excerpt-bad power-groups-bad || status=1; \
 	exit $$status
 
 # The project's own checks, each with the bad input that it must refuse
@@ -44,6 +44,7 @@ signoff-checks: check-floorplan check-floorplan-bad \
                 check-clocks check-clocks-bad \
                 check-utilization check-utilization-bad \
                 check-reset-x check-reset-x-bad \
+                check-enables check-enables-bad \
                 check-trace check-trace-bad \
                 check-models check-models-bad \
                 check-abstract check-abstract-bad \
@@ -60,7 +61,8 @@ signoff-checks: check-floorplan check-floorplan-bad \
 # ----------------------------------------------------------------------------
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: cell-kinds timing-excerpt repair-origin repair-origin-bad power-excerpt power-excerpt-bad spare-picture
+.PHONY: cell-kinds timing-excerpt repair-origin repair-origin-bad power-excerpt power-excerpt-bad spare-picture \
+        power-groups power-groups-bad
 cell-kinds:
 	@CELL_DB=$(PNR_DIR)/final.odb $(OPENROAD) -no_splash -no_init -exit scripts/cell_kinds.tcl
 
@@ -106,3 +108,20 @@ power-excerpt-bad:
 	@grep -q '^FAIL power_excerpt: no figure clock_power_mw' $(CHECKS_DIR)/power_excerpt_bad.log || \
 	    { cat $(CHECKS_DIR)/power_excerpt_bad.log; echo "power_excerpt refused tests/cases/signoff_report_bad.json for another reason"; exit 1; }
 	@echo "power_excerpt refused tests/cases/signoff_report_bad.json, as it must"
+
+# Sign-off power by register group and by unit, for the run records
+power-groups:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/power_groups.py $(SIGNOFF_OUT)/wombat_ppe \
+	    --tsv $(CHECKS_DIR)/power_groups.tsv --rst $(CHECKS_DIR)/power_groups.rst
+
+# A table cut short must be refused
+power-groups-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(PYTHON) scripts/power_groups.py $(SIGNOFF_OUT)/wombat_ppe --instances tests/cases/power_groups_bad.tsv \
+	        > $(CHECKS_DIR)/power_groups_bad.log 2>&1; then \
+	    echo "power_groups passed tests/cases/power_groups_bad.tsv"; exit 1; \
+	fi
+	@grep -q '^FAIL power_groups: tests/cases/power_groups_bad.tsv:[0-9]*: unparsed line' $(CHECKS_DIR)/power_groups_bad.log || \
+	    { cat $(CHECKS_DIR)/power_groups_bad.log; echo "power_groups refused tests/cases/power_groups_bad.tsv for another reason"; exit 1; }
+	@echo "power_groups refused tests/cases/power_groups_bad.tsv, as it must"
