@@ -35,7 +35,7 @@ signoff: fw synth gds views
 	    --out build/signoff/wombat_ppe_sky130.early || status=1; \
 	$(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target signoff-checks eco-cases eco-metal eco-metal-bad || status=1; \
 	$(MAKE) --no-print-directory cell-kinds timing-excerpt repair-origin power-excerpt spare-picture \
-	    power-groups repair-origin-bad power-excerpt-bad power-groups-bad || status=1; \
+	    power-groups power-modes repair-origin-bad power-excerpt-bad power-groups-bad power-modes-bad || status=1; \
 	exit $$status
 
 # The project's own checks, each with the bad input that it must refuse
