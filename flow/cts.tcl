@@ -74,6 +74,7 @@ estimate_parasitics -placement
 set clock_current_limit 0.4
 set clock_current_share 0.67
 set clock_step_cells    {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+set clock_register_step_cell sg13g2_buf_8
 set clock_supply        1.32
 
 proc clock_estimate {net} {
@@ -116,9 +117,20 @@ proc step_tree_drivers {} {
         if {$index < 0} {
             continue
         }
+        # A net that clocks registers directly stops at buf_8, whose edge
+        # still meets the 150 ps clock-pin slew at the typical corner. A
+        # buf_4 gave 180 ps on a net of eight flops.
+        set last [expr {[llength $::clock_step_cells] - 1}]
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isInputSignal] && ([$master isBlock] ||
+                    [string match sg13g2_*df* [$master getName]])} {
+                set last [lsearch -exact $::clock_step_cells $::clock_register_step_cell]
+                break
+            }
+        }
         set current [clock_rms_current $net]
-        while {$current > $::clock_current_share * $::clock_current_limit &&
-               $index < [llength $::clock_step_cells] - 1} {
+        while {$current > $::clock_current_share * $::clock_current_limit && $index < $last} {
             incr index
             replace_cell [$inst getName] [lindex $::clock_step_cells $index]
             set current [clock_rms_current $net]

@@ -279,8 +279,14 @@ foreach port [$block getBTerms] {
 # ----------------------------------------------------------------------------
 #  Enable tree, long links and legal placement
 # ----------------------------------------------------------------------------
+# test_mode is held by case analysis in every mode, so repair passes its net
+# by, while it reaches the test enable of every clock gate. It is freed for
+# this repair alone, which gives it a buffer tree within the slew and fanout
+# limits.
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 check_placement -verbose
 connect_supply
