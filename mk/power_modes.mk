@@ -14,7 +14,7 @@ POWER_RUNS = func:test=workload:slow_1p08V_125C \
 
 power-modes:
 	@mkdir -p $(POWER_MODES_DIR)
-	@status=0; \
+	@status=0; pids=; \
 	for run in $(POWER_RUNS); do \
 	    mode=$${run%%:*}; rest=$${run#*:}; workload=$${rest%%:*}; corner=$${rest#*:}; \
 	    name=$${mode}_$${corner}; \
@@ -24,8 +24,9 @@ power-modes:
 	      echo "corner = \"$$corner\""; } > $(POWER_MODES_DIR)/$$name.toml; \
 	    $(SIGNOFF) run $(POWER_MODES_DIR)/$$name.toml --only power \
 	        --out $(POWER_MODES_DIR)/$$name > $(POWER_MODES_DIR)/$$name.log 2>&1 & \
+	    pids="$$pids $$!"; \
 	done; \
-	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
 	test $$status -eq 0 || { tail -n 5 $(POWER_MODES_DIR)/*.log; exit 1; }
 	@$(PYTHON) scripts/power_modes.py build/signoff/wombat_ppe/report.json \
 	    $(foreach run,$(POWER_RUNS),$(POWER_MODES_DIR)/$(word 1,$(subst :, ,$(run)))_$(word 3,$(subst :, ,$(run)))/report.json) \
