@@ -22,6 +22,7 @@ FILL_SPACE     ?= 0.6
 # the tile is filled without a guard.
 FILL_GUARD       ?= $(PNR_DIR)/fill_guard.txt
 FILL_GUARD_SLACK ?= 0.95
+FILL_GUARD_LIMIT ?= 0.8
 FILL_GUARD_HALO  ?= 2.0
 
 FILL_MODES     = func shift bist

@@ -122,13 +122,14 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/stream.py $(PNR_DIR)/fill_guard.
 # ----------------------------------------------------------------------------
 # The chip fills over the tile at a density that costs the long setup paths
 # more than their slack, so the stream draws fill exclusion around the wires
-# of the nets on setup paths under FILL_GUARD_SLACK at the slow corner, from
-# the flow's own extraction of the final database.
+# of the nets on setup paths under FILL_GUARD_SLACK at the slow corner, and of
+# the nets at FILL_GUARD_LIMIT of a slew or load limit or more, from the
+# flow's own extraction of the final database.
 FILL_GUARD_WORK = $(PNR_DIR)/fill_guard
 
 $(PNR_DIR)/fill_guard.sha1: $(PNR_DIR)/final.odb pnr-inputs
 	@{ $(OPENROAD) -version; \
-	   echo "slack $(FILL_GUARD_SLACK) halo $(FILL_GUARD_HALO) modes $(FILL_MODES)"; \
+	   echo "slack $(FILL_GUARD_SLACK) limit $(FILL_GUARD_LIMIT) halo $(FILL_GUARD_HALO) modes $(FILL_MODES)"; \
 	   sha1sum scripts/fill_guard.tcl scripts/fill_extract.tcl scripts/fill_timing.tcl flow/common.tcl flow/rc_table.tcl \
 	       $(PNR_SDC_ALL) $(PNR_DIR)/final.odb; \
 	 } > $@.new
@@ -146,7 +147,7 @@ $(PNR_DIR)/fill_guard.txt: $(PNR_DIR)/fill_guard.sha1
 	echo "$(FILL_MODES)" | xargs -n 1 -P $(words $(FILL_MODES)) sh -c \
 	    'FILL_MODE=$$0 FILL_CORNER=slow FILL_VARIANT=plain FILL_DB=$(FILL_GUARD_WORK)/plain.odb \
 	     FILL_SPEF=$(FILL_GUARD_WORK)/plain_slow.spef FILL_SDC=constraints/wombat_ppe_$$0.sdc \
-	     FILL_OUTPUT=$(FILL_GUARD_WORK)/$$0 FILL_GUARD_SLACK=$(FILL_GUARD_SLACK) \
+	     FILL_OUTPUT=$(FILL_GUARD_WORK)/$$0 FILL_GUARD_SLACK=$(FILL_GUARD_SLACK) FILL_GUARD_LIMIT=$(FILL_GUARD_LIMIT) \
 	     $(OPENROAD) -no_init -exit -threads 1 -log $(FILL_GUARD_WORK)/$$0.log scripts/fill_timing.tcl \
 	         > $(FILL_GUARD_WORK)/$$0.out 2>&1 || { echo "FAIL fill_guard: session $$0 stopped"; exit 1; }'
 	@for mode in $(FILL_MODES); do \

@@ -97,8 +97,9 @@ foreach {side kind} {max setup min hold} {
 
 # Nets of every setup path under FILL_GUARD_SLACK, up to 50 an endpoint,
 # for fill exclusion around them
-if {[info exists ::env(FILL_GUARD_SLACK)] && $::env(FILL_GUARD_SLACK) ne ""} {
-    set guarded {}
+set guarding [expr {[info exists ::env(FILL_GUARD_SLACK)] && $::env(FILL_GUARD_SLACK) ne ""}]
+set guarded {}
+if {$guarding} {
     set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 50 \
         -slack_max $::env(FILL_GUARD_SLACK)]
     foreach end $ends {
@@ -112,13 +113,13 @@ if {[info exists ::env(FILL_GUARD_SLACK)] && $::env(FILL_GUARD_SLACK) ne ""} {
             }
         }
     }
-    set guard [open $output.guard w]
-    puts $guard [join [dict keys $guarded] \n]
-    close $guard
-    puts $handle "guard_paths [llength $ends] nets [dict size $guarded]"
+    set path_nets [dict size $guarded]
 }
 
-# Driver pins at half their slew or capacitance limit or more
+# Driver pins at half their slew or capacitance limit or more. Fill adds up
+# to a quarter to such a net's capacitance, so a net at FILL_GUARD_LIMIT of
+# a limit or more is guarded as well.
+set limit_guarded 0
 foreach check {max_slew max_capacitance} {
     tee -variable text -quiet [list report_check_types -$check -max_count 1000000 -no_line_splits -digits 6]
     set listed 0
@@ -135,9 +136,21 @@ foreach check {max_slew max_capacitance} {
                 set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
             }
             puts $handle "limit_net $check [format %.3f [expr {$value / $limit}]] $net $pin"
+            if {$guarding && $port eq "NULL" && $value >= $::env(FILL_GUARD_LIMIT) * $limit &&
+                    ![dict exists $guarded $net]} {
+                dict set guarded $net 1
+                incr limit_guarded
+            }
         }
     }
     puts $handle "limit_pins $check $listed"
+}
+
+if {$guarding} {
+    set guard [open $output.guard w]
+    puts $guard [join [dict keys $guarded] \n]
+    close $guard
+    puts $handle "guard_paths [llength $ends] nets $path_nets limit_nets $limit_guarded"
 }
 
 report_checks -path_delay max -group_path_count 3 -fields {slew cap} -digits 4 > ${output}_setup.rpt
