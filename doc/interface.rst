@@ -135,7 +135,7 @@ is tied to 0, and both are connected when scan is inserted after synthesis.
 
 Every signal pin touches the die edge inside the window of its group, as placed
 by the floorplan. Coordinates are in um from the die's south-west corner, on the
-1837.5 x 1470.0 um die. The supply pins ``VDD`` and ``VSS`` are the TopMetal1
+1810.0 x 1448.0 um die. The supply pins ``VDD`` and ``VSS`` are the TopMetal1
 straps, and the abstract obstructs Metal1 to TopMetal1 over the rest of the tile.
 The keep-out is the 200 x 200 um square at the north-east corner of the core,
 extended to the die edges, and holds no pin, wire or obstruction of the tile.
@@ -144,13 +144,13 @@ Nothing of the tile is on TopMetal2. The regions are listed below.
 +----------+--------+----------------------+----------------------+----------------------------+
 | Region   | Layer  | x (um)               | y (um)               | Ports                      |
 +==========+========+======================+======================+============================+
-| west     | Metal3 | 0.00                 | 714.08 to 1215.53    | ``hdr_*``                  |
+| west     | Metal3 | 0.00                 | 714.08 to 1196.63    | ``hdr_*``                  |
 +----------+--------+----------------------+----------------------+----------------------------+
-| east     | Metal3 | 1837.50              | 491.06 to 1235.30    | ``desc_*``                 |
+| east     | Metal3 | 1810.00              | 491.06 to 1216.40    | ``desc_*``                 |
 +----------+--------+----------------------+----------------------+----------------------------+
-| south    | Metal2 | 814.56 to 1022.56    | 0.00                 | every other signal port    |
+| south    | Metal2 | 814.56 to 994.72     | 0.00                 | every other signal port    |
 +----------+--------+----------------------+----------------------+----------------------------+
-| keep-out |        | 1627.36 to 1837.50   | 1255.30 to 1470.00   |                            |
+| keep-out |        | 1599.52 to 1810.00   | 1236.40 to 1448.00   |                            |
 +----------+--------+----------------------+----------------------+----------------------------+
 
 3 Header Stream
