@@ -70,7 +70,7 @@ $(ECO_METAL_DIR)/eco.sha1: $(ECO_METAL_DIR)/synth/wombat_ppe.v eco-metal-inputs
 	@test -f $(ECO_METAL_BASE)/final.odb || { echo "eco-metal: no base $(ECO_METAL_BASE)/final.odb"; exit 1; }
 	@{ $(OPENROAD) -version; \
 	   sha1sum $(ECO_METAL_BASE)/final.odb $(ECO_METAL_DIR)/synth/wombat_ppe.v scripts/eco_netlist.tcl scripts/eco_patch.py \
-	           flow/eco_metal.tcl flow/common.tcl; \
+	           flow/eco_metal.tcl flow/common.tcl flow/rc_table.tcl $(PNR_SDC); \
 	 } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -87,11 +87,11 @@ $(ECO_METAL_DIR)/final.odb $(ECO_METAL_DIR)/final.def $(ECO_METAL_DIR)/final.v &
 	    --base $(ECO_METAL_DIR)/patch/base.tsv --patched $(ECO_METAL_DIR)/patch/patched.tsv \
 	    --edits $(ECO_METAL_DIR)/patch/edits.tsv --report $(ECO_METAL_DIR)/patch/patch.rpt --work $(ECO_METAL_DIR)/patch
 	@start=$$(date +%s); \
-	ECO_BASE=$(ECO_METAL_BASE)/final.odb ECO_DIR=$(ECO_METAL_DIR) ECO_EDITS=$(ECO_METAL_DIR)/patch/edits.tsv \
+	ECO_BASE=$(ECO_METAL_BASE)/final.odb ECO_DIR=$(ECO_METAL_DIR) ECO_EDITS=$(ECO_METAL_DIR)/patch/edits.tsv PNR_SDC=$(PNR_SDC) \
 	$(OPENROAD) -no_init -exit -threads $(ECO_METAL_THREADS) -log $(ECO_METAL_DIR)/logs/eco_metal.log flow/eco_metal.tcl \
 	    > $(ECO_METAL_DIR)/logs/eco_metal.out 2>&1 || { tail -20 $(ECO_METAL_DIR)/logs/eco_metal.out; exit 1; }; \
 	echo "eco_metal $$(( $$(date +%s) - start )) s"
-	@cat $(ECO_METAL_DIR)/reports/eco_route.rpt
+	@cat $(ECO_METAL_DIR)/reports/eco_route.rpt $(ECO_METAL_DIR)/reports/eco_hold.rpt
 
 $(ECO_METAL_DIR)/final.gds: $(ECO_METAL_DIR)/final.def flow/stream.py $(ECO_METAL_DIR)/source_date
 	SOURCE_DATE_EPOCH=$(SOURCE_DATE_EPOCH) \

@@ -27,6 +27,7 @@ def read(path):
 
 patch = read(f"{args.dir}/patch/patch.rpt")
 route = read(f"{args.dir}/reports/eco_route.rpt")
+hold = read(f"{args.dir}/reports/eco_hold.rpt")
 antenna = read(f"{args.dir}/antenna/antenna_strict.rpt")
 
 # ----------------------------------------------------------------------------
@@ -70,6 +71,22 @@ for line in route.splitlines():
     if re.match(r"^(router markers|antenna rounds|diodes connected|diode )", line):
         print(line)
 print()
+
+# ----------------------------------------------------------------------------
+#  Hold repair
+# ----------------------------------------------------------------------------
+summary = re.search(r"(?ms)^worst slack \(ns\) +before +after$.*?(?=^\s*$)", hold)
+repairs = re.search(r"(?ms)^endpoint +corner +before +after +spares$.*?(?=^\s*$)", hold)
+if summary is None or repairs is None:
+    failures.append("the hold report has no table of slack or of repairs")
+else:
+    print("Hold repair at the stage's extracted parasitics\n")
+    for line in hold.splitlines():
+        if re.match(r"^(hold margin|hold rounds|hold repairs)", line):
+            print(line)
+    print()
+    print(summary.group(0).rstrip() + "\n")
+    print(repairs.group(0).rstrip() + "\n")
 
 # ----------------------------------------------------------------------------
 #  Slack before and after
