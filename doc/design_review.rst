@@ -285,3 +285,85 @@ gives the result of run 15, the release run.
 |         | "buildable from its tag" |          | notes, and tag names  |                           |                  |
 |         | cannot be checked.       |          | are dropped.          |                           |                  |
 +---------+--------------------------+----------+-----------------------+---------------------------+------------------+
+
+5 Release 1.3 Review
+====================
+
+The plan of release 1.3 (clock gates on the registers that hold under an
+enable, for power, with every figure of release 1.2 held) was reviewed in the
+same way. Each finding is answered in the design as listed below. The status
+column gives the result of run 18, the release run.
+
++---------+--------------------------+----------+-----------------------+---------------------------+------------------+
+| Finding | Failing case             | Severity | Fix                   | Test or run               | Status           |
++=========+==========================+==========+=======================+===========================+==================+
+| R24     | A register on a port     | serious  | Registers on port     | Sign-off ``clocks``       | met, run 18: the |
+|         | path is gated            |          | paths stay free       | (``port_skew`` in every   | 143 clk and 181  |
+|         | (``desc_data`` loads on  |          | (specification 14.4). | mode and corner); the     | axi_clk port     |
+|         | a pop, about 3% duty).   |          | The window is read at | port-register table of    | registers within |
+|         | Behind its gate it is    |          | every corner in every | the 1.3 run record        | 0.177 ns of the  |
+|         | clocked about 0.3 ns     |          | mode.                 |                           | mean at every    |
+|         | later than the free      |          |                       |                           | corner (limit    |
+|         | flops, at the edge of    |          |                       |                           | 0.5)             |
+|         | the sign-off's window    |          |                       |                           |                  |
+|         | for port registers       |          |                       |                           |                  |
+|         | around the mean, and     |          |                       |                           |                  |
+|         | with most flops gated    |          |                       |                           |                  |
+|         | the mean itself moves    |          |                       |                           |                  |
+|         | later, so the free       |          |                       |                           |                  |
+|         | boundary flops drift out |          |                       |                           |                  |
+|         | from the other side.     |          |                       |                           |                  |
++---------+--------------------------+----------+-----------------------+---------------------------+------------------+
+| R25     | The enable named in the  | serious  | Each gate's enable is | ``make check-enables``    | met, run 18:     |
+|         | code is not the          |          | the OR of every       | and                       | 4,433 gated bits |
+|         | register's whole load    |          | condition that        | ``check-enables-bad``;    | in 245 groups    |
+|         | condition (``bist_done`` |          | assigns the register, | the bench's ``bist``,     | equal, the bad   |
+|         | and ``bist_fail``        |          | proved equal to the   | ``core_reset`` and        | input refused;   |
+|         | cleared in READY,        |          | enable that synthesis | ``backpressure`` runs on  | bench and traces |
+|         | ``output_valid`` loaded  |          | infers for the        | the RTL and both          | pass             |
+|         | under ``block``). Gated  |          | release 1.2 register  | netlists; the traces      |                  |
+|         | on the named enable, a   |          | by ``make             |                           |                  |
+|         | clear is lost.           |          | check-enables``,      |                           |                  |
+|         |                          |          | which refuses a gate  |                           |                  |
+|         |                          |          | with one term         |                           |                  |
+|         |                          |          | removed. The three    |                           |                  |
+|         |                          |          | registers of the      |                           |                  |
+|         |                          |          | finding are port      |                           |                  |
+|         |                          |          | registers or under 8  |                           |                  |
+|         |                          |          | bits and stay free.   |                           |                  |
++---------+--------------------------+----------+-----------------------+---------------------------+------------------+
+| R26     | Gating the memory read   | serious  | A capture gate opens  | The bench's ``bist`` and  | met, run 18:     |
+|         | capture on the           |          | on the edge after any | ``bist_faults`` runs on   | bist and         |
+|         | registered functional    |          | access of the read    | the RTL and both IHP      | bist_faults pass |
+|         | read loses the BIST      |          | port, functional or   | netlists; sky130 bench;   | on the RTL and   |
+|         | reads, so the march      |          | BIST, in both kits    | traces                    | both netlists,   |
+|         | compares a stale word;   |          | (specification 14.6). |                           | traces equal     |
+|         | the sky130 wrapper       |          |                       |                           |                  |
+|         | already counts BIST      |          |                       |                           |                  |
+|         | reads, so the kits would |          |                       |                           |                  |
+|         | differ.                  |          |                       |                           |                  |
++---------+--------------------------+----------+-----------------------+---------------------------+------------------+
+| R27     | The memory clock advance | serious  | Each memory's advance | Sign-off ``slack`` hold   | met, run 18:     |
+|         | is set against the mean  |          | is set against the    | at the fast corner; the   | advance 0.50 to  |
+|         | arrival of all flops.    |          | flops that launch     | memory clock table of the | 0.65 ns against  |
+|         | With most flops gated    |          | into it and capture   | 1.3 run record            | each memory's    |
+|         | that mean moves later    |          | from it               |                           | own flops;       |
+|         | and the macro clocks     |          | (specification 13.4). |                           | memory-input     |
+|         | follow, so the advance   |          |                       |                           | hold at the fast |
+|         | against a free launching |          |                       |                           | corner +0.031 ns |
+|         | flop shrinks while       |          |                       |                           | or more (u_tbl1  |
+|         | fast-corner hold into    |          |                       |                           | +0.038)          |
+|         | ``u_tbl1`` is +0.011 ns. |          |                       |                           |                  |
++---------+--------------------------+----------+-----------------------+---------------------------+------------------+
+| R28     | A gate that drives eight | minor    | The tree builder      | Sign-off ``clocks``       | met, run 18:     |
+|         | flops directly gives     |          | gives every gate one  | (clock-pin slew) and      | clock-pin slew   |
+|         | about 170 ps of slew at  |          | root buffer and       | ``electrical``            | 110 ps at most   |
+|         | the typical corner,      |          | clusters its flops at |                           | at the typical   |
+|         | above the 150 ps         |          | most eight to a leaf  |                           | corner,          |
+|         | clock-pin limit.         |          | buffer, so no gate    |                           | electrical clean |
+|         |                          |          | drives flops directly |                           |                  |
+|         |                          |          | (specification 14.7); |                           |                  |
+|         |                          |          | the buffer is counted |                           |                  |
+|         |                          |          | in the gate's cost    |                           |                  |
+|         |                          |          | (14.2).               |                           |                  |
++---------+--------------------------+----------+-----------------------+---------------------------+------------------+

@@ -13,23 +13,23 @@ Wombat-PPE Integration Notes
 Wombat-PPE is delivered as a hard IHP SG13G2 block, closed flat, of which the
 chip carries four. The block's functions, its outline and its clocking are given
 in the Wombat-PPE specification, and its ports, registers and ordering rules in
-the Wombat-PPE interface. The figures in these notes come from run 10 (commit
-``4c3113a``), the run that release 1.1 rests on.
+the Wombat-PPE interface. The figures in these notes come from run 18 (commit
+``2754719``), the run that release 1.3 rests on.
 
 +---------------------------+---------------------------------------------+
 | Figure                    | Value                                       |
 +===========================+=============================================+
-| die                       | 1837.5 x 1470.0 um (2,701,125 um2)          |
+| die                       | 1810.0 x 1448.0 um (2,620,880 um2)          |
 +---------------------------+---------------------------------------------+
 | core clock                | ``clk``, 115 MHz (8.695 ns)                 |
 +---------------------------+---------------------------------------------+
 | bus clock                 | ``axi_clk``, 57.5 MHz, ``clk`` divided by 2 |
 +---------------------------+---------------------------------------------+
-| standard cells, no fill   | 35,162                                      |
+| standard cells, no fill   | 32,151, of them 378 spare cells             |
 +---------------------------+---------------------------------------------+
 | memories                  | seven IHP SG13G2 SRAM macros                |
 +---------------------------+---------------------------------------------+
-| power, sustained workload | 52.2 mW at the typical corner               |
+| power, sustained workload | 29.3 mW at the typical corner (section 6.2) |
 +---------------------------+---------------------------------------------+
 
 2 Pins
@@ -61,18 +61,31 @@ is not covered by the tile's timing.
 The chip's tree is balanced to the tile's insertion delay, the delay from each
 clock pin to the tile's registers, listed below as the mean arrival at the
 registers that the sign-off measured with propagated clocks. The latest arrival
-at any register is 2.17 ns at the slow corner, under the 2.7 ns limit. The
-memories' clock pins are reached 0.55 to 0.66 ns before the registers' mean,
-which the tile's own timing already contains.
+at any register is 2.551 ns at the slow corner, under the 2.7 ns limit.
+Each memory's clock pin is reached 0.50 to 0.65 ns before the mean arrival at
+the flops that launch into it and capture from it, which the tile's own timing
+already contains.
 
 +-------------+----------------------+------------------------+----------------------+
 | Clock       | slow, 1.08 V, 125 C, | typical, 1.20 V, 25 C, | fast, 1.32 V, -40 C, |
 |             | maximum RC (ns)      | nominal RC (ns)        | minimum RC (ns)      |
 +=============+======================+========================+======================+
-| ``clk``     | 1.950                | 1.241                  | 0.850                |
+| ``clk``     | 2.099                | 1.332                  | 0.903                |
 +-------------+----------------------+------------------------+----------------------+
-| ``axi_clk`` | 2.033                | 1.272                  | 0.861                |
+| ``axi_clk`` | 2.133                | 1.338                  | 0.905                |
 +-------------+----------------------+------------------------+----------------------+
+
+3.1 Clock Gates
+---------------
+
+Four fifths of the tile's flops are clocked through 144 clock gates, each the
+kit's gate with a test enable (``sg13g2_slgcp_1``), in front of one register
+group and enabled by that group's whole load condition (Wombat-PPE
+specification, section 14). The gates belong to the tile's own trees and add
+nothing at the pins, and the insertion delays above include them. The chip
+must hold ``test_mode`` low in ``func`` and ``bist``. With ``test_mode`` high
+every gate is open, which the ``shift`` mode needs so that scan clocks every
+flop. The power of ``shift`` was not measured.
 
 4 Resets
 ========
@@ -127,7 +140,8 @@ the densest fill took 0.24 ns of setup from the worst path at the slow corner
 (run 10). The GDS therefore carries no-fill markers (``MetalN.nofill`` and
 ``TopMetal1.nofill``, datatype 23, which the kit's filler keeps out of) 2 um
 around every wire of the nets on setup paths that meet the slow corner by less
-than 0.95 ns, on the wire's own layer and the layers next to it. The chip's
+than 0.95 ns, and of the nets whose drivers reach 0.8 of a slew or load limit,
+on the wire's own layer and the layers next to it. The chip's
 filler must honour them. Nothing is marked on TopMetal2, which is the chip's
 own layer, and the keep-out takes no fill from the tile's side.
 
@@ -146,24 +160,24 @@ metal, listed below, at 0.6 um between fill shapes on Metal1 to Metal5.
 +------------------+---------------------+----------------+--------------------+
 
 With that fill and the markers in place, the tile reaches the densities below
-(run 15, ``make fill-timing``), over the whole die and over windows of 800 um
+(run 18, ``make fill-timing``), over the whole die and over windows of 800 um
 at a 400 um step.
 
 +-----------+-----------------+-----------------+-------------------+
 | Layer     | Global, without | Global, with    | Windows, with     |
 |           | fill (%)        | fill (%)        | fill, min/max (%) |
 +===========+=================+=================+===================+
-| Metal1    | 27.0            | 33.4            | 30.3 / 35.6       |
+| Metal1    | 27.3            | 33.6            | 30.6 / 36.0       |
 +-----------+-----------------+-----------------+-------------------+
-| Metal2    | 16.9            | 35.1            | 26.7 / 39.0       |
+| Metal2    | 17.1            | 36.0            | 26.3 / 43.9       |
 +-----------+-----------------+-----------------+-------------------+
-| Metal3    | 20.4            | 36.3            | 27.8 / 39.6       |
+| Metal3    | 20.8            | 37.4            | 28.0 / 45.0       |
 +-----------+-----------------+-----------------+-------------------+
-| Metal4    | 18.0            | 42.6            | 33.2 / 46.5       |
+| Metal4    | 19.0            | 42.3            | 31.9 / 50.3       |
 +-----------+-----------------+-----------------+-------------------+
-| Metal5    | 10.1            | 49.8            | 37.9 / 56.0       |
+| Metal5    | 10.8            | 49.1            | 35.5 / 57.3       |
 +-----------+-----------------+-----------------+-------------------+
-| TopMetal1 | 5.6             | 41.5            | 38.9 / 43.9       |
+| TopMetal1 | 5.6             | 40.2            | 37.2 / 43.6       |
 +-----------+-----------------+-----------------+-------------------+
 
 Metal1 stays under the 35% global minimum over the tile, so the chip's fill
@@ -180,22 +194,24 @@ The worst slack is listed below.
 | Mode         | Corner | Setup, no fill | Setup, fill    | Hold, no fill  | Hold, fill     |
 |              |        | (ns)           | (ns)           | (ns)           | (ns)           |
 +==============+========+================+================+================+================+
-| func, bist   | slow   | +0.417         | +0.384         | +0.017         | +0.048         |
+| func, bist   | slow   | +0.457         | +0.383         | +0.030         | +0.083         |
 +--------------+--------+----------------+----------------+----------------+----------------+
-| func, bist   | fast   | +2.831         | +2.821         | +0.011         | +0.021         |
+| func, bist   | fast   | +2.824         | +2.816         | +0.017         | +0.019         |
 +--------------+--------+----------------+----------------+----------------+----------------+
-| shift        | slow   | +1.368         | +1.250         | +0.017         | +0.048         |
+| shift        | slow   | +1.891         | +1.278         | +0.030         | +0.083         |
 +--------------+--------+----------------+----------------+----------------+----------------+
-| shift        | fast   | +6.075         | +6.040         | +0.011         | +0.021         |
+| shift        | fast   | +6.151         | +5.955         | +0.017         | +0.019         |
 +--------------+--------+----------------+----------------+----------------+----------------+
 
 Fill delays both clock trees. At the slow corner the mean arrival at the
-registers of ``clk`` moves from 1.955 to 2.016 ns and that of ``axi_clk`` from
-2.021 to 2.051 ns, so a chip tree balanced to the tile with fill in place
+registers of ``clk`` moves from 2.099 to 2.147 ns and that of ``axi_clk`` from
+2.133 to 2.171 ns, so a chip tree balanced to the tile with fill in place
 should allow for the filled figures. The capacitance that fill adds at the slow
-corner is 7.3% at the median and 21.8% at the 95th percentile on the clock
-nets, 1.8% and 12.1% on the nets of the 200 worst setup paths, and 9.8% and
-26.4% on the nets at half a slew or load limit or more.
+corner is 5.7% at the median and 18.9% at the 95th percentile on the clock
+nets, 2.7% and 17.3% on the nets of the 200 worst setup paths, and 6.8% and
+24.0% on the nets at half a slew or load limit or more. One BIST address net
+into ``u_hdr0``, at 0.997 of its 0.6 ns slew limit without fill, reaches 1.005
+of it with fill at the slow corner (section 11).
 
 6 Supply
 ========
@@ -209,7 +225,7 @@ pins.
 
 Static IR drop is budgeted per rail. The tile's share is 2% (24 mV) from its
 TopMetal1 pins to the cells, with the activity of the sustained workload, and
-the sign-off measured 0.106% (1.27 mV, run 15) with the straps fed along their
+the sign-off measured 0.086% (1.03 mV, run 18) with the straps fed along their
 length. The chip's drop to the tile's pins comes on top of this, because the two
 levels are in series, so the chip grid must hold its drop to the tile within the
 share of the chip's budget that is left after the tile's 2%.
@@ -224,9 +240,10 @@ rate below 0.01% after 11 years at 105 C. Above a junction temperature of
 105 C the chip must derate them by the foundry's figures, which the open kit
 does not give.
 
-Each TopMetal1 strap delivers at most 3.37 mA at the fast corner, so a single
-TopVia2 cut (10 mA) from the chip's TopMetal2 is enough for each strap, and a
-strap fed at one end only stays at a tenth of its limit.
+Each TopMetal1 strap delivers at most 2.74 mA in the busiest eighth of the
+workload (run 18), so a single TopVia2 cut (10 mA) from the chip's TopMetal2 is
+enough for each strap, and a strap fed at one end only stays at a twelfth of
+its limit.
 
 The kit's views give only a direct-current figure for each layer and cut. A
 chip team needs the following from the foundry before it can sign off
@@ -239,6 +256,33 @@ electromigration:
   temperature of the tile's slow corner being 125 C,
 - self-heating (Joule heating) limits, as the temperature rise allowed for an
   RMS current, and the rise to assume from neighbouring wires.
+
+6.2 Power
+---------
+
+The tile's power below is the sign-off's, from the activity of the final
+netlist and its extracted parasitics (run 18, ``make power-modes``). The
+``func`` figures come from the sustained workload, the ``bist`` figure from
+the testbench's march run, each at its own corner's Liberty, supply and
+extraction. The chip's budget takes the corner of its own analysis.
+
++--------------------+----------------------+---------+---------+---------+---------+----------+---------+
+| Mode and run       | Corner               | Total   | Clock   | Flops   | Logic   | Memories | Leakage |
+|                    |                      | mW      | mW      | mW      | mW      | mW       | mW      |
++====================+======================+=========+=========+=========+=========+==========+=========+
+| ``func``, workload | typical, 1.20 V, 25  | 29.32   | 9.75    | 8.86    | 6.00    | 4.71     | 0.012   |
+|                    | C                    |         |         |         |         |          |         |
++--------------------+----------------------+---------+---------+---------+---------+----------+---------+
+| ``func``, workload | slow, 1.08 V, 125 C  | 24.37   | 7.77    | 7.69    | 4.99    | 3.93     | 0.059   |
++--------------------+----------------------+---------+---------+---------+---------+----------+---------+
+| ``func``, workload | fast, 1.32 V, -40 C  | 36.27   | 12.18   | 10.68   | 7.13    | 6.28     | 0.027   |
++--------------------+----------------------+---------+---------+---------+---------+----------+---------+
+| ``bist``, march    | typical, 1.20 V, 25  | 23.30   | 9.49    | 5.84    | 1.47    | 6.50     | 0.012   |
+|                    | C                    |         |         |         |         |          |         |
++--------------------+----------------------+---------+---------+---------+---------+----------+---------+
+
+The ``shift`` mode was not measured. In it every clock gate is open and the
+clocks run at 25 MHz.
 
 7 Timing Views
 ==============
@@ -272,8 +316,8 @@ flat timing of the routed tile to 20 ps or 3%, whichever is larger.
 +--------------------------+------------------------+---------------------+
 
 Setup is judged with the slow model and hold with the fast one. Hold inside the
-tile has its least margin at the fast corner, +0.011 ns in run 15, on memory
-write data (section 11).
+tile has its least margin at the fast corner, +0.017 ns in run 18, on a scan
+path of the walker, and +0.031 ns on memory write data (section 11).
 
 8 Test
 ======
@@ -294,19 +338,19 @@ final netlist.
 +-------+-------+----------------+
 | Chain | Flops | Lockup latches |
 +=======+=======+================+
-| 0     | 687   | 1              |
+| 0     | 688   | 1              |
 +-------+-------+----------------+
-| 1     | 687   | 1              |
+| 1     | 688   | 1              |
 +-------+-------+----------------+
-| 2     | 686   | 1              |
+| 2     | 687   | 1              |
 +-------+-------+----------------+
-| 3     | 687   | 0              |
+| 3     | 688   | 0              |
 +-------+-------+----------------+
-| 4     | 687   | 0              |
+| 4     | 688   | 0              |
 +-------+-------+----------------+
 | 5     | 687   | 0              |
 +-------+-------+----------------+
-| 6     | 686   | 0              |
+| 6     | 688   | 0              |
 +-------+-------+----------------+
 | 7     | 687   | 0              |
 +-------+-------+----------------+
@@ -338,8 +382,9 @@ A core reset in mid-march aborts it and clears ``bist_done`` and the fail bits.
 
 The hand-off is built by ``make views`` from a clean checkout into
 ``build/views``, and ``make manifest`` lists each file with its size and
-SHA-256. The manifest of release 1.2 is ``runs/manifest_1.2.csv``, those of
-releases 1.1 and 1.0 ``runs/manifest_1.1.csv`` and ``runs/manifest_1.0.csv``.
+SHA-256. The manifest of release 1.3 is ``runs/manifest_1.3.csv``, those of
+releases 1.2, 1.1 and 1.0 ``runs/manifest_1.2.csv``, ``runs/manifest_1.1.csv``
+and ``runs/manifest_1.0.csv``.
 
 +---------------------------------+----------------------------------------------------+
 | View                            | Contents                                           |
@@ -388,11 +433,11 @@ byte.
 
 ``make manifest`` records the date of each dated view in the column
 ``source_date_epoch``, which is empty for the other views. The views of release
-1.2 are compared with its manifest as follows:
+1.3 are compared with its manifest as follows:
 
 1. Check out the release commit and build the views with ``make views`` (or
    ``make signoff``). No date is set by hand.
-2. Run ``make check-manifest MANIFEST=runs/manifest_1.2.csv``.
+2. Run ``make check-manifest MANIFEST=runs/manifest_1.3.csv``.
 
 Release 1.1 took the date of the commit itself, so its views match
 ``runs/manifest_1.1.csv`` only when they are built with
@@ -449,20 +494,24 @@ judges it against the base (specification, section 13.9). The base layers,
 pins and outline stay as released, so the chip takes only the changed metal
 and via masks.
 
-On release 1.2's base, the planted case of ``tests/cases/eco_metal`` (``HDR_DROPS``
-counting halt drops as well) took five spare gates and both spare flops of
-group 04, rerouted 15 nets on Metal2 to Metal5, and left the worst setup slack
-at +0.416 ns against the base's +0.417 ns, with hold unchanged. Its sign-off
-run passed every check but mutants, which it leaves out (run record, section
-9).
+On release 1.3's base, the planted case of ``tests/cases/eco_metal``
+(``HDR_DROPS`` counting halt drops as well) took five spare gates, both spare
+flops and the spare buffer of group 01, rerouted 20 nets on Metal2 to Metal5,
+and left the worst setup slack at the base's +0.457 ns. A spare flop hangs on
+the free clock tree and a gated register captures later, so the stage checks
+hold after routing and puts a spare buffer, or two spare inverters, ahead of
+an endpoint that the change feeds and that misses, by metal: here
+``header_drops[0]`` went from -0.026 to +0.072 ns. Its sign-off run passed
+every check but mutants, which it leaves out, with no cell added, moved or
+removed (run record, section 10).
 
 11 Known Limitations
 ====================
 
-- Hold margin inside the tile is small at the fast corner (+0.011 ns with
-  the 50 ps hold uncertainty already taken), on the memory write data into
-  ``u_tbl1``. The chip must not add hold pessimism on these paths beyond its
-  own tree's skew.
+- Hold margin inside the tile is small at the fast corner (+0.017 ns with
+  the 50 ps hold uncertainty already taken, on a scan path, and +0.031 ns on
+  the memory write data into ``u_hdr0``). The chip must not add hold
+  pessimism on these paths beyond its own tree's skew.
 - The memories' timing rests on the kit's Liberty views of the SRAM macros, and
   the fast view is characterized at -55 C where the cells are at -40 C.
 - The minimum-RC SPEF and the fast Liberty model of releases 1.0 and 1.1 were
@@ -472,8 +521,17 @@ run passed every check but mutants, which it leaves out (run record, section
   densities with fill in section 5.1 come from the project's own fill in a
   scratch database, and the timing with fill from grounded fill.
 - Electromigration is judged against the kit's direct-current figures alone
-  (section 6.1). The worst clock net reads 0.973 of the RMS bound at the fast
+  (section 6.1). The worst clock net reads 0.872 of the RMS bound at the fast
   corner.
+- With the chip's fill at the kit's density, one BIST address net into
+  ``u_hdr0`` (``B_BIST_ADDR[8]``) reaches 1.005 of its 0.6 ns slew limit at the
+  slow corner, since it is at 0.997 without fill. It switches only in the
+  ``bist`` mode. Setup and hold with fill meet their targets.
+- The outline of release 1.3 is 1810.0 x 1448.0 um, smaller than release
+  1.2's 1837.5 x 1470.0 um, since the requirements set it at 52% starting
+  utilization and the clock gates took out most hold multiplexers. Pins keep
+  their edges and order; their windows are in the Wombat-PPE interface,
+  section 2.1.
 - The spare flops are clocked by ``clk`` only and are on no scan chain. A fix
   that needs a register on ``axi_clk`` or a scanned register needs new base
   layers.

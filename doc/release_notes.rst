@@ -11,7 +11,155 @@ Each release is a section of its own, lettered from the newest, and is named
 by the commit that holds it. Section numbers are letters so that none reads as
 a release number.
 
-A Release 1.2
+A Release 1.3
+=============
+
+Release 1.3 is the same tile and testbench as release 1.2 with clock gates on
+the registers that hold under an enable, for power. Its design, flow and
+checks are those of commit ``7fe593b``. Run 17 built it by ``make signoff``
+on a clean checkout of ``71d0427``, and run 18 ran ``make signoff
+SIGNOFF_FLAGS=--record`` from ``2754719`` on run 17's build. The stages of
+the flow have the same inputs in both commits and were kept by their stamps,
+so run 18 signed off run 17's databases, with the GDS streamed again under the
+wider fill guard of ``2754719``. Commit ``7fe593b`` adds only the pending row
+of A.3. Every figure below comes from run 18. The
+release commit differs from ``7fe593b`` only in the records of that run, the
+manifest and the documents.
+
+A.1 What changed and why
+------------------------
+
+- The sign-off's power of release 1.2, split by register group, put four
+  fifths of the 52.15 mW in the clock network and the flops, with 3,154 bits
+  clocked on every edge while they held under an enable. 99 new clock gates
+  now hold 2,993 of those bits, and the memory read capture loads only on the
+  edge after an access (specification, sections 14.1 to 14.6). With the
+  register file, 144 gates hold 4,433 of the 5,501 flops, 80.6%. Power on the
+  sustained workload fell to 29.32 mW, against the limit of 42.0 mW.
+- Each gate's enable is the register's whole load condition, which
+  ``make check-enables`` proves equal to the enable that synthesis infers for
+  the release 1.2 register. Registers on port paths and the scheduler's stall
+  family keep the free clock. Four groups keep their hold multiplexer behind
+  the gate, because the testbench runs the tile with ``test_mode`` high, which
+  holds every gate open.
+- The hold multiplexers that went took the logic from 20,447 to 16,965 cells,
+  so the outline, sized at the requirements' 52% starting utilization, fell
+  from 1837.5 x 1470.0 um to 1810.0 x 1448.0 um (2,620,880 um2, 3.0% less).
+  The pins keep their edges and order in shorter windows.
+- Each memory's clock advance is now set against the flops that launch into
+  it and capture from it, since the gated flops move the mean of all flops
+  later. The worst memory-input hold at the fast corner is +0.031 ns, against
+  +0.011 ns in release 1.2.
+- The clock-current step of the tree stage takes its threshold from the ratio
+  of routed to estimated current (0.67 of the bound), steps a driver down to
+  ``sg13g2_buf_8``, and to ``sg13g2_buf_4`` only where the net clocks no
+  register. The worst clock net after routing reads 0.872 of the bound.
+- ``test_mode`` gets a buffer tree in placement, where repair had passed its
+  net by because it is held by case analysis.
+- The spare tie-high cells carry their own net, so a metal-only ECO that
+  opens a spare clock gate adds wire only. Release 1.2's case read one added
+  cell for that reason alone. The metal-only ECO stage now mends hold by
+  spare buffers, since a spare flop on the free tree feeding a gated register
+  missed hold by 23 ps on run 16's base.
+- The fill guard also covers the nets at 0.8 of a slew or load limit, after
+  the chip's fill took one memory BIST address pin to 1.045 of its slew limit
+  in run 17.
+
+A.2 Signed off
+--------------
+
+The sign-off gave SIGNOFF PASS for the IHP tile in the ``func``, ``shift`` and
+``bist`` modes. The table below sets the figures against release 1.2.
+
++------------------------------------------+----------------------------+----------------------------+
+| Figure                                   | Release 1.2                | Release 1.3                |
++==========================================+============================+============================+
+| worst setup slack, slow corner           | +0.417 ns                  | +0.457 ns                  |
++------------------------------------------+----------------------------+----------------------------+
+| worst hold slack, fast corner            | +0.011 ns                  | +0.017 ns                  |
++------------------------------------------+----------------------------+----------------------------+
+| power on the sustained workload          | 52.15 mW                   | 29.32 mW                   |
++------------------------------------------+----------------------------+----------------------------+
+| clock network, flops, logic, memories    | 20.89, 20.62, 5.93, 4.71   | 9.75, 8.86, 6.00, 4.71 mW  |
+|                                          | mW                         |                            |
++------------------------------------------+----------------------------+----------------------------+
+| standard cells, routed, no fill          | 35,504, of them 378 spare  | 32,151, of them 378 spare  |
++------------------------------------------+----------------------------+----------------------------+
+| die                                      | 1837.5 x 1470.0 um         | 1810.0 x 1448.0 um         |
++------------------------------------------+----------------------------+----------------------------+
+| static IR drop                           | 0.11%                      | 0.086%                     |
++------------------------------------------+----------------------------+----------------------------+
+| DRC markers, LVS                         | 0, clean                   | 0, clean                   |
++------------------------------------------+----------------------------+----------------------------+
+| stricter antenna deck                    | none flagged               | none flagged               |
++------------------------------------------+----------------------------+----------------------------+
+| clock insertion delay, latest            | 2.255 ns                   | 2.551 ns                   |
++------------------------------------------+----------------------------+----------------------------+
+| supply grid, worst of the DC limit       | 0.206                      | 0.249                      |
++------------------------------------------+----------------------------+----------------------------+
+| clock nets, worst of the DC limit        | 0.973                      | 0.872                      |
++------------------------------------------+----------------------------+----------------------------+
+| setup and hold with the chip's fill      | +0.384, +0.021 ns          | +0.383, +0.019 ns          |
++------------------------------------------+----------------------------+----------------------------+
+| metal-only ECO case, cells added         | 1                          | 0                          |
++------------------------------------------+----------------------------+----------------------------+
+
+Setup and hold both gained a few tens of picoseconds. The latest clock arrival
+rose by 0.3 ns, to the gated flops behind their gates and root buffers, and
+stays under 2.7 ns. The supply grid's figure rose because the gated workload
+is burstier, so its busiest eighth (1.34 times the mean) sets the scale of
+the currents. The power limit of 42.0 mW is met with 12.7 mW to spare.
+Coverage and the workload are as in release 1.2. The sky130 reference takes
+the same gates through its own wrapper, passes its checks, and its descriptor
+traces match the IHP netlist's.
+
+A.3 Open
+--------
+
+- ``signoff/pending`` holds two rows. The sky130 reference's gatesim row stands
+  as in release 1.0, since the reference has no final netlist. The second is
+  the own ``fill-timing`` check: with the chip's fill at the kit's density,
+  the BIST address net into ``u_hdr0`` ``B_BIST_ADDR[8]`` reads 1.005 of its
+  0.6 ns slew limit at the slow corner (0.997 without fill, in the flow's
+  extraction; the sign-off's own extraction passes it). Setup +0.383 ns and
+  hold +0.019 ns with fill meet their targets. The remedy is a slew margin on
+  the memory pins in the ECO stage, which needs another pass of the flow, so
+  ``make signoff`` ends with this one failure.
+- Four register groups keep their hold multiplexer behind their gate
+  (``table_staged``, the start PCs, ``host_rdata`` and the AXI request fields,
+  147 bits), because the testbench runs the tile in ``test_mode``, where every
+  gate is open.
+- The mutant draw left four survivors, 28 of 30 and 18 of 20 caught: a
+  result-word gate of the walker held off (thread 1, word 1), which no run
+  shows at the ports, the BIST read strobe during BIST writes, the BIST start
+  flag in cycles that a core reset clears, and one walker pick term that only
+  reloads registers before they are read. The first is new in this release and
+  has no better test yet, since the testbench is locked and an extra bench
+  does not count at a release. One mutant's bench grows to 34 GB and is caught
+  only when nothing else holds the machine's memory (run 17 lost it).
+- The metal-only ECO case leaves mutants out (PARTIAL, every other check
+  passed). Its hold repair was seen to stop once on false misses while being
+  written; the spare-exhaustion and setup-loss stops and the inverter-pair path
+  have not met a case.
+- The memory clock advance of ``u_prog0`` is 0.50 ns, outside the fit's
+  0.05 ns tolerance; its input hold is +0.162 ns.
+- Hold at the fast corner is +0.017 ns (a walker scan path) and +0.031 ns on
+  memory write data.
+- The clock-current step does not step nets that pass its threshold only once
+  a memory or spare gate hangs on them; the worst such net reads 0.872 of the
+  bound after routing.
+- Electromigration is judged against the kit's direct-current figures only;
+  the open kit gives no AC, peak or temperature-derated limits.
+- Metal1 reaches 33.6% with the measured fill, under the kit's 35% global
+  minimum, and the kit's density deck was not run. Fill is grounded and by
+  OpenROAD's density fill, not the kit's filler.
+- The power of the ``shift`` mode was not measured.
+- The locked limits state a planned size of 62,000 cells for each kit, twice
+  the requirements' 31,000.
+- Not run: a committed bad input for the stream script's own via count, and
+  the ECO stage's buffering setup pass on a real case.
+
+B Release 1.2
 =============
 
 Release 1.2 is the same tile, RTL and testbench as release 1.1, with spare
@@ -28,7 +176,7 @@ cases, metal-only ECO case and views were then run on run 15's build. The
 release commit differs from ``f214224`` only in the records of that run, the
 manifest and the documents.
 
-A.1 What changed and why
+B.1 What changed and why
 ------------------------
 
 - Every base holds 18 groups of spare cells, placed after global placement by
@@ -62,7 +210,7 @@ A.1 What changed and why
   a clean checkout of this release builds views that match its manifest with
   no date set by hand.
 
-A.2 Signed off
+B.2 Signed off
 --------------
 
 The sign-off gave SIGNOFF PASS for the IHP tile in the ``func``, ``shift`` and
@@ -100,7 +248,7 @@ sign-off does and mends only what misses its margins. Both stay within their
 targets. Coverage, mutants, the workload and the sky130 reference's results
 are as in release 1.1.
 
-A.3 Open
+B.3 Open
 --------
 
 The row of ``signoff/pending`` stands as in release 1.0. Hold at the fast
@@ -111,7 +259,7 @@ density deck was not run. The spare flops are clocked by ``clk`` only and are
 on no scan chain. A clean checkout of ``f214224`` built by ``make views``
 matched all 16 views of ``runs/manifest_1.2.csv``.
 
-B Release 1.1
+C Release 1.1
 =============
 
 Release 1.1 is the same tile, RTL and testbench as release 1.0, with a flow
@@ -122,7 +270,7 @@ checkout of that commit, and every figure below comes from it. The release
 commit differs from it only in the records of that run, the manifest, the
 documents and one comment of the ECO stage.
 
-B.1 What changed and why
+C.1 What changed and why
 ------------------------
 
 - Every stage estimates wire parasitics from ``flow/rc_table.tcl``, fitted to
@@ -148,7 +296,7 @@ B.1 What changed and why
 - The integration and release notes render, and ``make test`` parses every
   document with docutils.
 
-B.2 Signed off
+C.2 Signed off
 --------------
 
 The sign-off gave SIGNOFF PASS for the IHP tile in the ``func``, ``shift`` and
@@ -180,7 +328,7 @@ release 1.0: the RTL and the testbench are unchanged, and run 10 ran them
 again with the same results. The latest clock arrival is now read at 1.12 times
 the nominal capacitance and nominal resistance, as the sign-off extracts.
 
-B.3 Open
+C.3 Open
 --------
 
 The row of ``signoff/pending`` stands as in release 1.0. The flow's setup slack
@@ -189,7 +337,7 @@ after the clock tree reads 0.109 ns below the extraction, just outside the
 (run record, section 10). The metal density rules and a committed bad input
 for the stream script's own via count were not run.
 
-C Release 1.0
+D Release 1.0
 =============
 
 Release 1.0 is the IHP SG13G2 tile at ``THREADS`` = 3, closed flat at 115 MHz,
@@ -200,7 +348,7 @@ only in the records of that run, the manifest, these documents and two report
 targets that ``make signoff`` runs last (cells by kind and the worst paths),
 which change no result.
 
-C.1 Signed off
+D.1 Signed off
 --------------
 
 The sign-off gave SIGNOFF PASS for the IHP tile, in the ``func``, ``shift`` and
@@ -239,7 +387,7 @@ synthesized netlist (design, bench, coverage, mutants, size, and the bench on
 the synthesized netlist), and the early constraint checks. Its descriptor trace
 equals the IHP tile's, cycle for cycle.
 
-C.2 Open
+D.2 Open
 --------
 
 One row stands in ``signoff/pending``: the final-netlist items of the sky130
@@ -250,7 +398,7 @@ stream script's own via count.
 The mutant survivors that no test at the ports can show are listed in the
 README.
 
-D Changes in Release 1.0 since the first full pass
+E Changes in Release 1.0 since the first full pass
 ==================================================
 
 - Flop clears tied high share tie cells, eight at most within 40 um, so the

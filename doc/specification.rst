@@ -60,9 +60,13 @@ sends a 64-bit descriptor out of the east edge with ``DSEND``, which frees the
 slot. The host loads programs, trie nodes and rules and controls the threads over
 the AXI4-Lite slave on the south edge.
 
-The RTL is frozen at commit ``d5eb0d3``, the last change to ``rtl/``, after the
-first full sign-off pass asked for no RTL change. A later RTL change needs a reason
-from a report, a review finding or a failing test, named in its commit.
+The RTL is frozen at commit ``81dd348``, the last change to ``rtl/``. Release
+1.0 froze it at ``d5eb0d3`` after the first full sign-off pass asked for no RTL
+change. Release 1.3 changed it for power: the sign-off's power report of run 15,
+split by register group (14.1), showed four fifths of the power in the clock
+network and the flops, with 3,154 bits clocked on every edge while they held
+under an enable, and ``81dd348`` gates them (14.3). A later RTL change needs a
+reason from a report, a review finding or a failing test, named in its commit.
 
 2 Instruction Set
 =================
@@ -807,6 +811,14 @@ The testbench toggles both clocks in one process in the same time step, because 
 zero-delay gate simulation would otherwise let ``axi_clk`` flops capture data
 launched on the same ``clk`` edge.
 
+Most registers are clocked through clock gates. Each gate is the kit's gate
+with a test enable (``ppe_clock_gate``), placed in the RTL in front of one
+register group and enabled by that group's whole load condition, with
+``test_mode`` on its test enable so that every gate is open in ``shift``. The
+144 gates (45 in the register file, 99 elsewhere, seven of them for the memory
+read capture, one on ``axi_clk``) hold 4,433 of the 5,501 flops. Section 14
+gives the rule, the groups and the power.
+
 12 Floorplan
 ============
 
@@ -923,12 +935,13 @@ The conditions of both checks are listed below.
 | activity                  | sustained workload of the sign-off, 145.6 us     |
 +---------------------------+--------------------------------------------------+
 | supply currents           | sign-off static analysis at the typical corner   |
-|                           | (1.20 V, 25 C), 52.15 mW (run 15)                |
+|                           | (1.20 V, 25 C), 29.32 mW (run 18)                |
 +---------------------------+--------------------------------------------------+
-| scale of supply currents  | 1.233, fast corner power (64.31 mW, 1.32 V) over |
-|                           | typical power on the same activity               |
+| scale of supply currents  | 1.340, the busiest eighth of the workload (39.30 |
+|                           | mW) over its mean, at the typical corner         |
 +---------------------------+--------------------------------------------------+
-| busiest eighth, typical   | 61.50 mW (1.179), below the fast corner's factor |
+| fast corner, same activity| 36.27 mW (1.237), below the busiest eighth's     |
+|                           | factor                                           |
 +---------------------------+--------------------------------------------------+
 | clock and signal nets     | fast corner, 1.32 V, fast-corner extraction      |
 +---------------------------+--------------------------------------------------+
@@ -941,12 +954,14 @@ The conditions of both checks are listed below.
 ``make em-grid`` reads the current of every segment and via of ``VDD`` and
 ``VSS`` from the sign-off's static analysis, which runs at the typical corner
 with the activity of the sustained workload. These currents are scaled to the
-worst condition that the tile meets in use. That is the fast corner (1.32 V)
-on the same workload, at 64.31 mW against 52.15 mW at the typical corner, a
-factor of 1.233. Both figures come from the sign-off's activity on the final
-database, and the typical one equals the sign-off's own. The busiest eighth of
-the workload (18.2 us) draws 61.50 mW at the typical corner, a factor of only
-1.179, and the first quarter, which loads the programs, draws 40.7 mW.
+worst condition that the tile meets in use, the larger of two factors. The
+fast corner (1.32 V) on the same workload draws 36.27 mW against 29.32 mW at
+the typical corner, a factor of 1.237. The busiest eighth of the workload
+(18.2 us) draws 39.30 mW at the typical corner, a factor of 1.340, which sets
+the scale. Both figures come from the sign-off's activity on the final
+database, and the typical one equals the sign-off's own. With the clock gates
+the power follows the traffic more closely: in release 1.2 the fast corner's
+factor of 1.233 set the scale and the busiest eighth's was 1.179.
 
 Each wire segment is held to its layer's limit times the narrowest
 cross-section of the net's metal along it, and each via array to its cut
@@ -955,43 +970,42 @@ The sign-off feeds every TopMetal1 strap along its whole length, so the
 straps' own currents read zero. Each strap is held instead to the whole
 current that it delivers, as if the chip joined it at one end only.
 
-The worst element of each layer at the factor of 1.233 is listed below
-(run 15).
+The worst element of each layer at the factor of 1.340 is listed below
+(run 18).
 
-+---------------------------+----------+---------+----------+------------------+-------+
-| Layer or array            | Elements | Current | Size     | Place (um)       | Ratio |
-+===========================+==========+=========+==========+==================+=======+
-| Metal1 rail               | 390,733  | 70.0 uA | 0.44 um  | VSS, 1384.6 427.1| 0.159 |
-+---------------------------+----------+---------+----------+------------------+-------+
-| Metal1, cell supply pin   | 43,221   | 51.5 uA | 0.25 um  | VSS, 334.9 948.6 | 0.206 |
-+---------------------------+----------+---------+----------+------------------+-------+
-| Via1 to Via4, rail stack  | 6,042    | 81.9 uA | 5 cuts   | VSS, 1686.9 714.4| 0.041 |
-+---------------------------+----------+---------+----------+------------------+-------+
-| Metal4, memory pins       | 4,272    | 30.9 uA | 2.81 um  | VSS, 21.4 352.5  | 0.006 |
-+---------------------------+----------+---------+----------+------------------+-------+
-| Via4, memory pins         | 4,372    | 21.1 uA | 36 cuts  | VDD, 205.5 344.8 | 0.001 |
-+---------------------------+----------+---------+----------+------------------+-------+
-| Metal5 memory straps      | 7,655    | 39.4 uA | 3.00 um  | VDD, 214.3 344.8 | 0.007 |
-+---------------------------+----------+---------+----------+------------------+-------+
-| TopVia1, rail stack       | 6,042    | 81.9 uA | 2 cuts   | VSS, 1686.9 714.4| 0.029 |
-+---------------------------+----------+---------+----------+------------------+-------+
-| TopVia1, memory straps    | 757      | 56.1 uA | 6 cuts   | VDD, 212.7 344.8 | 0.007 |
-+---------------------------+----------+---------+----------+------------------+-------+
-| TopMetal1 strap, one end  | 49       | 3.37 mA | 2.20 um  | VSS, x 855.3     | 0.102 |
-+---------------------------+----------+---------+----------+------------------+-------+
++---------------------------+----------+----------+----------+-------------------+-------+
+| Layer or array            | Elements | Current  | Size     | Place (um)        | Ratio |
++===========================+==========+==========+==========+===================+=======+
+| Metal1 rail               | 382,786  | 109.4 uA | 0.44 um  | VDD, 1727.3 756.0 | 0.249 |
++---------------------------+----------+----------+----------+-------------------+-------+
+| Metal1, cell supply pin   | 47,904   | 52.5 uA  | 0.26 um  | VDD, 694.3 324.9  | 0.202 |
++---------------------------+----------+----------+----------+-------------------+-------+
+| Via1 to Via4, rail stack  | 5,758    | 76.1 uA  | 5 cuts   | VSS, 704.1 517.9  | 0.038 |
++---------------------------+----------+----------+----------+-------------------+-------+
+| Metal4, memory pins       | 4,272    | 33.6 uA  | 2.81 um  | VSS, 21.4 352.5   | 0.006 |
++---------------------------+----------+----------+----------+-------------------+-------+
+| Via4, memory pins         | 4,372    | 22.9 uA  | 36 cuts  | VDD, 205.5 344.8  | 0.002 |
++---------------------------+----------+----------+----------+-------------------+-------+
+| Metal5 memory straps      | 7,629    | 42.8 uA  | 3.00 um  | VDD, 214.3 344.8  | 0.007 |
++---------------------------+----------+----------+----------+-------------------+-------+
+| TopVia1, rail stack       | 5,758    | 76.1 uA  | 2 cuts   | VSS, 704.1 517.9  | 0.027 |
++---------------------------+----------+----------+----------+-------------------+-------+
+| TopVia1, memory straps    | 749      | 61.0 uA  | 6 cuts   | VDD, 212.7 344.8  | 0.007 |
++---------------------------+----------+----------+----------+-------------------+-------+
+| TopMetal1 strap, one end  | 48       | 2.74 mA  | 2.20 um  | VDD, x 893.1      | 0.083 |
++---------------------------+----------+----------+----------+-------------------+-------+
 
 Every element stays below a quarter of its limit, so the grid needs no change.
-The fast corner during the busiest eighth would be 1.454 times the typical
-current, and the worst ratio 0.243. The cell's own supply pin is the
+The fast corner during the busiest eighth would be 1.658 times the typical
+current, and the worst ratio 0.308. The cell's own supply pin is the
 library's metal and is listed only because the sign-off's analysis includes
 it.
 
 12.4.2 Clock and signal nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make em-signal`` judges all 1,561 clock nets and the 100 signal nets with
-the highest toggle rate on the workload (42 to 52 million transitions a
-second). Each edge moves the charge of the net's extracted wire and pin
+``make em-signal`` judges all 2,116 clock nets and the 100 signal nets with
+the highest toggle rate on the workload. Each edge moves the charge of the net's extracted wire and pin
 capacitance at the supply, both at the fast corner (1.32 V). The average current of each direction is that
 charge times the rate of rising edges. For the RMS current of each direction,
 the charge of each edge is taken to flow as a triangle that lasts the
@@ -1005,12 +1019,13 @@ as fractions of that bound, are listed below.
 +----------------------+-------+---------------+----------------+--------------------------+
 | Nets                 | Count | Worst average | Worst RMS      | Worst net                |
 +======================+=======+===============+================+==========================+
-| clock, fast corner   | 1,561 | 0.066         | 0.973          | clknet_7_116_0_clk_regs  |
+| clock, fast corner   | 2,116 | 0.095         | 0.872          | clknet_3_1_0_clk         |
 +----------------------+-------+---------------+----------------+--------------------------+
-| signal, fast corner  | 100   | 0.009         | 0.137          | net15397                 |
+| signal, fast corner  | 100   | 0.010         | 0.142          | net14754                 |
 +----------------------+-------+---------------+----------------+--------------------------+
 
-The table gives run 15's figures, as fractions of the bound.
+The table gives run 18's figures, as fractions of the bound (run 15: 1,561 clock
+nets, worst 0.973 on ``clknet_7_116_0_clk_regs``).
 
 On release 1.1 (run 10), four clock nets exceeded the bound in RMS current at
 the fast corner, by up to 9.4%. Each was driven by an ``sg13g2_buf_16`` into
@@ -1030,6 +1045,27 @@ In run 15 the step took seven nets, estimated at 0.327 to 0.380 mA before and
 was estimated under 0.8 from the placement parasitics and kept its
 ``sg13g2_buf_16``.
 
+The threshold is now set from the ratio of each clock net's routed current to
+its estimate (``make clock-current-ratio``). Over run 15's 1,527 clock nets,
+with the estimate taken once the memories and spare gates hang on the tree,
+the ratio had a median of 0.94, a 99th percentile of 1.12 and a maximum of
+1.334, on ``clknet_7_116_0_clk_regs``. The highest values form a tail of nets
+whose placement estimate reads the routed wire short (46 against 85 fF on that
+net), not an outlier, so the maximum is used: a driver steps down above
+0.9 / 1.334 = 0.67 of the bound, so that no net should pass 0.9 of it after
+routing. The step goes from ``sg13g2_buf_16`` to ``sg13g2_buf_8`` and on to
+``sg13g2_buf_4`` while the estimate stays above the threshold, and each net's
+rate is that of the fastest clock on its driver (``axi_clk`` nets switch at
+half the rate). A tree net feeds at most one memory's clock buffer, since the
+wire to a memory can more than double a net's load after the step. Nets that
+pass the threshold only once a memory or a spare gate hangs on them are listed
+in the stage's report and not stepped, because stepping them would move the
+fitted memory advance. In run 18 the step took 45 nets (37 to ``sg13g2_buf_8``,
+8 to ``sg13g2_buf_4`` at the roots of gated trees), and the worst clock net
+after routing read 0.872 of the bound, under the 0.9 aim: ``clknet_3_1_0_clk``,
+stepped to ``sg13g2_buf_8`` and then given the clock buffer of ``u_prog0``,
+which raised its estimate to 0.85 of the bound.
+
 13 Sizes and Margins
 ====================
 
@@ -1042,24 +1078,29 @@ logic for four threads, and the floorplan script now derives the die from the
 netlist of the first synthesis at the chosen three threads (13.6). The macro
 figure is the sum of the outlines in 12.1. The derivation is listed below.
 
-+----------------------------------------+------------------+-----------------------+
-| Item                                   | Plan's estimate, | First synthesis,      |
-|                                        | four threads     | three threads         |
-+========================================+==================+=======================+
-| standard cells                         | 0.57 mm2         | 0.506 mm2             |
-+----------------------------------------+------------------+-----------------------+
-| seven macros                           | 0.84 mm2         | 0.841 mm2             |
-+----------------------------------------+------------------+-----------------------+
-| cells and macros at 52%                | 2.71 mm2         | 2.590 mm2             |
-+----------------------------------------+------------------+-----------------------+
-| keep-out, 200 x 200 um                 | 0.04 mm2         | 0.04 mm2              |
-+----------------------------------------+------------------+-----------------------+
-| core area                              | 2.75 mm2         | 2.624 mm2             |
-+----------------------------------------+------------------+-----------------------+
-| core, width x height                   | 1.859 x 1.480 mm | 1.817 x 1.444 mm      |
-+----------------------------------------+------------------+-----------------------+
-| die at 1.25 to 1, core margin 10.08 um | 1.879 x 1.503 mm | 1.8375 x 1.4700 mm    |
-+----------------------------------------+------------------+-----------------------+
++------------------------------------+------------------+------------------+------------------+
+| Item                               | Plan's estimate, | First synthesis, | Release 1.3,     |
+|                                    | four threads     | three threads    | three threads    |
++====================================+==================+==================+==================+
+| standard cells                     | 0.57 mm2         | 0.506 mm2        | 0.463 mm2        |
++------------------------------------+------------------+------------------+------------------+
+| seven macros                       | 0.84 mm2         | 0.841 mm2        | 0.841 mm2        |
++------------------------------------+------------------+------------------+------------------+
+| cells and macros at 52%            | 2.71 mm2         | 2.590 mm2        | 2.508 mm2        |
++------------------------------------+------------------+------------------+------------------+
+| keep-out, 200 x 200 um             | 0.04 mm2         | 0.04 mm2         | 0.04 mm2         |
++------------------------------------+------------------+------------------+------------------+
+| core area                          | 2.75 mm2         | 2.624 mm2        | 2.550 mm2        |
++------------------------------------+------------------+------------------+------------------+
+| core, width x height               | 1.859 x 1.480 mm | 1.817 x 1.444 mm | 1.789 x 1.425 mm |
++------------------------------------+------------------+------------------+------------------+
+| die at 1.25 to 1, core margin      | 1.879 x 1.503 mm | 1.8375 x 1.4700  | 1.8100 x 1.4480  |
+| 10.08 um                           |                  | mm               | mm               |
++------------------------------------+------------------+------------------+------------------+
+
+Release 1.3's clock gates took out most hold multiplexers, so the same rule
+gives a die 3.0% smaller (2,620,880 against 2,701,125 um2), with the pins on
+the same edges and in the same order.
 
 The sign-off figure ``utilisation_pct`` divides by the whole core, so it reads
 about one point lower than this definition. The floorplan fits the
@@ -1129,6 +1170,41 @@ affected.
 
 Each further 0.1 ns of advance takes 0.1 ns from the request logic, which already
 carries the enables' setup of 0.97 ns, so the advance is kept near 0.6 ns.
+
+The advance of each memory is counted from the mean late arrival of its own
+flops, those that launch into it and those that capture from it, not from the
+mean of all flops. Four fifths of the flops sit behind clock gates (14) and
+arrive later than the free ones, which would move a memory's clock away from
+the free flops that launch its address and data and shrink their hold margin
+into it. The tree stage lists each memory's flops, their mean and the advance,
+and the sign-off's fast-corner hold gives the margin of the memory inputs, as
+below (run 18). The arrivals are the tree stage's estimate, and the hold is the
+sign-off's worst slack at the memory's input pins in the ``func`` mode.
+
++-------------+-----------+------------------+------------------+-----------+--------------+
+| Memory      | Own flops | Their mean       | Memory clock     | Advance   | Input hold,  |
+|             |           | arrival, slow    | pin, slow (ns)   | (ns)      | fast (ns)    |
+|             |           | (ns)             |                  |           |              |
++=============+===========+==================+==================+===========+==============+
+| ``u_prog0`` | 284       | 2.234            | 1.736            | 0.498     | +0.162       |
++-------------+-----------+------------------+------------------+-----------+--------------+
+| ``u_prog1`` | 284       | 2.235            | 1.589            | 0.646     | +0.198       |
++-------------+-----------+------------------+------------------+-----------+--------------+
+| ``u_tbl0``  | 193       | 2.224            | 1.610            | 0.614     | +0.098       |
++-------------+-----------+------------------+------------------+-----------+--------------+
+| ``u_tbl1``  | 193       | 2.216            | 1.606            | 0.611     | +0.038       |
++-------------+-----------+------------------+------------------+-----------+--------------+
+| ``u_hdr0``  | 118       | 2.233            | 1.611            | 0.622     | +0.031       |
++-------------+-----------+------------------+------------------+-----------+--------------+
+| ``u_hdr1``  | 118       | 2.202            | 1.606            | 0.596     | +0.052       |
++-------------+-----------+------------------+------------------+-----------+--------------+
+| ``u_scr``   | 170       | 2.255            | 1.690            | 0.565     | +0.203       |
++-------------+-----------+------------------+------------------+-----------+--------------+
+
+The advance of ``u_prog0`` came to 0.50 ns, outside the fit's tolerance of
+0.05 ns around 0.6 ns, because no tree net with room near its pin edge arrived
+nearer the target.
+Its request paths gain the difference and its input hold keeps +0.162 ns.
 
 13.5 Port budgets
 -----------------
@@ -1385,7 +1461,8 @@ changed enable, a select and one or two new register bits.
 +----------------------+-----------------------+-------+---------------------------------------+
 | antenna diode        | ``sg13g2_antennanp``  | 2     | unconnected                           |
 +----------------------+-----------------------+-------+---------------------------------------+
-| tie-high             | ``sg13g2_tiehi``      | 1     | unconnected, a logic one for an ECO   |
+| tie-high             | ``sg13g2_tiehi``      | 1     | on a net of its own with no load, a   |
+|                      |                       |       | logic one for an ECO                  |
 +----------------------+-----------------------+-------+---------------------------------------+
 | tie-low              | ``sg13g2_tielo``      | 4     | eight tied inputs each at most        |
 +----------------------+-----------------------+-------+---------------------------------------+
@@ -1407,8 +1484,11 @@ control registers (every register of the core outside the register file, the
 header writer's data path and the rule data) gets a second group at the centre
 of those registers, since late fixes land mostly in control. On this tile the
 rule gives 18 groups, three of them for control. Their 252 gates and flops are
-0.97% of the 25,986 logic cells, within the usual 1%, and the 378 spare cells
-take 4,964 um2, 0.3% of the standard-cell area. A fix that needs more than one
+0.97% of the 25,986 logic cells of release 1.2, within the usual 1%, and the
+378 spare cells take 4,964 um2, 0.3% of the standard-cell area. Release 1.3
+removed most hold multiplexers, and the same 252 gates and flops are 1.11% of
+its 22,610 logic cells. The rule and the contents of a group are unchanged,
+and the 1.3 base places its groups by the same rule. A fix that needs more than one
 group's cells takes them from neighbouring groups, which lie at most about
 400 um apart.
 
@@ -1434,7 +1514,12 @@ nearest free spare of its master, and a second simulation checks the edited
 netlist against the patched one. A gate that the change leaves without loads
 stays in place with its inputs moved to its group's tie-low net. A new
 register takes a spare flop, whose group's clock gate is opened by moving its
-enable to the group's tie-high cell.
+enable to the net of the group's tie-high cell. That net is made with the
+group, so opening the gate adds wire only. In release 1.2 the tie-high was
+unconnected, and the sign-off's frozen comparison, which counts only cells
+with a signal pin connected, read it as one added cell once the ECO wired it,
+although the cell list and places were the same. A change to a gated register
+moves its gate's enable pin as well, which metal can do.
 
 ``flow/eco_metal.tcl`` applies the edits to the base's database by metal only.
 It destroys the wires of every touched net, routes them incrementally, and
@@ -1472,3 +1557,317 @@ it. The list comes from the flow's own extraction of the final database.
 keeps out of the same rectangles, and times every mode at both corners with
 and without the fill. These are the project's own figures, since the
 sign-off judges the tile without fill.
+
+14 Power and Clock Gating
+=========================
+
+The tile's power is judged on the sustained workload (``+test=workload``) in the
+``func`` mode at the typical corner (1.20 V, 25 C), with the activity of the final
+netlist and its extracted parasitics, so gated and stopped clocks count. The
+limit is 42.0 mW. Release 1.2 drew 52.15 mW (run 15), of which 20.89 mW was in the
+clock network and 20.62 mW in the flops, while only the register file was clock
+gated. Release 1.3 gates every register group that holds its value under an
+enable, and the function is unchanged in every cycle.
+
+14.1 Power by group in release 1.2
+----------------------------------
+
+The table below splits run 15's power by unit, from the sign-off's power of each
+instance (``scripts/power_groups.py``, which reconciles with the sign-off's total
+to 0.001 mW). Each clock buffer's power is shared among the flops and memories
+below it by sink count, up the tree, and a combinational cell is counted in the
+unit whose flops, gate enables or memory pins it reaches.
+
++------------------------------------+----------+----------+----------+----------+----------+----------+
+| Unit                               | Flops mW | Clock    | Hold mux | Other    | Memories | Total mW |
+|                                    |          | share mW | mW       | logic mW | mW       |          |
++====================================+==========+==========+==========+==========+==========+==========+
+| ``u_core`` (pipeline, no           | 6.50     | 6.45     | 0.07     | 3.55     |          | 16.56    |
+| submodule)                         |          |          |          |          |          |          |
++------------------------------------+----------+----------+----------+----------+----------+----------+
+| ``u_core.u_hdr_writer``            | 4.36     | 4.87     | 0.03     | 0.04     |          | 9.29     |
++------------------------------------+----------+----------+----------+----------+----------+----------+
+| top level (memory ports, host      | 2.82     | 3.20     | 0.01     | 0.06     |          | 6.09     |
+| request, capture)                  |          |          |          |          |          |          |
++------------------------------------+----------+----------+----------+----------+----------+----------+
+| ``u_core.u_regfile`` (gated)       | 1.75     | 0.74     | 0.31     | 0.45     |          | 3.25     |
++------------------------------------+----------+----------+----------+----------+----------+----------+
+| ``u_core.u_desc_queue``            | 1.04     | 1.28     | 0.00     | 0.08     |          | 2.39     |
++------------------------------------+----------+----------+----------+----------+----------+----------+
+| ``u_core.u_walker``                | 1.07     | 1.21     | 0.00     | 0.05     |          | 2.32     |
++------------------------------------+----------+----------+----------+----------+----------+----------+
+| ``u_core.u_control``               | 0.76     | 0.78     | 0.00     | 0.00     |          | 1.54     |
++------------------------------------+----------+----------+----------+----------+----------+----------+
+| ``u_core.u_sched``                 | 0.60     | 0.64     | 0.01     | 0.05     |          | 1.30     |
++------------------------------------+----------+----------+----------+----------+----------+----------+
+| ``u_core.u_execute``               | 0.59     | 0.70     | 0.00     | 0.00     |          | 1.29     |
++------------------------------------+----------+----------+----------+----------+----------+----------+
+| memories (seven macros)            |          | 0.06     |          | 0.23     | 4.71     | 5.00     |
++------------------------------------+----------+----------+----------+----------+----------+----------+
+| other units and shared logic       | 1.14     | 1.01     | 0.00     | 0.97     |          | 3.12     |
++------------------------------------+----------+----------+----------+----------+----------+----------+
+| total                              | 20.62    | 20.92    | 0.43     | 5.47     | 4.71     | 52.15    |
++------------------------------------+----------+----------+----------+----------+----------+----------+
+
+The largest groups that held under an enable and were clocked on every edge are
+listed below. The enable's duty is the share of cycles in which it loads, read
+from the select pin of the hold multiplexer on the workload where the netlist
+has one, and otherwise from the enable pin of the group's gate in release 1.3,
+which is proved equal to it (14.3). The read capture flops of the memories had
+no enable at all.
+
++----------------------------------------------+--------+-----------+--------------+
+| Register group                               | Bits   | Power mW  | Enable duty  |
++==============================================+========+===========+==============+
+| ``u_core.rule_data`` (walker result words)   | 768    | 7.20      | 0.003        |
++----------------------------------------------+--------+-----------+--------------+
+| ``u_hdr_writer.slot_len``                    | 352    | 3.47      | 0.001        |
++----------------------------------------------+--------+-----------+--------------+
+| ``u_hdr_writer.slot_seq``                    | 320    | 3.02      | 0.001        |
++----------------------------------------------+--------+-----------+--------------+
+| ``u_desc_queue.entry``                       | 256    | 2.26      | 0.006        |
++----------------------------------------------+--------+-----------+--------------+
+| ``u_hdr_writer.skid``                        | 102    | 0.98      | 0.012        |
++----------------------------------------------+--------+-----------+--------------+
+| ``u_execute.leaf`` (walker result leaves)    | 96     | 0.88      | 0.008        |
++----------------------------------------------+--------+-----------+--------------+
+| ``u_walker.request_key``                     | 96     | 0.85      | 0.008        |
++----------------------------------------------+--------+-----------+--------------+
+| ``tbl0_rdata``, ``tbl1_rdata`` (capture)     | 128    | 1.30      | every edge   |
++----------------------------------------------+--------+-----------+--------------+
+| ``prog0_rdata``, ``prog1_rdata`` (capture)   | 64     | 0.87      | every edge   |
++----------------------------------------------+--------+-----------+--------------+
+| ``desc_data`` (port register)                | 64     | 0.57      | 0.024        |
++----------------------------------------------+--------+-----------+--------------+
+| ``u_sched.pair_word`` (stall family)         | 32     | 0.33      | 0.048        |
++----------------------------------------------+--------+-----------+--------------+
+| ``prog0_wdata`` (host request)               | 32     | 0.33      | 0.019        |
++----------------------------------------------+--------+-----------+--------------+
+| ``u_control`` event counters                 | 128    | 1.25      | up to 0.024  |
++----------------------------------------------+--------+-----------+--------------+
+
+In all, 112 enabled groups outside the register file held 3,154 bits and drew
+28.8 mW with their clock share.
+
+14.2 Gating rule
+----------------
+
+A gate saves the clock-pin power of its flops and the tree below it in the cycles
+in which its enable is low, and costs its own power and one seat on the free tree.
+Run 15 gives the figures below.
+
++--------------------------------------------------------+----------------------------------------------+
+| Item                                                   | Power at 115 MHz                             |
++========================================================+==============================================+
+| ``sg13g2_slgcp_1``, enable held low (18 spare gates)   | 1.73 uW                                      |
++--------------------------------------------------------+----------------------------------------------+
+| ``sg13g2_slgcp_1``, enable active, per unit of duty    | 13.9 uW                                      |
++--------------------------------------------------------+----------------------------------------------+
+| flop clock pin, clocked on every edge                  | 4.44 uW                                      |
++--------------------------------------------------------+----------------------------------------------+
+| clock tree share of a free flop                        | 5.13 uW, of which 3.07 uW in its leaf buffer |
++--------------------------------------------------------+----------------------------------------------+
+| buffers below a gate, per flop and unit of duty        | 10.6 uW                                      |
++--------------------------------------------------------+----------------------------------------------+
+| hold multiplexer, per bit (median group)               | 0.02 uW                                      |
++--------------------------------------------------------+----------------------------------------------+
+
+With these, a gate of ``n`` flops at duty ``d`` saves about
+``n((1 - d) 4.44 + 5.13 - 10.6 d) - (1.73 + 13.9 d + 5.13)`` uW. The kit's fanout
+limit of 8 gives every gate at least one clock buffer (14.6), so a group of 8
+flops fills one leaf. At 8 bits a gate saves power up to a duty of 0.52, at 32
+bits up to 0.60, and at any size it loses above 0.7. The rule is therefore:
+
+- a group is a register, an array row, or several registers of one unit and one
+  clock with the same load condition,
+- a group of at least 8 bits is gated when its enable loads in fewer of the
+  workload's cycles than the duty at which a gate of its size stops saving
+  (0.52 at 8 bits, 0.60 at 32 bits, 0.62 at 64 bits),
+- a register on a port path stays free (14.4), and so does the scheduler's stall
+  family, whose enable is long and loads in most cycles.
+
+On the workload (run 18, the duty of each gate's enable pin), most gated groups
+load in less than 5% of the cycles. The busiest are the read capture of the
+program banks (0.55), of the header banks (0.39) and of the scratch bank
+(0.11), the header bank write data (0.38) and the thread PCs (0.18), each
+under the bound for its size.
+
+14.3 Gated registers
+--------------------
+
+Each gate is a ``ppe_clock_gate`` of the kit (``sg13g2_slgcp_1`` or
+``sky130_fd_sc_hd__sdlclkp_1``) with ``test_mode`` on its test enable, so scan
+shift clocks every flop. Its enable is the OR of every condition that assigns the
+register, which ``make check-enables`` proves equal to the load enable that Yosys
+infers for the same register of release 1.2 (commit ``f214224``). The hold
+multiplexers are gone except where 14.5 keeps them. The gates are listed below.
+
++--------------------------------+--------+--------+----------------------------------------------------------+
+| Unit                           | Gates  | Bits   | Groups                                                   |
++================================+========+========+==========================================================+
+| ``u_core.u_hdr_writer``        | 39     | 915    | slot detail rows (32, each slot's sequence, port and     |
+|                                |        |        | length), thread records (3), skid rows (2), bank write   |
+|                                |        |        | data and addresses, sequence number                      |
++--------------------------------+--------+--------+----------------------------------------------------------+
+| ``u_core.u_desc_queue``        | 4      | 256    | queue entries, one per row                               |
++--------------------------------+--------+--------+----------------------------------------------------------+
+| ``u_core.u_walker``            | 33     | 1,130  | result words (24, one per word and thread), result leaf  |
+|                                |        |        | and info (3), request key and root (3), walk state, best |
+|                                |        |        | match, rule load                                         |
++--------------------------------+--------+--------+----------------------------------------------------------+
+| ``u_core.u_sched``             | 3      | 57     | PC of each thread (word and row)                         |
++--------------------------------+--------+--------+----------------------------------------------------------+
+| ``u_core.u_control``           | 10     | 275    | event counters (4), host request, staged table word,     |
+|                                |        |        | start PCs (3), host read data                            |
++--------------------------------+--------+--------+----------------------------------------------------------+
+| ``u_axi`` (on ``axi_clk``)     | 1      | 53     | host request fields                                      |
++--------------------------------+--------+--------+----------------------------------------------------------+
+| ``u_bist``                     | 2      | 19     | march address, memory BIST address and data              |
++--------------------------------+--------+--------+----------------------------------------------------------+
+| memory wrappers                | 7      | 288    | read capture (14.6)                                      |
++--------------------------------+--------+--------+----------------------------------------------------------+
+| ``u_core.u_regfile`` (release  | 45     | 1,440  | registers x1 to x15 of each thread                       |
+| 1.2)                           |        |        |                                                          |
++--------------------------------+--------+--------+----------------------------------------------------------+
+| total                          | 144    | 4,433  | 80.6% of the 5,501 flops                                 |
++--------------------------------+--------+--------+----------------------------------------------------------+
+
+14.4 Registers left free
+------------------------
+
+The groups below keep the free clock. A port register stays free so that its
+clock arrives with the other port registers near the mean that the port budgets
+count from (13.5). With most flops behind gates, the mean moves later, and a
+gated port register would sit at the far side of the window.
+
++----------------------+--------------------------------------------------+--------------------------------+
+| Kind                 | Registers                                        | Reason                         |
++======================+==================================================+================================+
+| port registers       | ``desc_data``, ``desc_valid``, ``hdr_ready``,    | their data or load condition   |
+|                      | the header input beat, ``s_axi_*`` outputs, the  | meet a tile port               |
+|                      | AXI slave's request entries, ``bist_done``,      |                                |
+|                      | ``bist_fail``, ``irq``                           |                                |
++----------------------+--------------------------------------------------+--------------------------------+
+| stall family         | ``u_sched`` fetch PC, thread, pair word and      | load in most cycles, and their |
+|                      | valid, ``id_busy``, ``if_busy``, ``id_thread``   | enable is the longest path of  |
+|                      |                                                  | the scheduler                  |
++----------------------+--------------------------------------------------+--------------------------------+
+| pipeline registers   | the ``ex_``, ``mem_`` and ``wb_`` registers,     | load on every edge             |
+|                      | decode write data                                |                                |
++----------------------+--------------------------------------------------+--------------------------------+
+| groups under 8 bits  | ``slot_state`` (32 rows of 2 bits), pointers,    | a gate and its buffer cost     |
+|                      | counts, state codes, ``result_rule`` (3 rows of  | more than 8 flops save         |
+|                      | 5 bits), event flops                             |                                |
++----------------------+--------------------------------------------------+--------------------------------+
+
+14.5 Hold multiplexers kept for test mode
+-----------------------------------------
+
+With ``test_mode`` high every gate is open, and the tile must still work at the
+ports (the testbench's ``test_mode`` run loads programs, writes tables, starts
+threads and reads the counters). A gated register whose next value is only
+right in the cycles of its load condition therefore keeps its hold multiplexer
+behind its gate. Its gate still stops the clock in ``func`` and ``bist``, and
+``make check-enables`` proves the kept enable equal to the gate's.
+
++--------------------------------------+--------+----------------------------------------------------------+
+| Register                             | Bits   | Without the multiplexer, in test mode                    |
++======================================+========+==========================================================+
+| ``u_core.u_control.table_staged``    | 32     | the upper table word would take the lower word's data    |
++--------------------------------------+--------+----------------------------------------------------------+
+| ``u_core.u_control.start_word``      | 30     | a ``RUN`` write would overwrite the start PCs            |
++--------------------------------------+--------+----------------------------------------------------------+
+| ``u_core.u_control.host_rdata``      | 32     | the read data would change before the AXI slave takes it |
++--------------------------------------+--------+----------------------------------------------------------+
+| ``u_axi`` host request fields        | 53     | the fields would follow the slave's buffer pointers past |
+|                                      |        | the request                                              |
++--------------------------------------+--------+----------------------------------------------------------+
+
+The event counters add their event bit rather than a constant one, so they need
+no multiplexer and still count right with the gate open. No register of the
+tile holds a different value from release 1.2 in any cycle of ``func`` or
+``bist``. In test mode the control unit's host request registers follow the
+AXI slave's fields in every cycle, while nothing reads them.
+
+14.6 Read capture of the memories
+---------------------------------
+
+A memory's output changes only after an access edge, so its capture register
+needs to load only on the edge after an access. The gate of each capture
+register is enabled by a flop that registers any access of the macro's read
+port, functional or BIST, read or write (the macro's enable and ``bist_req``).
+A write is counted because the testbench's fault models change the output on a
+write, and counting it costs nothing on the workload. The sky130 wrappers
+register the read select, which covers BIST reads too: their macro model drives
+unknown data after a write, which a capture on writes would load. In both kits
+the capture register holds the value of release 1.2 in every cycle in which the
+tile reads it, which the testbench's ``bist``, ``bist_faults`` and workload runs
+check on the RTL and both netlists, and the two kits' descriptor traces match.
+
+14.7 Gates in the clock tree
+----------------------------
+
+The tree builder treats each gate's output as the root of a tree of its own.
+Its flops are clustered eight at most to a leaf buffer, and the gate drives one
+root buffer of that tree, so no gate drives flops directly and its output slew
+stays that of one buffer load. The gate itself is a sink of the tree above it,
+and the builder balances the levels below each gate by its own clustering, not
+against the free tree. The gates hang higher in the free tree than the leaf
+buffers, which makes up for most of the gate and its root buffer: in run 17 the
+4,374 gated flops of ``clk`` were reached at 1.93 to 2.43 ns at the slow corner
+(mean 2.10 ns) and the 887 free ones at 1.90 to 2.14 ns (mean 2.07 ns). The
+free tree is 10 to 11 levels deep and the trees below the gates 2 to 5 levels,
+their root buffer included. Global placement puts each gate at the centre of
+its flops, since the gate's output net is one of the nets that it places by.
+
+A gate's enable must arrive before the gate's clock, which is earlier than its
+flops' clock, so an enable path has less time than a path to the flops. The
+flow times the gate's setup check at its clock pin with the other endpoints, at
+the slow corner with OCV and the setup uncertainty, from placement on.
+
+
+14.8 Power of release 1.3
+-------------------------
+
+Run 18 signed off the gated tile at the power below, on the same workload,
+mode and corner as release 1.2.
+
++----------------+-----------------------+-----------------------+
+| Group          | Release 1.2, run 15   | Release 1.3, run 18   |
+|                | (mW)                  | (mW)                  |
++================+=======================+=======================+
+| clock network  | 20.89                 | 9.75                  |
++----------------+-----------------------+-----------------------+
+| sequential     | 20.62                 | 8.86                  |
++----------------+-----------------------+-----------------------+
+| combinational  | 5.93                  | 6.00                  |
++----------------+-----------------------+-----------------------+
+| memories       | 4.71                  | 4.71                  |
++----------------+-----------------------+-----------------------+
+| total          | 52.15                 | 29.32                 |
++----------------+-----------------------+-----------------------+
+
+The power at the other corners and in the ``bist`` mode, for the chip's
+budget, is given by the sign-off's power check run on the same final netlist
+(``make power-modes``). Each corner takes its own Liberty, supply and
+extraction, with the activity of its run.
+
++--------------------+----------------------+---------+---------+---------+---------+----------+---------+
+| Mode and run       | Corner               | Total   | Clock   | Flops   | Logic   | Memories | Leakage |
+|                    |                      | mW      | mW      | mW      | mW      | mW       | mW      |
++====================+======================+=========+=========+=========+=========+==========+=========+
+| ``func``, workload | typical, 1.20 V, 25  | 29.32   | 9.75    | 8.86    | 6.00    | 4.71     | 0.012   |
+|                    | C                    |         |         |         |         |          |         |
++--------------------+----------------------+---------+---------+---------+---------+----------+---------+
+| ``func``, workload | slow, 1.08 V, 125 C  | 24.37   | 7.77    | 7.69    | 4.99    | 3.93     | 0.059   |
++--------------------+----------------------+---------+---------+---------+---------+----------+---------+
+| ``func``, workload | fast, 1.32 V, -40 C  | 36.27   | 12.18   | 10.68   | 7.13    | 6.28     | 0.027   |
++--------------------+----------------------+---------+---------+---------+---------+----------+---------+
+| ``bist``, march    | typical, 1.20 V, 25  | 23.30   | 9.49    | 5.84    | 1.47    | 6.50     | 0.012   |
+|                    | C                    |         |         |         |         |          |         |
++--------------------+----------------------+---------+---------+---------+---------+----------+---------+
+
+The slow corner draws less than the typical one on the same activity, since
+its supply is 1.08 V. The ``shift`` mode was not measured, since the testbench
+has no run that shifts the chains. With ``test_mode`` high every gate is
+open.
