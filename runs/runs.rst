@@ -36,6 +36,9 @@ DRC by the kit's KLayout deck).
    13   b5f0271       3        routed   -0.650   -0.65   --       0         --   1837.50 x 1470.00      --
    14   986c0ce       3        routed   +0.417   0.00    +0.011   0         --   1837.50 x 1470.00      --
    15   986c0ce       3        GDS      +0.417   0.00    +0.011   0         0    1837.50 x 1470.00      35,504
+   16   2b1a345       3        GDS      +0.513   0.00    +0.021   0         0    1810.00 x 1448.00      32,354
+   17   71d0427       3        GDS      +0.457   0.00    +0.017   0         0    1810.00 x 1448.00      32,151
+   18   2754719       3        GDS      +0.457   0.00    +0.017   0         0    1810.00 x 1448.00      32,151
    ===  ============  =======  =======  =======  ======  =======  ========  ===  =====================  ======
 
 Run 1 ran the tile at the plan's four threads and run 2 at the chosen three
@@ -77,3 +80,15 @@ figures are the ECO stage's, which equal the sign-off's. Run 15 is the release
 ``986c0ce``, whose stage inputs it has, and its databases equal run 14's. Its
 sign-off figures are recorded in ``runs/signoff.csv`` and the manifest of its
 views in ``runs/manifest_1.2.csv``.
+
+Runs 16 to 18 gate the registers that hold under an enable, for power
+(record: Clock gating for power and release 1.3). Run 16 is ``make signoff``
+on a clean checkout of ``2b1a345``, the gated RTL; it failed the sign-off's
+clock-pin slew on a tree net stepped to ``sg13g2_buf_4``. Run 17 is ``make
+signoff`` on a clean checkout of ``71d0427``; mutants were stopped by the
+machine's memory. Run 18 is ``make signoff SIGNOFF_FLAGS=--record`` from
+``2754719`` on run 17's build, whose stage databases it kept, and it is the
+release 1.3 run. The die follows the requirements' 52% starting utilization
+and shrank with the logic. Its sign-off figures are recorded in
+``runs/signoff.csv`` and the manifest of its views in
+``runs/manifest_1.3.csv``.
