@@ -1524,7 +1524,15 @@ moves its gate's enable pin as well, which metal can do.
 ``flow/eco_metal.tcl`` applies the edits to the base's database by metal only.
 It destroys the wires of every touched net, routes them incrementally, and
 reads the antenna check. A net that breaks an antenna rule takes a free spare
-diode of its group and is routed again. The stage stops if any cell was added,
+diode of its group and is routed again. The stage then times hold at both
+corners at the sign-off's parasitics, because a spare flop hangs on the free
+tree while most registers capture behind a clock gate, up to 0.4 ns later. An
+endpoint that the change feeds and that misses by more than the 0.01 ns
+margin takes a free spare buffer of the nearest group, or two spare
+inverters, ahead of its pin, wired by metal, and is routed again. The stage
+stops if hold still misses, if slow-corner setup falls below the 0.35 ns
+target (or below the routed patch's own slack, where that is lower), or if
+the spares run out. The stage stops if any cell was added,
 moved or removed. The patch is refused, with no edit written, when a new
 register has no spare flop of its master and clock (a register on
 ``axi_clk``, since the spare flops hang on the ``clk`` tree), when an output
