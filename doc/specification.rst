@@ -1657,6 +1657,15 @@ no enable at all.
 In all, 112 enabled groups outside the register file held 3,154 bits and drew
 28.8 mW with their clock share.
 
+The memories drew 4.71 mW. Their macro enables are raised only for an access,
+so an idle cycle costs a macro its standby power alone, and most of the figure
+is instruction fetch: each program bank drew 1.31 mW and is read in 55% of
+the cycles, each header bank 0.92 mW, and the table and scratch banks 0.06 to
+0.12 mW each. Their read capture flops loaded on every edge, though the macro
+holds its output between reads, and the clock tree drove 1,496 buffers, 1,468
+of them ``sg13g2_buf_16``, for 5,494 flops and 45 gates, whose power is the
+clock share above.
+
 14.2 Gating rule
 ----------------
 
