@@ -67,7 +67,7 @@ set_input_delay 0.00 -clock $bus_clock  [get_ports axi_rst_n]
 
 # rst_n and axi_rst_n are asynchronous and enter only the first stage of their
 # own synchronizer (with test_mode high they drive the flop clears directly).
-# Their wire is bounded to one core period.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+# Their wire is bounded to one core period of the grade.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 # The reset hold check is dropped, because the synchronizer accepts any arrival
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -1,0 +1,8 @@
+# ============================================================================
+#  grade_125.sdc         Clock periods of the 125 MHz speed grade
+# ============================================================================
+# The one place where this grade's periods are stated. clk runs at
+# 125 MHz; axi_clk is clk divided by two in every mode file, so its period
+# (16 ns) follows. The shift mode's 40 ns tester clock is the same in
+# both grades; only the bound on the reset wires there takes the core period.
+set core_period 8.0
