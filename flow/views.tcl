@@ -6,7 +6,13 @@ source [file join [file dirname [info script]] common.tcl]
 set view_dir $::env(VIEW_DIR)
 set view     $::env(VIEW)
 file mkdir $view_dir
-lassign [split $view _] kind name
+
+# A view of the 125 MHz grade carries the grade in its name (sdc_125_func),
+# as the grade's entry files in constraints/ do
+set parts  [split $view _]
+set kind   [lindex $parts 0]
+set name   [lindex $parts end]
+set prefix [join [list $design {*}[lrange $parts 1 end-1]] _]
 
 # ----------------------------------------------------------------------------
 #  sky130 reference constraints
@@ -223,12 +229,12 @@ if {$kind eq "lib"} {
 # constraints have asked for an arrival, a load that they set later is
 # reached only by reading the parasitics again.
 set ::clock_tree_built 1
-read_sdc constraints/${design}_$mode.sdc
+read_sdc constraints/${prefix}_$mode.sdc
 read_spef $spef
 
 if {$kind eq "sdc"} {
-    write_sdc -no_timestamp $view_dir/${design}_$mode.sdc
+    write_sdc -no_timestamp $view_dir/${prefix}_$mode.sdc
     exit
 }
 
-write_timing_model -scene $corner -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+write_timing_model -scene $corner -library_name ${prefix}_$corner $view_dir/${prefix}_$corner.lib

@@ -5,6 +5,7 @@
 VIEW_DIR       ?= build/views
 VIEW_CORNERS    = slow typ fast
 VIEW_MODES      = func shift bist
+VIEW_GRADES     = 115 125
 VIEW_WORK      ?= $(VIEW_DIR)-work
 VIEW_THREADS   ?= 4
 VIEW_REFERENCE ?= build/synth/sky130/wombat_ppe.v
@@ -13,9 +14,13 @@ VIEW_STA       ?= sta
 VIEW_SESSION = PNR_DIR=$(PNR_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_REFERENCE=$(VIEW_REFERENCE) \
                SOURCE_DATE_EPOCH=$(SOURCE_DATE_EPOCH)
 
+# Each grade's views take the name of its entry files in constraints/
+view_115 = wombat_ppe
+view_125 = wombat_ppe_125
+
 VIEW_FILES = wombat_ppe.gds wombat_ppe.lef wombat_ppe.v wombat_ppe_pg.v \
              $(foreach corner,$(VIEW_CORNERS),wombat_ppe_$(corner).lib wombat_ppe_$(corner).spef) \
-             $(foreach mode,$(VIEW_MODES),wombat_ppe_$(mode).sdc) \
+             $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(view_$(grade))_$(mode).sdc)) \
              wombat_ppe_sky130.v wombat_ppe_sky130.sdc port_table.rst
 
 .PHONY: views view-inputs manifest manifest-bad check-manifest check-manifest-bad
@@ -62,6 +67,9 @@ $(VIEW_DIR)/wombat_ppe.lef $(VIEW_DIR)/wombat_ppe.v $(VIEW_DIR)/wombat_ppe_pg.v 
 $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/wombat_ppe_$(corner).spef) &: $(VIEW_WORK)/layout.sha1 $(VIEW_WORK)/source_date
 	$(call view_session,parasitics)
 
+# One model set serves both grades. The period enters no arc, since setup,
+# hold, clock-to-output and insertion are all taken from the clock edge, and
+# the models written under either grade differ only in the library name.
 $(VIEW_DIR)/wombat_ppe_%.lib: $(VIEW_DIR)/wombat_ppe_%.spef $(VIEW_WORK)/layout.sha1 $(VIEW_WORK)/constraints.sha1
 	$(call view_session,lib_$*)
 
@@ -152,20 +160,27 @@ MODEL_TOLERANCE_PS  ?= 20
 MODEL_TOLERANCE_PCT ?= 3
 
 define model_check
-	MODEL_CORNER=$(1) MODEL_LIB=$(2) MODEL_SPEF=$(3) MODEL_NETLIST=$(VIEW_DIR)/wombat_ppe.v \
+	MODEL_CORNER=$(1) MODEL_LIB=$(2) MODEL_SPEF=$(3) MODEL_SDC=$(4) MODEL_NETLIST=$(VIEW_DIR)/wombat_ppe.v \
 	MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS) MODEL_TOLERANCE_PCT=$(MODEL_TOLERANCE_PCT) \
-	    $(VIEW_STA) -no_init -exit scripts/check_models.tcl > $(4) 2>&1
+	    $(VIEW_STA) -no_init -exit scripts/check_models.tcl > $(5) 2>&1
 endef
+
+# The shared models are held to flat timing under the functional
+# constraints of each grade
+MODEL_GRADES = $(foreach grade,$(VIEW_GRADES),$(grade):constraints/$(view_$(grade))_func.sdc)
 
 check-models:
 	@mkdir -p $(VIEW_WORK)/logs
 	@status=0; \
-	for corner in $(VIEW_CORNERS); do \
-	    log=$(VIEW_WORK)/logs/check_models_$$corner.log; \
-	    $(call model_check,$$corner,$(VIEW_DIR)/wombat_ppe_$$corner.lib,$(VIEW_DIR)/wombat_ppe_$$corner.spef,$$log) \
-	        || status=1; \
-	    grep -E '^(PASS|FAIL|worst)' $$log; \
-	    grep -q '^PASS check_models:' $$log || status=1; \
+	for grade in $(MODEL_GRADES); do \
+	    sdc=$${grade#*:}; \
+	    for corner in $(VIEW_CORNERS); do \
+	        log=$(VIEW_WORK)/logs/check_models_$${grade%%:*}_$$corner.log; \
+	        $(call model_check,$$corner,$(VIEW_DIR)/wombat_ppe_$$corner.lib,$(VIEW_DIR)/wombat_ppe_$$corner.spef,$$sdc,$$log) \
+	            || status=1; \
+	        grep -E '^(PASS|FAIL|worst)' $$log; \
+	        grep -q '^PASS check_models:' $$log || status=1; \
+	    done; \
 	done; \
 	exit $$status
 
@@ -186,7 +201,7 @@ check-models-bad:
 	    $(VIEW_DIR)/wombat_ppe_slow.lib > $(MODEL_BAD)/stray_line.lib
 	@for case in nominal_rc:differs retyped_arc:missing stray_line:unparsed; do \
 	    model=$${case%%:*}; reason=$${case##*:}; log=$(MODEL_BAD)/$$model.log; \
-	    if $(call model_check,slow,$(MODEL_BAD)/$$model.lib,$(VIEW_DIR)/wombat_ppe_slow.spef,$$log); then \
+	    if $(call model_check,slow,$(MODEL_BAD)/$$model.lib,$(VIEW_DIR)/wombat_ppe_slow.spef,constraints/$(view_115)_func.sdc,$$log); then \
 	        echo "check_models passed $$model.lib"; exit 1; \
 	    fi; \
 	    grep -q "^FAIL $$reason" $$log || { cat $$log; echo "check_models did not refuse $$model.lib as $$reason"; exit 1; }; \

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 set corner     $::env(MODEL_CORNER)
 set model_file $::env(MODEL_LIB)
 set spef       $::env(MODEL_SPEF)
+set sdc        $::env(MODEL_SDC)
 set netlist    $::env(MODEL_NETLIST)
 set tolerance  [expr {$::env(MODEL_TOLERANCE_PS) * 1e-3}]
 set share      [expr {$::env(MODEL_TOLERANCE_PCT) / 100.0}]
@@ -16,7 +17,7 @@ proc refuse {reason text} {
     exit 1
 }
 
-foreach file [list $model_file $spef $netlist] {
+foreach file [list $model_file $spef $sdc $netlist] {
     if {![file isfile $file] || [file size $file] == 0} {
         refuse missing "no file $file"
     }
@@ -108,7 +109,7 @@ proc set_input_delay  {args} {}
 proc set_output_delay {args} {}
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-read_sdc constraints/${design}_func.sdc
+read_sdc $sdc
 rename set_input_delay  {}
 rename set_output_delay {}
 rename budget_input_delay  set_input_delay
@@ -308,8 +309,8 @@ foreach key [lsort -unique [concat [dict keys $arcs] [dict keys $flat]]] {
 
 puts [format "worst %s %+.1f ps: %s" $corner [expr {[lindex $worst 0] * 1e3}] [lindex $worst 1]]
 if {$failed || $compared == 0} {
-    puts "FAIL check_models: $corner model, $failed of $compared arcs refused"
+    puts "FAIL check_models: $corner model under [file tail $sdc], $failed of $compared arcs refused"
     exit 1
 }
-puts [format "PASS check_models: %s model, %d arcs within %.0f ps or %.0f%% of flat timing" \
-          $corner $compared [expr {$tolerance * 1e3}] [expr {$share * 100}]]
+puts [format "PASS check_models: %s model under %s, %d arcs within %.0f ps or %.0f%% of flat timing" \
+          $corner [file tail $sdc] $compared [expr {$tolerance * 1e3}] [expr {$share * 100}]]

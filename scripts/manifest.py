@@ -14,6 +14,9 @@ import time
 
 CORNERS = ("slow", "typ", "fast")
 MODES = ("func", "shift", "bist")
+# Constraints of the 115 MHz grade carry no grade in their name
+GRADES = ("125",)
+DEFAULT_GRADE = "115"
 
 KINDS = [
     ("_pg.v", "netlist with supply pins"),
@@ -43,6 +46,9 @@ def describe(path):
         raise ValueError(f"{name} names no mode")
     if "sky130" in stem:
         return kind, "sky130"
+    if kind == "constraints":
+        grade = next((word for word in stem if word in GRADES), DEFAULT_GRADE)
+        return kind, f"{mode} {grade} MHz"
     return kind, corner or mode or "all"
 
 
