@@ -18,8 +18,10 @@ SIGNOFF_FLAGS ?=
 SKY130_CHECKS = lock,design,bench,coverage,mutants,size,gatesim,record
 
 # The own checks run side by side, each one's output kept together. The
-# tile's sign-off runs alone before them, since one of its mutant benches
+# tile's sign-offs, one for each speed grade of the one layout, run alone
+# and one after the other before them, since one of their mutant benches
 # takes most of the memory.
+SIGNOFF_GRADES = wombat_ppe wombat_ppe_125
 SIGNOFF_JOBS ?= 4
 
 # Everything is rebuilt from the committed files. The command's verdicts and
@@ -28,7 +30,9 @@ SIGNOFF_JOBS ?= 4
 signoff: fw synth gds views
 	@mkdir -p build/signoff
 	@status=0; \
-	$(SIGNOFF) run signoff/wombat_ppe.toml $(SIGNOFF_FLAGS) --out build/signoff/wombat_ppe || status=1; \
+	for grade in $(SIGNOFF_GRADES); do \
+	    $(SIGNOFF) run signoff/$$grade.toml $(SIGNOFF_FLAGS) --out build/signoff/$$grade || status=1; \
+	done; \
 	$(SIGNOFF) run signoff/wombat_ppe_sky130.toml --only $(SKY130_CHECKS) $(SIGNOFF_FLAGS) \
 	    --out build/signoff/wombat_ppe_sky130 || status=1; \
 	$(SIGNOFF) run signoff/wombat_ppe_sky130.toml --early build/synth/sky130/wombat_ppe.v \
