@@ -142,12 +142,14 @@ set balance_pitch  4.0
 set balance_offset 12.0
 set tree_balance_tolerance 0.05
 
-# Repair aims at the sign-off target of 0.35 ns and the 0.05 ns by which
-# the flow's setup slack may read above the ECO stage's extracted figure.
+# Repair aims at the 125 MHz grade's target of 0.10 ns and the 0.12 ns by
+# which the flow's setup slack read above the ECO stage's extracted figure
+# at 8.0 ns (run 19: +0.21 ns at global route, +0.093 ns extracted). The
+# 115 MHz grade then has 0.695 ns more on every path.
 # The chip's metal fill is kept off the critical wires by no-fill markers in
 # the GDS, not by margin: at 0.65 ns, repair after the tree strung 45
 # buffers on one path that it could not meet and left it at -0.65 ns (run 13).
-set setup_margin 0.40
+set setup_margin 0.22
 set hold_margin  0.03
 
 # ----------------------------------------------------------------------------

@@ -4,7 +4,8 @@
 
 PNR_DIR     ?= build/pnr
 PNR_NETLIST ?= build/synth/ihp/wombat_ppe.v
-PNR_SDC     ?= constraints/wombat_ppe_func.sdc
+# The layout is closed at the faster grade, 125 MHz, and signed off at both
+PNR_SDC     ?= constraints/wombat_ppe_125_func.sdc
 PNR_SDC_ALL  = $(filter-out %sky130.sdc,$(sort $(wildcard constraints/*.sdc)))
 
 PNR_STAGES   = 1_floorplan 2_scan 3_pdn 4_place_global 5_place_detail \

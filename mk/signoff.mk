@@ -129,3 +129,36 @@ power-groups-bad:
 	@grep -q '^FAIL power_groups: tests/cases/power_groups_bad.tsv:[0-9]*: unparsed line' $(CHECKS_DIR)/power_groups_bad.log || \
 	    { cat $(CHECKS_DIR)/power_groups_bad.log; echo "power_groups refused tests/cases/power_groups_bad.tsv for another reason"; exit 1; }
 	@echo "power_groups refused tests/cases/power_groups_bad.tsv, as it must"
+
+# ----------------------------------------------------------------------------
+#  Setup path classes at the faster grade
+# ----------------------------------------------------------------------------
+# Paths under PATHS_BOUND at the slow corner of the 125 MHz sign-off run,
+# one per endpoint, grouped by launching and capturing register.
+PATHS_RUN    ?= $(SIGNOFF_OUT)/wombat_ppe_125
+PATHS_BOUND  ?= 0.3
+PATHS_CORNER  = slow_1p08V_125C
+
+.PHONY: path-classes path-classes-bad
+path-classes:
+	@mkdir -p $(CHECKS_DIR)
+	@for mode in func bist; do \
+	    PATHS_RUN=$(PATHS_RUN) PATHS_MODE=$$mode PATHS_CORNER=$(PATHS_CORNER) \
+	    PATHS_SDC=constraints/wombat_ppe_125_$$mode.sdc PATHS_BOUND=$(PATHS_BOUND) \
+	    PATHS_OUTPUT=$(CHECKS_DIR)/path_classes_$$mode.rpt \
+	        $(OPENROAD) -no_splash -no_init -exit scripts/path_classes.tcl > $(CHECKS_DIR)/path_classes_$$mode.log 2>&1; \
+	    grep -q '^end$$' $(CHECKS_DIR)/path_classes_$$mode.log || \
+	        { tail -5 $(CHECKS_DIR)/path_classes_$$mode.log; echo "FAIL path_classes: session $$mode stopped"; exit 1; }; \
+	    $(PYTHON) scripts/path_classes.py $(CHECKS_DIR)/path_classes_$$mode.rpt \
+	        --label "$(PATHS_RUN) $$mode slow, under $(PATHS_BOUND) ns:" || exit 1; \
+	done
+
+# A report cut inside its last path must be refused
+path-classes-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(PYTHON) scripts/path_classes.py tests/cases/path_classes_bad.rpt > $(CHECKS_DIR)/path_classes_bad.log 2>&1; then \
+	    echo "path_classes passed tests/cases/path_classes_bad.rpt"; exit 1; \
+	fi
+	@grep -q '^FAIL path_classes: tests/cases/path_classes_bad.rpt: the last path has no slack' $(CHECKS_DIR)/path_classes_bad.log || \
+	    { cat $(CHECKS_DIR)/path_classes_bad.log; echo "path_classes refused tests/cases/path_classes_bad.rpt for another reason"; exit 1; }
+	@echo "path_classes refused tests/cases/path_classes_bad.rpt, as it must"
