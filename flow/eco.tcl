@@ -101,6 +101,36 @@ proc fanout_violators {corner} {
     return $found
 }
 
+# The chip's fill raises the slew at a memory input by up to 32.3% (largest
+# of the 1,168 nets into memory inputs, run 18 filled without a guard, slow
+# corner), so the ECO holds those pins to their limit over 1.33.
+set eco_macro_slew_margin 33
+
+# Memory inputs over their slew limit less the fill margin
+proc macro_slew_pins {corner} {
+    set inputs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set name [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal] && $name ni $::macro_clock_pins} {
+                dict set inputs "[$inst getName]/$name" 1
+            }
+        }
+    }
+    tee -variable text -quiet [list report_check_types -max_slew -scenes $corner -max_count 1000000 -no_line_splits -digits 4]
+    set found {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s} $line -> pin limit slew] && [dict exists $inputs $pin]
+                && $slew > $limit / (1.0 + $::eco_macro_slew_margin / 100.0)} {
+            lappend found $pin
+        }
+    }
+    return $found
+}
+
 proc timing_figures {} {
     set figures {}
     foreach corner $::corners {
@@ -113,6 +143,7 @@ proc timing_figures {} {
             [llength [violators [list report_check_types -min_delay -violators -scenes $corner -format end]]]
         dict set figures $corner slew \
             [llength [violators [list report_check_types -max_slew -violators -scenes $corner]]]
+        dict set figures $corner macro_slew [llength [macro_slew_pins $corner]]
         dict set figures $corner capacitance \
             [llength [violators [list report_check_types -max_capacitance -violators -scenes $corner]]]
         dict set figures $corner fanout [llength [fanout_violators $corner]]
@@ -137,6 +168,7 @@ set classes {
     hold_wns    "hold WNS (ns)"
     hold_count  "hold endpoints"
     slew        "slew pins"
+    macro_slew  "memory slew pins"
     capacitance "capacitance pins"
     fanout      "fanout pins"
 }
@@ -248,7 +280,7 @@ set_false_path -setup -from [get_ports bist_en]
 set ::diode_fanout_nets {}
 set before [timing_figures]
 
-set design_violations [count_of $before {slew capacitance fanout}]
+set design_violations [count_of $before {slew macro_slew capacitance fanout}]
 set setup_violations  [count_of $before setup_count]
 set hold_violations   [count_of $before hold_count]
 
@@ -302,12 +334,16 @@ if {$design_violations > 0} {
     }
 
     # repair_design judges the slew at the driver, so a load pin that is
-    # over its limit through the wire alone is left. Its driver is upsized,
-    # or the pin gets a buffer of its own where no larger size exists.
+    # over its limit through the wire alone is left, and so is a memory
+    # input over its margin. Its driver is upsized, or the pin gets a buffer
+    # of its own where no larger size exists.
     set slew_pins {}
     foreach corner $corners {
         foreach line [violators [list report_check_types -max_slew -violators -scenes $corner]] {
             dict set slew_pins [lindex $line 0] 1
+        }
+        foreach name [macro_slew_pins $corner] {
+            dict set slew_pins $name 1
         }
     }
     set index 0

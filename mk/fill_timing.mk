@@ -7,8 +7,17 @@ FILL_DB        ?= $(PNR_DIR)/final.odb
 FILL_GDS       ?= $(PNR_DIR)/final.gds
 FILL_SOURCE    ?= $(FILL_DB) at commit $(shell git rev-parse --short HEAD 2>/dev/null)
 FILL_THREADS   ?= 4
-FILL_SETUP_MIN ?= 0.35
 FILL_HOLD_MIN  ?= 0.0
+
+# Speed grades. One layout serves both, so the tile is filled and extracted
+# once and each grade's constraints are timed on the same parasitics.
+FILL_GRADES         = 115 125
+FILL_GRADE_NAME_115 = 115 MHz
+FILL_GRADE_NAME_125 = 125 MHz
+FILL_SDC_115        = constraints/wombat_ppe_{mode}.sdc
+FILL_SDC_125        = constraints/wombat_ppe_125_{mode}.sdc
+FILL_SETUP_115     ?= --setup-min 0.35
+FILL_SETUP_125     ?= --setup-above 0.0
 
 # The filler's own spacing leaves Metal2 to Metal5 under the kit's density
 # minimum of 25% in a window and 35% over the die. Fill is therefore placed
@@ -16,23 +25,21 @@ FILL_HOLD_MIN  ?= 0.0
 # empty, the filler's spacing holds.
 FILL_SPACE     ?= 0.6
 
-# The fill guard of the stream, which the chip's filler keeps clear. The
-# bound is the slow-corner target of 0.35 ns plus the largest loss of one
-# endpoint under 0.6 um fill (0.60 ns, release 1.1's database). Left empty,
-# the tile is filled without a guard.
-FILL_GUARD       ?= $(PNR_DIR)/fill_guard.txt
-FILL_GUARD_SLACK ?= 0.95
-FILL_GUARD_LIMIT ?= 0.8
-FILL_GUARD_HALO  ?= 2.0
+# The fill guard of the stream, which the chip's filler keeps clear (made in
+# pnr.mk). Left empty, the tile is filled without a guard.
+FILL_GUARD     ?= $(PNR_DIR)/fill_guard.txt
 
 FILL_MODES     = func shift bist
 FILL_CORNERS   = slow fast
-FILL_SESSIONS  = $(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS),$(mode) $(corner) plain $(mode) $(corner) filled))
+FILL_SESSIONS  = $(foreach grade,$(FILL_GRADES),$(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS),\
+                 $(foreach variant,plain filled,$(grade) $(subst {mode},$(mode),$(FILL_SDC_$(grade))) $(mode) $(corner) $(variant)))))
 FILL_KIT_STOCK = $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
 FILL_KIT_MACROS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/macros
 
-FILL_REPORT = $(PYTHON) scripts/fill_report.py --work $(FILL_DIR) --source "$(FILL_SOURCE)" \
-              --setup-min $(FILL_SETUP_MIN) --hold-min $(FILL_HOLD_MIN)
+# $(call fill_report,grade,slack table)
+fill_report = $(PYTHON) scripts/fill_report.py --work $(FILL_DIR) --source "$(FILL_SOURCE)" \
+              --grade "$(FILL_GRADE_NAME_$(1))" --constraints "$(FILL_SDC_$(1))" --timing $(FILL_DIR)/timing/$(1) \
+              $(FILL_SETUP_$(1)) --hold-min $(FILL_HOLD_MIN) $(if $(FILL_GUARD),--guard $(FILL_GUARD)) --slacks $(2)
 
 .PHONY: fill-timing fill-timing-bad fill-guard fill-guard-bad
 
@@ -44,7 +51,7 @@ fill-timing:
 	@$(if $(FILL_GUARD),grep -q "sha1 $$(sha1sum < $(FILL_DB) | cut -c1-40)" $(FILL_GUARD) || \
 	    { echo "FAIL fill_timing: $(FILL_GUARD) was not made from $(FILL_DB)"; exit 1; })
 	@rm -rf $(FILL_DIR)
-	@mkdir -p $(FILL_DIR)/timing
+	@mkdir -p $(addprefix $(FILL_DIR)/timing/,$(FILL_GRADES))
 
 # Rules and fill
 	$(PYTHON) scripts/fill_rules.py --stock $(FILL_KIT_STOCK) --macros $(FILL_KIT_MACROS) \
@@ -69,43 +76,56 @@ fill-timing:
 	done; \
 	status=0; wait $$extract_plain || status=1; wait $$extract_filled || status=1; \
 	test $$status = 0 || { wait $$density; exit 1; }; \
-	echo "$(FILL_SESSIONS)" | xargs -n 3 -P $$(( $(FILL_THREADS) - 1 )) sh -c \
-	    'FILL_MODE=$$0 FILL_CORNER=$$1 FILL_VARIANT=$$2 FILL_DB=$(FILL_DIR)/$$2.odb \
-	     FILL_SPEF=$(FILL_DIR)/$$2_$$1.spef FILL_SDC=constraints/wombat_ppe_$$0.sdc \
-	     FILL_OUTPUT=$(FILL_DIR)/timing/$$0_$$1_$$2 \
-	     $(OPENROAD) -no_init -exit -threads 1 -log $(FILL_DIR)/timing/$$0_$$1_$$2.log scripts/fill_timing.tcl \
-	         > $(FILL_DIR)/timing/$$0_$$1_$$2.out 2>&1 || { echo "FAIL fill_timing: session $$0 $$1 $$2 stopped"; exit 1; }' \
+	echo "$(FILL_SESSIONS)" | xargs -n 5 -P $$(( $(FILL_THREADS) - 1 )) sh -c \
+	    'FILL_MODE=$$2 FILL_CORNER=$$3 FILL_VARIANT=$$4 FILL_DB=$(FILL_DIR)/$$4.odb \
+	     FILL_SPEF=$(FILL_DIR)/$$4_$$3.spef FILL_SDC=$$1 \
+	     FILL_OUTPUT=$(FILL_DIR)/timing/$$0/$$2_$$3_$$4 \
+	     $(OPENROAD) -no_init -exit -threads 1 -log $(FILL_DIR)/timing/$$0/$$2_$$3_$$4.log scripts/fill_timing.tcl \
+	         > $(FILL_DIR)/timing/$$0/$$2_$$3_$$4.out 2>&1 || { echo "FAIL fill_timing: session $$0 $$2 $$3 $$4 stopped"; exit 1; }' \
 	    || status=1; \
 	wait $$density || { cat $(FILL_DIR)/density.rpt; status=1; }; \
 	exit $$status
 
-# Report and limits
-	@cat $(FILL_DIR)/timing/*.slack > $(FILL_DIR)/slacks.txt
-	@$(FILL_REPORT) --slacks $(FILL_DIR)/slacks.txt > $(FILL_DIR)/fill_timing.rpt; \
-	status=$$?; cat $(FILL_DIR)/fill_timing.rpt; exit $$status
+# Report and limits of each grade
+	@status=0; \
+	$(foreach grade,$(FILL_GRADES),cat $(FILL_DIR)/timing/$(grade)/*.slack > $(FILL_DIR)/slacks_$(grade).txt; \
+	    $(call fill_report,$(grade),$(FILL_DIR)/slacks_$(grade).txt) > $(FILL_DIR)/fill_timing_$(grade).rpt || status=1; \
+	    cat $(FILL_DIR)/fill_timing_$(grade).rpt; echo;) \
+	exit $$status
 
-# A slack table with two setup misses, a hold miss, a lost session and an
-# unparsed line must be refused for each of them and for nothing else. It
-# is judged with the parasitics and sessions of the last run.
-FILL_BAD_LINES = 'setup -0.3000 ns in shift at the slow corner' \
-                 'setup +0.3100 ns in func at the slow corner' \
-                 'hold -0.0040 ns in bist at the fast corner' \
-                 'no slack for func fast filled' \
-                 'unparsed line'
+# A slack table of each grade with two setup misses, a hold miss, a lost
+# session and an unparsed line must be refused for each of them and for
+# nothing else, at that grade's bar. The 125 MHz table holds a setup slack
+# on its bar of zero, refused, and one of +0.31 ns, which only the 115 MHz
+# bar refuses. Each is judged with the parasitics and sessions of the last
+# run.
+FILL_BAD_115       = tests/cases/fill_slacks_bad.txt
+FILL_BAD_LINES_115 = 'setup -0.3000 ns in shift at the slow corner' \
+                     'setup +0.3100 ns in func at the slow corner' \
+                     'hold -0.0040 ns in bist at the fast corner' \
+                     'no slack for func fast filled' \
+                     'unparsed line'
+FILL_BAD_125       = tests/cases/fill_slacks_bad_125.txt
+FILL_BAD_LINES_125 = 'setup +0.0000 ns in func at the slow corner' \
+                     'setup -0.1000 ns in bist at the slow corner' \
+                     'hold -0.0040 ns in shift at the fast corner' \
+                     'no slack for bist fast filled' \
+                     'unparsed line'
 
 fill-timing-bad: fill-timing
-	@test -f $(FILL_DIR)/fill_timing.rpt || { echo "FAIL fill_timing: no run in $(FILL_DIR), make fill-timing first"; exit 1; }
-	@if $(FILL_REPORT) --slacks tests/cases/fill_slacks_bad.txt > $(FILL_DIR)/fill_timing_bad.rpt 2>&1; then \
-	    echo "fill_report passed tests/cases/fill_slacks_bad.txt"; exit 1; \
-	fi
-	@grep '^FAIL' $(FILL_DIR)/fill_timing_bad.rpt
-	@for line in $(FILL_BAD_LINES); do \
-	    grep '^FAIL fill_timing:' $(FILL_DIR)/fill_timing_bad.rpt | grep -q -F "$$line" || \
-	        { echo "fill_report did not refuse: $$line"; exit 1; }; \
-	done
-	@test "$$(grep -c '^FAIL' $(FILL_DIR)/fill_timing_bad.rpt)" = 5 || \
-	    { echo "fill_report refused tests/cases/fill_slacks_bad.txt for another reason as well"; exit 1; }
-	@echo "fill_report refused tests/cases/fill_slacks_bad.txt, as it must"
+	@$(foreach grade,$(FILL_GRADES),test -f $(FILL_DIR)/fill_timing_$(grade).rpt || \
+	    { echo "FAIL fill_timing: no run in $(FILL_DIR), make fill-timing first"; exit 1; }; \
+	if $(call fill_report,$(grade),$(FILL_BAD_$(grade))) > $(FILL_DIR)/fill_timing_bad_$(grade).rpt 2>&1; then \
+	    echo "fill_report passed $(FILL_BAD_$(grade))"; exit 1; \
+	fi; \
+	grep '^FAIL' $(FILL_DIR)/fill_timing_bad_$(grade).rpt; \
+	for line in $(FILL_BAD_LINES_$(grade)); do \
+	    grep '^FAIL fill_timing: $(FILL_GRADE_NAME_$(grade)) grade,' $(FILL_DIR)/fill_timing_bad_$(grade).rpt | grep -q -F "$$line" || \
+	        { echo "fill_report did not refuse at $(FILL_GRADE_NAME_$(grade)): $$line"; exit 1; }; \
+	done; \
+	test "$$(grep -c '^FAIL' $(FILL_DIR)/fill_timing_bad_$(grade).rpt)" = 5 || \
+	    { echo "fill_report refused $(FILL_BAD_$(grade)) for another reason as well"; exit 1; }; \
+	echo "fill_report refused $(FILL_BAD_$(grade)) at $(FILL_GRADE_NAME_$(grade)), as it must";)
 
 # ----------------------------------------------------------------------------
 #  Fill guard of the stream

@@ -126,11 +126,22 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/stream.py $(PNR_DIR)/fill_guard.
 # of the nets on setup paths under FILL_GUARD_SLACK at the slow corner, and of
 # the nets at FILL_GUARD_LIMIT of a slew or load limit or more, from the
 # flow's own extraction of the final database.
-FILL_GUARD_WORK = $(PNR_DIR)/fill_guard
+#
+# The guard is built on the 125 MHz constraints (8.0 ns), whose bar of zero
+# also covers the 115 MHz bar of 0.35 ns, since every path timed at the core
+# period has 0.695 ns more there. The bound is that bar plus the largest loss
+# of one endpoint under fill made without a guard, 0.797 ns in shift and
+# 0.752 ns in func and bist (run 18's database at 8.0 ns, slow corner),
+# rounded up.
+FILL_GUARD_WORK   = $(PNR_DIR)/fill_guard
+FILL_GUARD_SDC    = constraints/wombat_ppe_125_
+FILL_GUARD_SLACK ?= 0.80
+FILL_GUARD_LIMIT ?= 0.8
+FILL_GUARD_HALO  ?= 2.0
 
 $(PNR_DIR)/fill_guard.sha1: $(PNR_DIR)/final.odb pnr-inputs
 	@{ $(OPENROAD) -version; \
-	   echo "slack $(FILL_GUARD_SLACK) limit $(FILL_GUARD_LIMIT) halo $(FILL_GUARD_HALO) modes $(FILL_MODES)"; \
+	   echo "slack $(FILL_GUARD_SLACK) limit $(FILL_GUARD_LIMIT) halo $(FILL_GUARD_HALO) modes $(FILL_MODES) sdc $(FILL_GUARD_SDC)"; \
 	   sha1sum scripts/fill_guard.tcl scripts/fill_extract.tcl scripts/fill_timing.tcl flow/common.tcl flow/rc_table.tcl \
 	       $(PNR_SDC_ALL) $(PNR_DIR)/final.odb; \
 	 } > $@.new
@@ -147,7 +158,7 @@ $(PNR_DIR)/fill_guard.txt: $(PNR_DIR)/fill_guard.sha1
 # Timing and nets of each mode, one thread each
 	echo "$(FILL_MODES)" | xargs -n 1 -P $(words $(FILL_MODES)) sh -c \
 	    'FILL_MODE=$$0 FILL_CORNER=slow FILL_VARIANT=plain FILL_DB=$(FILL_GUARD_WORK)/plain.odb \
-	     FILL_SPEF=$(FILL_GUARD_WORK)/plain_slow.spef FILL_SDC=constraints/wombat_ppe_$$0.sdc \
+	     FILL_SPEF=$(FILL_GUARD_WORK)/plain_slow.spef FILL_SDC=$(FILL_GUARD_SDC)$$0.sdc \
 	     FILL_OUTPUT=$(FILL_GUARD_WORK)/$$0 FILL_GUARD_SLACK=$(FILL_GUARD_SLACK) FILL_GUARD_LIMIT=$(FILL_GUARD_LIMIT) \
 	     $(OPENROAD) -no_init -exit -threads 1 -log $(FILL_GUARD_WORK)/$$0.log scripts/fill_timing.tcl \
 	         > $(FILL_GUARD_WORK)/$$0.out 2>&1 || { echo "FAIL fill_guard: session $$0 stopped"; exit 1; }'
@@ -160,7 +171,7 @@ $(PNR_DIR)/fill_guard.txt: $(PNR_DIR)/fill_guard.sha1
 # Wires of those nets, grown by the halo
 	FILL_DB=$(PNR_DIR)/final.odb FILL_GUARD_LISTS="$(addprefix $(FILL_GUARD_WORK)/,$(addsuffix .guard,$(FILL_MODES)))" \
 	FILL_GUARD_OUTPUT=$(FILL_GUARD_WORK)/fill_guard.txt FILL_GUARD_HALO=$(FILL_GUARD_HALO) \
-	FILL_GUARD_SLACK=$(FILL_GUARD_SLACK) FILL_GUARD_MODES="$(FILL_MODES)" \
+	FILL_GUARD_SLACK=$(FILL_GUARD_SLACK) FILL_GUARD_MODES="$(FILL_MODES)" FILL_GUARD_SDC="$(FILL_GUARD_SDC){mode}.sdc" \
 	FILL_GUARD_SOURCE="final.odb sha1 $$(sha1sum < $(PNR_DIR)/final.odb | cut -c1-40)" \
 	$(OPENROAD) -no_init -exit -threads 1 -log $(FILL_GUARD_WORK)/fill_guard.log scripts/fill_guard.tcl \
 	    > $(FILL_GUARD_WORK)/fill_guard.out 2>&1 || { tail -20 $(FILL_GUARD_WORK)/fill_guard.out; exit 1; }

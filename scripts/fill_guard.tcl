@@ -97,7 +97,7 @@ if {$guarded == 0} {
 set die [$block getDieArea]
 set handle [open $::env(FILL_GUARD_OUTPUT) w]
 puts $handle "# fill guard written by scripts/fill_guard.tcl from $::env(FILL_GUARD_SOURCE)"
-puts $handle "# nets of the setup paths under +$::env(FILL_GUARD_SLACK) ns at the slow corner in $::env(FILL_GUARD_MODES),"
+puts $handle "# nets of the setup paths under +$::env(FILL_GUARD_SLACK) ns at the slow corner in $::env(FILL_GUARD_MODES) of $::env(FILL_GUARD_SDC),"
 puts $handle "# every wire grown by $::env(FILL_GUARD_HALO) um on its own layer and the layers next to it"
 puts $handle "# layer x0 y0 x1 y1, database units"
 puts $handle "units [$block getDbUnitsPerMicron]"

@@ -8,13 +8,31 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--work", required=True, help="folder of the fill-timing run")
+parser.add_argument("--grade", required=True, help="speed grade that the sessions timed, such as '125 MHz'")
+parser.add_argument("--constraints", required=True, help="the grade's SDC of each mode, with {mode} in the name")
+parser.add_argument("--timing", required=True, help="folder of the grade's timing sessions")
 parser.add_argument("--slacks", required=True, help="slack table, one line a session")
 parser.add_argument("--source", required=True, help="run and database that were filled")
-parser.add_argument("--setup-min", type=float, required=True, help="least setup slack at the slow corner, ns")
+bar = parser.add_mutually_exclusive_group(required=True)
+bar.add_argument("--setup-min", type=float, help="least setup slack at the slow corner, ns")
+bar.add_argument("--setup-above", type=float, help="setup slack at the slow corner must exceed this, ns")
 parser.add_argument("--hold-min", type=float, required=True, help="least hold slack at every corner, ns")
+parser.add_argument("--guard", help="fill guard that the fill kept clear of")
 args = parser.parse_args()
 
 work = pathlib.Path(args.work)
+if args.setup_min is not None:
+    setup_bar = f"at least {args.setup_min:+.2f}"
+else:
+    setup_bar = f"above {args.setup_above:+.2f}"
+
+
+def setup_met(slack):
+    if args.setup_min is not None:
+        return slack >= args.setup_min
+    return slack > args.setup_above
+
+
 modes = ["func", "shift", "bist"]
 corners = ["slow", "fast"]
 variants = ["plain", "filled"]
@@ -73,7 +91,7 @@ limit_nets = {corner: set() for corner in corners}
 for mode in modes:
     for corner in corners:
         for variant in variants:
-            path = work / "timing" / f"{mode}_{corner}_{variant}.nets"
+            path = pathlib.Path(args.timing) / f"{mode}_{corner}_{variant}.nets"
             if not path.exists():
                 fail(f"no session output {path}")
                 continue
@@ -81,6 +99,9 @@ for mode in modes:
             if not lines or lines[-1] != "end":
                 fail(f"{path} ends early")
                 continue
+            constraints = pathlib.Path(args.constraints.format(mode=mode)).name
+            if lines[0].split()[-1:] != [constraints]:
+                fail(f"{path} was not timed at {constraints}")
             listed = {}
             kinds = {"setup": 0, "hold": 0}
             for line in lines:
@@ -132,8 +153,18 @@ def percentile(values, share):
 # ----------------------------------------------------------------------------
 #  Report
 # ----------------------------------------------------------------------------
-print(f"# fill_report.py on {args.source}")
+print(f"# fill_report.py on {args.source}, {args.grade} grade ({args.constraints.format(mode='{func,shift,bist}')})")
 print("# The project's own measure: extraction and timing sessions of this flow, not a sign-off figure.")
+print()
+if args.guard:
+    lines = pathlib.Path(args.guard).read_text().splitlines()
+    nets = [line.split()[1] for line in lines if line.startswith("nets ")]
+    if not nets:
+        fail(f"{args.guard} holds no nets line")
+    print(f"Fill guard {args.guard}, {nets[0] if nets else 'no'} nets")
+    print("\n".join(line for line in lines[:3] if line.startswith("#")))
+else:
+    print("No fill guard: the tile is filled over every net")
 print()
 rules = work / "fill_rules.rpt"
 placed = work / "fill_tile.log"
@@ -229,7 +260,7 @@ for number, line in enumerate(pathlib.Path(args.slacks).read_text().splitlines()
         fail(f"{args.slacks}:{number}: second line for {' '.join(key)}")
     table[key] = [float(match.group(4)), float(match.group(5)), int(match.group(6)), int(match.group(7))]
 
-print("Worst slack of each mode and corner (ns), one timing session each")
+print(f"Worst slack of each mode and corner (ns) at the {args.grade} grade, one timing session each")
 print()
 print(f"{'mode':<6} {'corner':<6} {'setup plain':>12} {'filled':>8} {'change':>8} "
       f"{'hold plain':>11} {'filled':>8} {'change':>8} {'slew/load misses':>17}")
@@ -244,8 +275,8 @@ for mode in modes:
         (setup, hold, slew, load), (setup_fill, hold_fill, slew_fill, load_fill) = rows
         print(f"{mode:<6} {corner:<6} {setup:>+12.4f} {setup_fill:>+8.4f} {setup_fill - setup:>+8.4f} "
               f"{hold:>+11.4f} {hold_fill:>+8.4f} {hold_fill - hold:>+8.4f} {slew_fill + load_fill:>17d}")
-        if corner == "slow" and setup_fill < args.setup_min:
-            fail(f"setup {setup_fill:+.4f} ns in {mode} at the slow corner with fill, under {args.setup_min:+.2f}")
+        if corner == "slow" and not setup_met(setup_fill):
+            fail(f"setup {setup_fill:+.4f} ns in {mode} at the slow corner with fill, not {setup_bar}")
         if hold_fill < args.hold_min:
             fail(f"hold {hold_fill:+.4f} ns in {mode} at the {corner} corner with fill, under {args.hold_min:+.2f}")
         if slew_fill + load_fill > slew + load:
@@ -253,8 +284,8 @@ for mode in modes:
 print()
 
 for line in failures:
-    print(f"FAIL fill_timing: {line}")
+    print(f"FAIL fill_timing: {args.grade} grade, {line}")
 if failures:
     sys.exit(1)
-print(f"PASS fill_timing: setup at least {args.setup_min:+.2f} ns at the slow corner and hold at least "
+print(f"PASS fill_timing: {args.grade} grade, setup {setup_bar} ns at the slow corner and hold at least "
       f"{args.hold_min:+.2f} ns at both corners in every mode with fill")
