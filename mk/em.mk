@@ -3,8 +3,9 @@
 # ============================================================================
 
 EM_DIR       ?= build/em
-EM_SIGNOFF   ?= $(SIGNOFF_OUT)/wombat_ppe
-EM_CONFIG    ?= signoff/wombat_ppe.toml
+EM_GRADE_DIR  = $(EM_DIR)/$(strip $(GRADE))
+EM_SIGNOFF   ?= $(call grade_run,$(GRADE))
+EM_CONFIG    ?= $(call grade_config,$(GRADE))
 EM_DB        ?= $(PNR_DIR)/final.odb
 EM_DEF       ?= $(PNR_DIR)/final.def
 EM_CORNER    ?= fast
@@ -14,6 +15,10 @@ EM_PARALLEL  ?= 2
 EM_LEF        = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 .PHONY: em-grid em-grid-bad em-signal em-signal-bad em-windows clock-current-ratio
+
+# The 125 MHz grade draws the higher currents, so it is the one judged
+# unless GRADE names the other
+em-windows em-grid em-signal clock-current-ratio: GRADE ?= 125
 
 # The sign-off's folder and the database are no prerequisites, so that a
 # check never starts the flow. A missing file fails the check.
@@ -30,13 +35,13 @@ endef
 # at a time, each at one thread and in a folder of its own
 em-windows:
 	$(call em_inputs,$(EM_SIGNOFF)/report.json $(EM_CONFIG),em_windows)
-	@rm -rf $(EM_DIR)/windows
-	@mkdir -p $(EM_DIR)
-	@$(PYTHON) scripts/em_windows.py $(EM_CONFIG) --report $(EM_SIGNOFF)/report.json \
-	    --work $(EM_DIR)/windows --windows $(EM_WINDOWS) --parallel $(EM_PARALLEL) --signoff $(SIGNOFF) \
-	    > $(EM_DIR)/windows.log 2>&1; \
+	@rm -rf $(EM_GRADE_DIR)/windows
+	@mkdir -p $(EM_GRADE_DIR)
+	@$(PYTHON) scripts/em_windows.py $(EM_CONFIG) --grade $(GRADE) --run $(EM_SIGNOFF) \
+	    --work $(EM_GRADE_DIR)/windows --windows $(EM_WINDOWS) --parallel $(EM_PARALLEL) --signoff $(SIGNOFF) \
+	    > $(EM_GRADE_DIR)/windows.log 2>&1; \
 	status=$$?; \
-	cat $(EM_DIR)/windows.log; \
+	cat $(EM_GRADE_DIR)/windows.log; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -45,7 +50,7 @@ em-windows:
 # The sign-off's currents are at the typical corner. They are scaled by the
 # power at EM_CORNER, or of the busiest window if that is higher, over the
 # typical power, both from the sign-off's activity on the final database.
-EM_POWER = EM_DB=$(EM_DB) EM_WORK=$(EM_DIR) EM_PORTS=$(EM_SIGNOFF)/power/ports.sdc \
+EM_POWER = EM_DB=$(EM_DB) EM_WORK=$(EM_GRADE_DIR) EM_PORTS=$(EM_SIGNOFF)/power/ports.sdc \
            EM_ACTIVITY=$(EM_SIGNOFF)/activity/activity.tcl
 
 em-grid: em-windows
@@ -53,22 +58,23 @@ em-grid: em-windows
 	    $(EM_SIGNOFF)/ir/VSS.current.csv $(EM_SIGNOFF)/power/ports.sdc $(EM_SIGNOFF)/activity/activity.tcl,em_grid)
 	@! test -f $(EM_SIGNOFF)/layout/final.odb || cmp -s $(EM_DB) $(EM_SIGNOFF)/layout/final.odb || \
 	    { echo "FAIL em_grid: $(EM_DB) is not the database that $(EM_SIGNOFF) judged"; exit 1; }
-	@rm -f $(EM_DIR)/power_typ.log $(EM_DIR)/power_$(EM_CORNER).log $(EM_DIR)/shapes.txt
+	@rm -f $(EM_GRADE_DIR)/power_typ.log $(EM_GRADE_DIR)/power_$(EM_CORNER).log $(EM_GRADE_DIR)/shapes.txt
 	@$(EM_POWER) EM_CORNER=typ EM_SPEF=$$(ls $(EM_SIGNOFF)/parasitics/typ_*.spef) \
-	    $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/em_power.tcl > $(EM_DIR)/power_typ.log 2>&1 & \
+	    $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/em_power.tcl > $(EM_GRADE_DIR)/power_typ.log 2>&1 & \
 	$(EM_POWER) EM_CORNER=$(EM_CORNER) EM_SPEF=$$(ls $(EM_SIGNOFF)/parasitics/$(EM_CORNER)_*.spef) \
-	    $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/em_power.tcl > $(EM_DIR)/power_$(EM_CORNER).log 2>&1; \
+	    $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/em_power.tcl > $(EM_GRADE_DIR)/power_$(EM_CORNER).log 2>&1; \
 	wait
-	@EM_DB=$(EM_DB) EM_SHAPES=$(EM_DIR)/shapes.txt $(OPENROAD) -no_splash -no_init -threads 1 -exit \
-	    scripts/em_grid_shapes.tcl > $(EM_DIR)/shapes.log 2>&1 || { cat $(EM_DIR)/shapes.log; exit 1; }
-	@$(PYTHON) scripts/em_grid.py $(EM_SIGNOFF)/ir --shapes $(EM_DIR)/shapes.txt --lef $(EM_LEF) \
-	    --power-typ $(EM_DIR)/power_typ.log --power-worst $(EM_DIR)/power_$(EM_CORNER).log \
+	@EM_DB=$(EM_DB) EM_SHAPES=$(EM_GRADE_DIR)/shapes.txt $(OPENROAD) -no_splash -no_init -threads 1 -exit \
+	    scripts/em_grid_shapes.tcl > $(EM_GRADE_DIR)/shapes.log 2>&1 || { cat $(EM_GRADE_DIR)/shapes.log; exit 1; }
+	@$(PYTHON) scripts/em_grid.py $(EM_SIGNOFF)/ir --run $(EM_SIGNOFF) $(call grade_args,$(GRADE)) \
+	    --shapes $(EM_GRADE_DIR)/shapes.txt --lef $(EM_LEF) \
+	    --power-typ $(EM_GRADE_DIR)/power_typ.log --power-worst $(EM_GRADE_DIR)/power_$(EM_CORNER).log \
 	    --report $(EM_SIGNOFF)/report.json --windows $(EM_WINDOWS) \
-	    $$(for report in $(EM_DIR)/windows/window*/report.json; do echo --window $$report; done) \
-	    --json $(EM_DIR)/grid.json > $(EM_DIR)/grid.rpt 2>&1; \
+	    $$(for report in $(EM_GRADE_DIR)/windows/window*/report.json; do echo --window $$report; done) \
+	    --json $(EM_GRADE_DIR)/grid.json > $(EM_GRADE_DIR)/grid.rpt 2>&1; \
 	status=$$?; \
-	cat $(EM_DIR)/grid.rpt; \
-	grep -q '^PASS em_grid:' $(EM_DIR)/grid.rpt && exit $$status; \
+	cat $(EM_GRADE_DIR)/grid.rpt; \
+	grep -q '^PASS em_grid:' $(EM_GRADE_DIR)/grid.rpt && exit $$status; \
 	exit 1
 
 # A Metal5 strap that holds at the fast corner's factor but not at the
@@ -105,18 +111,19 @@ em-signal:
 	$(call em_inputs,$(EM_DB) $(EM_DEF) $(EM_SIGNOFF)/power/mode.sdc $(EM_SIGNOFF)/activity/activity.tcl,em_signal)
 	@! test -f $(EM_SIGNOFF)/layout/final.odb || cmp -s $(EM_DB) $(EM_SIGNOFF)/layout/final.odb || \
 	    { echo "FAIL em_signal: $(EM_DB) is not the database that $(EM_SIGNOFF) judged"; exit 1; }
-	@mkdir -p $(EM_DIR)
-	@rm -f $(EM_DIR)/nets.tsv
-	@EM_DB=$(EM_DB) EM_CORNER=$(EM_CORNER) EM_BUSIEST=$(EM_BUSIEST) EM_NETS=$(EM_DIR)/nets.tsv \
+	@mkdir -p $(EM_GRADE_DIR)
+	@rm -f $(EM_GRADE_DIR)/nets.tsv
+	@EM_DB=$(EM_DB) EM_CORNER=$(EM_CORNER) EM_BUSIEST=$(EM_BUSIEST) EM_NETS=$(EM_GRADE_DIR)/nets.tsv \
 	    EM_SPEF=$$(ls $(EM_SIGNOFF)/parasitics/$(EM_CORNER)_*.spef) EM_SDC=$(EM_SIGNOFF)/power/mode.sdc \
 	    EM_ACTIVITY=$(EM_SIGNOFF)/activity/activity.tcl \
-	    $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/em_signal_nets.tcl > $(EM_DIR)/nets.log 2>&1 || \
-	    { grep -v WARNING $(EM_DIR)/nets.log; exit 1; }
-	@$(PYTHON) scripts/em_signal.py $(EM_DIR)/nets.tsv --def $(EM_DEF) --lef $(EM_LEF) \
-	    --signal-nets $(EM_BUSIEST) --json $(EM_DIR)/signal.json > $(EM_DIR)/signal.rpt 2>&1; \
+	    $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/em_signal_nets.tcl > $(EM_GRADE_DIR)/nets.log 2>&1 || \
+	    { grep -v WARNING $(EM_GRADE_DIR)/nets.log; exit 1; }
+	@$(PYTHON) scripts/em_signal.py $(EM_GRADE_DIR)/nets.tsv --run $(EM_SIGNOFF) $(call grade_args,$(GRADE)) \
+	    --def $(EM_DEF) --lef $(EM_LEF) \
+	    --signal-nets $(EM_BUSIEST) --json $(EM_GRADE_DIR)/signal.json > $(EM_GRADE_DIR)/signal.rpt 2>&1; \
 	status=$$?; \
-	cat $(EM_DIR)/signal.rpt; \
-	grep -q '^PASS em_signal:' $(EM_DIR)/signal.rpt && exit $$status; \
+	cat $(EM_GRADE_DIR)/signal.rpt; \
+	grep -q '^PASS em_signal:' $(EM_GRADE_DIR)/signal.rpt && exit $$status; \
 	exit 1
 
 # A clock net whose RMS current overloads its Metal1 wire and a signal net
@@ -128,8 +135,8 @@ em-signal-bad:
 	    cat $(EM_BAD_DIR)/signal.rpt; echo "em_signal passed tests/cases/em_signal_bad.tsv"; exit 1; \
 	fi
 	@cat $(EM_BAD_DIR)/signal.rpt
-	@grep -q '^FAIL em_signal: clock net clk_heavy .* in Metal1 0.16 um$$' $(EM_BAD_DIR)/signal.rpt || \
-	    { echo "em_signal did not refuse clk_heavy on its Metal1 wire"; exit 1; }
+	@grep -q '^FAIL em_signal: clock net clk_heavy .* mA rms in Metal1 0.16 um$$' $(EM_BAD_DIR)/signal.rpt || \
+	    { echo "em_signal did not refuse clk_heavy for its RMS current on its Metal1 wire"; exit 1; }
 	@grep -q '^FAIL em_signal: signal net data_heavy .* in TopVia1 1 cut$$' $(EM_BAD_DIR)/signal.rpt || \
 	    { echo "em_signal did not refuse data_heavy on its TopVia1"; exit 1; }
 	@! grep -q '^FAIL em_signal: .* data_light ' $(EM_BAD_DIR)/signal.rpt || \
@@ -144,5 +151,5 @@ em-signal-bad:
 # The ratio of each clock net's routed current to the estimate that the
 # tree stage steps its drivers by, for the threshold of flow/cts.tcl
 clock-current-ratio:
-	$(call em_inputs,$(PNR_DIR)/reports/7_clock_current.tsv $(EM_DIR)/signal.json,clock_current_ratio)
-	@$(PYTHON) scripts/clock_current_ratio.py $(PNR_DIR)/reports/7_clock_current.tsv $(EM_DIR)/signal.json
+	$(call em_inputs,$(PNR_DIR)/reports/7_clock_current.tsv $(EM_GRADE_DIR)/signal.json,clock_current_ratio)
+	@$(PYTHON) scripts/clock_current_ratio.py $(PNR_DIR)/reports/7_clock_current.tsv $(EM_GRADE_DIR)/signal.json

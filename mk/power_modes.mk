@@ -3,34 +3,96 @@
 # ============================================================================
 
 POWER_MODES_DIR ?= build/power_modes
+SHIFT_DIR       ?= $(POWER_MODES_DIR)/shift
 
-# mode workload corner, one run each beside the sign-off's own (func,
-# workload, typical)
-POWER_RUNS = func:test=workload:slow_1p08V_125C \
-             func:test=workload:fast_1p32V_m40C \
-             bist:test=bist:typ_1p20V_25C
+# mode, bench run, corner and bench period, one sign-off power run each beside
+# the grade's own (func, workload, typical). A period of "grade" keeps the
+# grade's own clock. The test_mode run is timed at the tester's 40 ns, since
+# the shift mode signs off scan_clk at that period.
+POWER_RUNS = func:workload:slow_1p08V_125C:grade \
+             func:workload:fast_1p32V_m40C:grade \
+             bist:bist:typ_1p20V_25C:grade \
+             shift:test_mode:typ_1p20V_25C:40
 
-.PHONY: power-modes power-modes-bad
+.PHONY: power-modes power-modes-bad shift-activity shift-activity-bad
 
-power-modes:
-	@mkdir -p $(POWER_MODES_DIR)
+power-modes: GRADE ?= $(GRADES)
+
+# ----------------------------------------------------------------------------
+#  Activity of a scan shift
+# ----------------------------------------------------------------------------
+# The bench never raises scan_en, so the shift's activity comes from the own
+# simulation of all eight chains shifting random data at 40 ns
+shift-activity:
+	@mkdir -p $(SHIFT_DIR)
+	@$(PYTHON) scripts/shift_activity.py $(SCAN_NETLIST) --work $(SHIFT_DIR) --threads $(CHECK_THREADS) \
+	    > $(SHIFT_DIR)/activity.rpt 2>&1; \
+	status=$$?; \
+	cat $(SHIFT_DIR)/activity.rpt; \
+	grep -q '^PASS shift_activity:' $(SHIFT_DIR)/activity.rpt && exit $$status; \
+	exit 1
+
+# An activity file in which three scan flops never toggle and one is
+# missing must be refused
+shift-activity-bad:
+	@mkdir -p $(SHIFT_DIR)
+	@$(PYTHON) tests/cases/shift_activity_bad.py $(SHIFT_DIR)/activity_bad.saif
+	@if $(PYTHON) scripts/shift_activity.py tests/cases/scan_shift_bad.v --activity $(SHIFT_DIR)/activity_bad.saif \
+	        > $(SHIFT_DIR)/activity_bad.rpt 2>&1; then \
+	    cat $(SHIFT_DIR)/activity_bad.rpt; echo "shift_activity passed tests/cases/shift_activity_bad.py"; exit 1; \
+	fi
+	@cat $(SHIFT_DIR)/activity_bad.rpt
+	@grep -q '^FAIL shift_activity: 3 of 15 scan flops never toggle, first f2b, f5a, f5b$$' $(SHIFT_DIR)/activity_bad.rpt || \
+	    { echo "shift_activity did not refuse the three still flops"; exit 1; }
+	@grep -q '^FAIL shift_activity: 1 of 15 scan flops have no activity, first f6b$$' $(SHIFT_DIR)/activity_bad.rpt || \
+	    { echo "shift_activity did not refuse the flop missing from the activity"; exit 1; }
+	@echo "shift_activity refused tests/cases/shift_activity_bad.py, as it must"
+
+# ----------------------------------------------------------------------------
+#  Power by mode and corner, at each grade
+# ----------------------------------------------------------------------------
+# Each grade's four sign-off power runs go side by side at one thread each.
+# The shift's own figure is then OpenSTA's on the grade's run, with that
+# run's Liberty and typical SPEF, the grade's shift SDC and the simulated
+# activity.
+define power_modes_grade
+	@mkdir -p $(POWER_MODES_DIR)/$(1)
+	@! test -f $(call grade_run,$(1))/layout/final.odb || cmp -s $(PNR_DIR)/final.odb $(call grade_run,$(1))/layout/final.odb || \
+	    { echo "FAIL power_modes: $(PNR_DIR)/final.odb is not the database that $(call grade_run,$(1)) judged"; exit 1; }
 	@status=0; pids=; \
 	for run in $(POWER_RUNS); do \
-	    mode=$${run%%:*}; rest=$${run#*:}; workload=$${rest%%:*}; corner=$${rest#*:}; \
-	    name=$${mode}_$${corner}; \
-	    { echo 'include = "signoff/wombat_ppe.toml"'; \
-	      echo "name = \"wombat_ppe_power_$$name\""; echo; \
+	    mode=$${run%%:*}; rest=$${run#*:}; bench=$${rest%%:*}; rest=$${rest#*:}; \
+	    corner=$${rest%%:*}; period=$${rest#*:}; name=$${mode}_$${corner}; \
+	    workload="test=$$bench"; test $$period = grade || workload="$$workload +period_ns=$$period"; \
+	    { echo 'include = "$(call grade_config,$(1))"'; \
+	      echo "name = \"$(call grade_name,$(1))_power_$$name\""; echo; \
 	      echo '[power]'; echo "mode = \"$$mode\""; echo "workload = \"$$workload\""; \
-	      echo "corner = \"$$corner\""; } > $(POWER_MODES_DIR)/$$name.toml; \
-	    $(SIGNOFF) run $(POWER_MODES_DIR)/$$name.toml --only power \
-	        --out $(POWER_MODES_DIR)/$$name > $(POWER_MODES_DIR)/$$name.log 2>&1 & \
+	      echo "corner = \"$$corner\""; } > $(POWER_MODES_DIR)/$(1)/$$name.toml; \
+	    $(SIGNOFF) run $(POWER_MODES_DIR)/$(1)/$$name.toml --only power -j 1 \
+	        --out $(POWER_MODES_DIR)/$(1)/$$name > $(POWER_MODES_DIR)/$(1)/$$name.log 2>&1 & \
 	    pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	test $$status -eq 0 || { tail -n 5 $(POWER_MODES_DIR)/*.log; exit 1; }
-	@$(PYTHON) scripts/power_modes.py build/signoff/wombat_ppe/report.json \
-	    $(foreach run,$(POWER_RUNS),$(POWER_MODES_DIR)/$(word 1,$(subst :, ,$(run)))_$(word 3,$(subst :, ,$(run)))/report.json) \
-	    | tee $(POWER_MODES_DIR)/power_modes.txt
+	test $$status -eq 0 || { tail -n 5 $(POWER_MODES_DIR)/$(1)/*.log; exit 1; }
+	@rm -f $(POWER_MODES_DIR)/$(1)/shift_own.json
+	@SHIFT_RUN=$(call grade_run,$(1)) SHIFT_SDC=constraints/$(call grade_name,$(1))_shift.sdc \
+	    SHIFT_ACTIVITY=$(SHIFT_DIR)/activity.saif SHIFT_REPORT=$(POWER_MODES_DIR)/$(1)/shift_own.json \
+	    $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/shift_power.tcl \
+	    > $(POWER_MODES_DIR)/$(1)/shift_own.log 2>&1 || { grep -v WARNING $(POWER_MODES_DIR)/$(1)/shift_own.log; exit 1; }
+	@$(PYTHON) scripts/power_modes.py $(call grade_run,$(1))/report.json \
+	    $(foreach run,$(POWER_RUNS),$(POWER_MODES_DIR)/$(1)/$(word 1,$(subst :, ,$(run)))_$(word 3,$(subst :, ,$(run)))/report.json) \
+	    --run $(call grade_run,$(1)) $(call grade_args,$(1)) \
+	    --shift-activity $(SHIFT_DIR)/activity.rpt --shift-log $(POWER_MODES_DIR)/$(1)/shift_own.log \
+	    --shift-power $(POWER_MODES_DIR)/$(1)/shift_own.json \
+	    > $(POWER_MODES_DIR)/$(1)/power_modes.txt 2>&1; \
+	status=$$?; \
+	cat $(POWER_MODES_DIR)/$(1)/power_modes.txt; \
+	exit $$status
+
+endef
+
+power-modes: shift-activity
+	$(foreach grade,$(GRADE),$(call power_modes_grade,$(grade)))
 
 # A report whose power check did not pass must be refused
 power-modes-bad:

@@ -4,8 +4,24 @@
 
 # --record renews runs/signoff.csv, which is then committed by hand
 SIGNOFF_FLAGS ?=
+SIGNOFF_OUT   ?= build/signoff
 
 .PHONY: signoff signoff-checks
+
+# ----------------------------------------------------------------------------
+#  Speed grades
+# ----------------------------------------------------------------------------
+# One layout is signed off at two grades, each with its configuration and run
+# folder. A check that reads a sign-off run reads the run of GRADE (115 or
+# 125); the report checks loop over every grade in GRADE.
+GRADES          = 115 125
+GRADE_NAME_115  = wombat_ppe
+GRADE_NAME_125  = wombat_ppe_125
+
+grade_name      = $(or $(GRADE_NAME_$(strip $(1))),$(error GRADE is '$(1)', expected one of $(GRADES)))
+grade_config    = signoff/$(call grade_name,$(1)).toml
+grade_run       = $(SIGNOFF_OUT)/$(call grade_name,$(1))
+grade_args      = --grade $(strip $(1)) --config $(call grade_config,$(1))
 
 # ----------------------------------------------------------------------------
 #  Whole sign-off
@@ -21,7 +37,6 @@ SKY130_CHECKS = lock,design,bench,coverage,mutants,size,gatesim,record
 # tile's sign-offs, one for each speed grade of the one layout, run alone
 # and one after the other before them, since one of their mutant benches
 # takes most of the memory.
-SIGNOFF_GRADES = wombat_ppe wombat_ppe_125
 SIGNOFF_JOBS ?= 4
 
 # Everything is rebuilt from the committed files. The command's verdicts and
@@ -30,16 +45,16 @@ SIGNOFF_JOBS ?= 4
 signoff: fw synth gds views
 	@mkdir -p build/signoff
 	@status=0; \
-	for grade in $(SIGNOFF_GRADES); do \
-	    $(SIGNOFF) run signoff/$$grade.toml $(SIGNOFF_FLAGS) --out build/signoff/$$grade || status=1; \
-	done; \
+	$(foreach grade,$(GRADES),$(SIGNOFF) run $(call grade_config,$(grade)) $(SIGNOFF_FLAGS) \
+	    --out $(call grade_run,$(grade)) || status=1;) \
 	$(SIGNOFF) run signoff/wombat_ppe_sky130.toml --only $(SKY130_CHECKS) $(SIGNOFF_FLAGS) \
 	    --out build/signoff/wombat_ppe_sky130 || status=1; \
 	$(SIGNOFF) run signoff/wombat_ppe_sky130.toml --early build/synth/sky130/wombat_ppe.v \
 	    --out build/signoff/wombat_ppe_sky130.early || status=1; \
 	$(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target signoff-checks eco-cases eco-metal eco-metal-bad || status=1; \
 	$(MAKE) --no-print-directory cell-kinds timing-excerpt repair-origin power-excerpt spare-picture \
-	    power-groups power-modes repair-origin-bad power-excerpt-bad power-groups-bad power-modes-bad || status=1; \
+	    power-groups power-modes repair-origin-bad power-excerpt-bad power-groups-bad power-modes-bad \
+	    shift-activity-bad grade-bad || status=1; \
 	exit $$status
 
 # The project's own checks, each with the bad input that it must refuse
@@ -63,10 +78,8 @@ signoff-checks: check-floorplan check-floorplan-bad \
 # ----------------------------------------------------------------------------
 #  Report excerpts for the run records
 # ----------------------------------------------------------------------------
-SIGNOFF_OUT ?= build/signoff
-
 .PHONY: cell-kinds timing-excerpt repair-origin repair-origin-bad power-excerpt power-excerpt-bad spare-picture \
-        power-groups power-groups-bad
+        power-groups power-groups-bad grade-bad
 cell-kinds:
 	@CELL_DB=$(PNR_DIR)/final.odb $(OPENROAD) -no_splash -no_init -exit scripts/cell_kinds.tcl
 
@@ -74,8 +87,16 @@ cell-kinds:
 spare-picture:
 	@$(PYTHON) scripts/spare_picture.py $(PNR_DIR)/final.def $(PNR_DIR)/spares.png 600 2> /dev/null
 
+# Each report names its grade and run folder on its first line
+timing-excerpt power-excerpt power-groups: GRADE ?= $(GRADES)
+
 timing-excerpt:
-	@$(PYTHON) scripts/timing_excerpt.py $(SIGNOFF_OUT)/wombat_ppe/timing --count 3
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	$(foreach grade,$(GRADE),$(PYTHON) scripts/timing_excerpt.py $(call grade_run,$(grade)) --count 3 \
+	    $(call grade_args,$(grade)) > $(CHECKS_DIR)/timing_excerpt_$(grade).txt 2>&1 || status=1; \
+	    cat $(CHECKS_DIR)/timing_excerpt_$(grade).txt;) \
+	exit $$status
 
 # Every stage database and log of the run is read, and the netlist that
 # the floorplan read, so the target starts no part of the flow.
@@ -100,7 +121,12 @@ repair-origin-bad:
 	@echo "repair_origin refused tests/cases/cell_kinds_bad.txt, as it must"
 
 power-excerpt:
-	@$(PYTHON) scripts/power_excerpt.py $(SIGNOFF_OUT)/wombat_ppe/report.json
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	$(foreach grade,$(GRADE),$(PYTHON) scripts/power_excerpt.py $(call grade_run,$(grade))/report.json \
+	    $(call grade_args,$(grade)) > $(CHECKS_DIR)/power_excerpt_$(grade).txt 2>&1 || status=1; \
+	    cat $(CHECKS_DIR)/power_excerpt_$(grade).txt;) \
+	exit $$status
 
 # A report without the clock network's power must be refused
 power-excerpt-bad:
@@ -113,16 +139,32 @@ power-excerpt-bad:
 	    { cat $(CHECKS_DIR)/power_excerpt_bad.log; echo "power_excerpt refused tests/cases/signoff_report_bad.json for another reason"; exit 1; }
 	@echo "power_excerpt refused tests/cases/signoff_report_bad.json, as it must"
 
+# The 115 MHz run read as the 125 MHz grade must be refused
+grade-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(PYTHON) scripts/power_excerpt.py $(call grade_run,115)/report.json $(call grade_args,125) \
+	        > $(CHECKS_DIR)/grade_bad.log 2>&1; then \
+	    echo "power_excerpt took $(call grade_run,115) for the 125 MHz grade"; exit 1; \
+	fi
+	@grep -q "^FAIL power_excerpt: $(call grade_run,115) was signed off with clk at 8.695 ns, not the 125 MHz grade's 8 ns" \
+	    $(CHECKS_DIR)/grade_bad.log || \
+	    { cat $(CHECKS_DIR)/grade_bad.log; echo "power_excerpt refused $(call grade_run,115) for another reason"; exit 1; }
+	@echo "power_excerpt refused $(call grade_run,115) as the 125 MHz grade's run, as it must"
+
 # Sign-off power by register group and by unit, for the run records
 power-groups:
 	@mkdir -p $(CHECKS_DIR)
-	@$(PYTHON) scripts/power_groups.py $(SIGNOFF_OUT)/wombat_ppe \
-	    --tsv $(CHECKS_DIR)/power_groups.tsv --rst $(CHECKS_DIR)/power_groups.rst
+	@status=0; \
+	$(foreach grade,$(GRADE),$(PYTHON) scripts/power_groups.py $(call grade_run,$(grade)) $(call grade_args,$(grade)) \
+	    --tsv $(CHECKS_DIR)/power_groups_$(grade).tsv --rst $(CHECKS_DIR)/power_groups_$(grade).rst \
+	    > $(CHECKS_DIR)/power_groups_$(grade).txt 2>&1 || status=1; \
+	    cat $(CHECKS_DIR)/power_groups_$(grade).txt;) \
+	exit $$status
 
 # A table cut short must be refused
 power-groups-bad:
 	@mkdir -p $(CHECKS_DIR)
-	@if $(PYTHON) scripts/power_groups.py $(SIGNOFF_OUT)/wombat_ppe --instances tests/cases/power_groups_bad.tsv \
+	@if $(PYTHON) scripts/power_groups.py $(call grade_run,115) --instances tests/cases/power_groups_bad.tsv \
 	        > $(CHECKS_DIR)/power_groups_bad.log 2>&1; then \
 	    echo "power_groups passed tests/cases/power_groups_bad.tsv"; exit 1; \
 	fi

@@ -9,6 +9,7 @@ import sys
 ESTIMATE_COLUMNS = ["net", "cell", "load_pf", "slew_ns", "current_ma"]
 PERCENTILES = [50, 90, 95, 99, 100]
 TARGET = 0.9
+RATE_TOLERANCE = 0.005
 LISTED = 15
 
 
@@ -101,6 +102,16 @@ def main():
 
         # Distribution by group
         free = [row for row in rows if row["rate"] > 0.95]
+
+        # On a free-running net the routed rate equals the estimate's. A
+        # median away from one means that the tree stage read another
+        # grade's period than the routed run, so the ratio would be off by
+        # the root of the two rates.
+        if free:
+            middle = percentile([row["rate"] for row in free], 50)
+            if abs(middle - 1.0) > RATE_TOLERANCE:
+                raise Refused(f"the full-rate nets switch {middle ** 2:.3f} times as often routed as estimated, "
+                              f"so the estimate and the routed run were timed at different clock periods")
         groups = [("every net", rows), ("full rate", free), ("lower rate", [row for row in rows if row["rate"] <= 0.95])]
         for cell in sorted({row["cell"] for row in free}):
             groups.append((f"full rate {cell.replace('sg13g2_', '')}", [row for row in free if row["cell"] == cell]))

@@ -10,6 +10,8 @@ import pathlib
 import re
 import sys
 
+import signoff_grade
+
 NETS = ("VDD", "VSS")
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
@@ -328,9 +330,13 @@ def main():
     parser.add_argument("--pin-layer", default="TopMetal1")
     parser.add_argument("--supply", type=float, default=1.2)
     parser.add_argument("--json")
+    parser.add_argument("--run", help="the sign-off run folder that the inputs come from")
+    signoff_grade.add_arguments(parser)
     args = parser.parse_args()
 
     try:
+        if args.run or args.grade:
+            print(signoff_grade.heading(args.grade, args.config, args.run))
         order, kinds, limits, cut_between = read_limits(args.lef)
         metal, drawn, vias, straps = read_shapes(args.shapes)
 
@@ -432,7 +438,7 @@ def main():
         print(f"PASS em_grid: worst {worst['worst_ratio']:.3f} of the limit ({worst['layer']}) at {scale:.3f} "
               f"times the typical workload current")
         return 0
-    except (Refused, OSError) as error:
+    except (Refused, OSError, signoff_grade.WrongGrade) as error:
         print(f"FAIL em_grid: {error}")
         return 1
 

@@ -9,6 +9,8 @@ import pathlib
 import re
 import sys
 
+import signoff_grade
+
 COLUMNS = ["kind", "net", "driver", "cell", "rate_per_s", "pin_pf", "wire_pf", "slew_ns", "volts"]
 LISTED = 10
 
@@ -151,9 +153,13 @@ def main():
     parser.add_argument("--clock-nets", type=int, default=1, help="fewest clock nets that must be found")
     parser.add_argument("--signal-nets", type=int, default=100)
     parser.add_argument("--json")
+    parser.add_argument("--run", help="the sign-off run folder that the table comes from")
+    signoff_grade.add_arguments(parser)
     args = parser.parse_args()
 
     try:
+        if args.run or args.grade:
+            print(signoff_grade.heading(args.grade, args.config, args.run))
         widths, limits, kinds, vias = read_lef(args.lef)
         with open(args.nets, newline="") as handle:
             reader = csv.DictReader((line for line in handle if not line.startswith("#")), delimiter="\t")
@@ -190,29 +196,33 @@ def main():
             element = " / ".join(wires_at[:1] + cuts_at[:1])
             average, rms, rms_both, peak = currents(row)
             ratio = max(average, rms) / limit
+            binding = "rms" if rms >= average else "average"
             results.append({"kind": row["kind"], "net": name, "driver": row["driver"], "cell": row["cell"],
                             "rate_mhz": float(row["rate_per_s"]) / 2e6,
                             "load_pf": float(row["pin_pf"]) + float(row["wire_pf"]),
                             "slew_ns": float(row["slew_ns"]), "average_ma": average, "rms_ma": rms,
                             "rms_both_ma": rms_both, "peak_ma": peak, "limit_ma": limit, "element": element,
-                            "ratio": ratio})
+                            "ratio": ratio, "binding": binding})
 
         print("limits: DCCURRENTDENSITY of the technology LEF, the SG13G2 Process Specification's figures "
-              "(section 2.15) for 11 years at 105 C. The kit gives no AC, RMS or peak figure, so the average "
-              "and the RMS current of each direction are both held to it.")
-        print(f"{'kind':<7} {'nets':>5} {'worst':>6} {'avg mA':>8} {'rms mA':>8} {'limit':>6}  element, net")
+              "(section 2.15) for 11 years at 105 C. The kit gives no AC, RMS or peak figure, so the larger of "
+              "the average and the RMS current of each direction is held to it.")
+        by_rms = sum(item["binding"] == "rms" for item in results)
+        print(f"binding current: RMS on {by_rms} nets, average on {len(results) - by_rms}. The RMS current grows "
+              f"with the square root of the edge rate and the average current with the rate itself.")
+        print(f"{'kind':<7} {'nets':>5} {'worst':>6} {'binds':>7} {'avg mA':>8} {'rms mA':>8} {'limit':>6}  element, net")
         for kind in ("clock", "signal"):
             items = [item for item in results if item["kind"] == kind]
             worst = max(items, key=lambda item: item["ratio"])
-            print(f"{kind:<7} {len(items):>5} {worst['ratio']:>6.3f} {worst['average_ma']:>8.4f} "
+            print(f"{kind:<7} {len(items):>5} {worst['ratio']:>6.3f} {worst['binding']:>7} {worst['average_ma']:>8.4f} "
                   f"{worst['rms_ma']:>8.4f} {worst['limit_ma']:>6.3f}  {worst['element']}, {worst['net']} "
                   f"({worst['cell']}, {worst['load_pf'] * 1e3:.1f} fF, {worst['slew_ns'] * 1e3:.0f} ps, "
                   f"{worst['rate_mhz']:.1f} MHz)")
         print()
-        print(f"{'ratio':>6} {'avg mA':>8} {'rms mA':>8} {'both':>8} {'peak':>7} {'limit':>6} {'fF':>7} "
+        print(f"{'ratio':>6} {'binds':>7} {'avg mA':>8} {'rms mA':>8} {'both':>8} {'peak':>7} {'limit':>6} {'fF':>7} "
               f"{'ps':>5} {'MHz':>6}  element, net, driver")
         for item in sorted(results, key=lambda item: -item["ratio"])[:20]:
-            print(f"{item['ratio']:>6.3f} {item['average_ma']:>8.4f} {item['rms_ma']:>8.4f} "
+            print(f"{item['ratio']:>6.3f} {item['binding']:>7} {item['average_ma']:>8.4f} {item['rms_ma']:>8.4f} "
                   f"{item['rms_both_ma']:>8.4f} {item['peak_ma']:>7.3f} {item['limit_ma']:>6.3f} "
                   f"{item['load_pf'] * 1e3:>7.1f} {item['slew_ns'] * 1e3:>5.0f} {item['rate_mhz']:>6.1f}  "
                   f"{item['element']}, {item['net']}, {item['cell']}")
@@ -220,17 +230,17 @@ def main():
         over = [item for item in results if item["ratio"] > 1.0]
         for item in sorted(over, key=lambda item: -item["ratio"])[:LISTED]:
             print(f"FAIL em_signal: {item['kind']} net {item['net']} {item['ratio']:.3f} of the limit, "
-                  f"{max(item['average_ma'], item['rms_ma']):.4f} mA in {item['element']}")
+                  f"{max(item['average_ma'], item['rms_ma']):.4f} mA {item['binding']} in {item['element']}")
         if args.json:
             pathlib.Path(args.json).write_text(json.dumps(results, indent=1) + "\n")
         if over:
             print(f"FAIL em_signal: {len(over)} nets over the kit's DC limit")
             return 1
         worst = max(results, key=lambda item: item["ratio"])
-        print(f"PASS em_signal: worst {worst['ratio']:.3f} of the limit ({worst['kind']} net {worst['net']}) "
-              f"over {len(results)} nets")
+        print(f"PASS em_signal: worst {worst['ratio']:.3f} of the limit ({worst['binding']} current, "
+              f"{worst['kind']} net {worst['net']}) over {len(results)} nets")
         return 0
-    except (Refused, OSError, ValueError) as error:
+    except (Refused, OSError, ValueError, signoff_grade.WrongGrade) as error:
         print(f"FAIL em_signal: {error}")
         return 1
 

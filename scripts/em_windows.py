@@ -8,6 +8,8 @@ import pathlib
 import subprocess
 import sys
 
+import signoff_grade
+
 
 def run_window(signoff, config, out, log):
     with open(log, "w") as handle:
@@ -18,17 +20,24 @@ def run_window(signoff, config, out, log):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("config", help="the tile's sign-off configuration")
-    parser.add_argument("--report", required=True, help="report.json of the whole sign-off")
+    parser.add_argument("--grade", required=True, help="speed grade in MHz of the configuration")
+    parser.add_argument("--run", required=True, help="folder of the whole sign-off run of that grade")
     parser.add_argument("--work", required=True)
     parser.add_argument("--windows", type=int, default=8)
     parser.add_argument("--parallel", type=int, default=2)
     parser.add_argument("--signoff", default="signoff")
     args = parser.parse_args()
 
-    report = json.loads(pathlib.Path(args.report).read_text())
+    try:
+        print(signoff_grade.heading(args.grade, args.config, args.run))
+        report_path = pathlib.Path(args.run) / "report.json"
+        report = json.loads(report_path.read_text())
+    except (signoff_grade.WrongGrade, OSError, ValueError) as error:
+        print(f"FAIL em_windows: {error}")
+        return 1
     length = report.get("figures", {}).get("workload_ns")
     if not isinstance(length, (int, float)) or length <= 0:
-        print(f"FAIL em_windows: {args.report} has no figure workload_ns")
+        print(f"FAIL em_windows: {report_path} has no figure workload_ns")
         return 1
     text = pathlib.Path(args.config).read_text()
     if "\n[power]" in text:

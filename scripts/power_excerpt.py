@@ -7,6 +7,8 @@ import pathlib
 import re
 import sys
 
+import signoff_grade
+
 GROUPS = (
     ("clock_power_mw", "clock network"),
     ("sequential_power_mw", "sequential"),
@@ -83,9 +85,16 @@ def slack_table(report):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", help="report.json of a sign-off run")
+    signoff_grade.add_arguments(parser)
     args = parser.parse_args()
 
     path = pathlib.Path(args.report)
+    if args.grade or args.config:
+        try:
+            print(signoff_grade.heading(args.grade, args.config, str(path.parent)))
+        except signoff_grade.WrongGrade as error:
+            print(f"FAIL power_excerpt: {error}")
+            return 1
     try:
         report = json.loads(path.read_text())
     except (OSError, ValueError) as error:

@@ -10,6 +10,8 @@ import pathlib
 import re
 import sys
 
+import signoff_grade
+
 TOLERANCE = 0.01
 SCAN_PINS = {"SCD", "SCE"}
 RESET_PINS = {"RESET_B", "SET_B"}
@@ -1043,9 +1045,14 @@ def main():
     parser.add_argument("--tsv", type=pathlib.Path)
     parser.add_argument("--rst", type=pathlib.Path)
     parser.add_argument("--top", type=int, default=20)
+    signoff_grade.add_arguments(parser)
     args = parser.parse_args()
 
+    heading = None
     try:
+        if args.grade or args.config:
+            heading = signoff_grade.heading(args.grade, args.config, str(args.run))
+            print(heading)
         design = Design(args.run, args.registers, args.instances)
         design.trace_clocks()
         design.analyse_flops()
@@ -1058,7 +1065,7 @@ def main():
                   ("Power by unit and kind", unit_header, unit_rows),
                   ("Reconciliation with the sign-off", check_header, check_rows)]
         tables += cost_tables(cost)
-    except Refused as error:
+    except (Refused, signoff_grade.WrongGrade) as error:
         print(f"FAIL power_groups: {error}", file=sys.stderr)
         return 1
 
@@ -1071,11 +1078,12 @@ def main():
                       ["unit", "register", "bits", "rtl enable", "total uW", "uW per bit",
                        "enable duty", "duty source"], top_rows))
 
+    first = [heading] if heading else []
     if args.tsv:
-        args.tsv.write_text("\n\n".join(tsv_table(*t) for t in tables) + "\n")
+        args.tsv.write_text("\n\n".join([f"# {line}" for line in first] + [tsv_table(*t) for t in tables]) + "\n")
     if args.rst:
-        args.rst.write_text("\n\n".join(f"{title}\n\n{rst_table(header, rows)}"
-                                        for title, header, rows in tables) + "\n")
+        args.rst.write_text("\n\n".join(first + [f"{title}\n\n{rst_table(header, rows)}"
+                                                 for title, header, rows in tables]) + "\n")
     for title, header, rows in tables:
         if title == "Register groups":
             print(f"Register groups: {len(rows)} groups, {sum(r[2] for r in rows)} flops")

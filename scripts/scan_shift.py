@@ -248,21 +248,21 @@ def trace_chain(index, cells, pins, driver, inputs):
 # ----------------------------------------------------------------------------
 #  Simulation
 # ----------------------------------------------------------------------------
-def build_simulator(work, models, netlist, threads):
+def build_simulator(work, models, netlist, threads, options=()):
     objects = os.path.join(work, "obj")
     shutil.rmtree(objects, ignore_errors=True)
     command = [
         "verilator", "--binary", "--timing", "-j", str(threads),
         "--top-module", "scan_shift_tb", "--Mdir", objects,
         "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD", "-Wno-UNOPTFLAT",
-        "-CFLAGS", "-O1",
+        "-CFLAGS", "-O1", *options,
         models, HAND_MODELS, netlist, TESTBENCH,
     ]
     run(command, os.path.join(work, "verilator.log"), 3600)
     return os.path.join(objects, "Vscan_shift_tb")
 
 
-def simulate(work, simulator, stimulus, cycles):
+def simulate(work, simulator, stimulus, cycles, plusargs=()):
     stimulus_file = os.path.join(work, "stimulus.hex")
     response_file = os.path.join(work, "response.hex")
     with open(stimulus_file, "w") as text:
@@ -271,7 +271,8 @@ def simulate(work, simulator, stimulus, cycles):
     if os.path.exists(response_file):
         os.remove(response_file)
     log = os.path.join(work, "simulation.log")
-    run([simulator, f"+stimulus={stimulus_file}", f"+response={response_file}", f"+cycles={cycles}"], log, 1800)
+    run([simulator, f"+stimulus={stimulus_file}", f"+response={response_file}", f"+cycles={cycles}", *plusargs],
+        log, 1800)
     with open(log) as text:
         if f"shifted {cycles} cycles" not in text.read():
             raise CheckError(f"simulation did not finish its {cycles} cycles, see {log}")

@@ -16,6 +16,7 @@ module scan_shift_tb;
   logic [7:0] stimulus [MAX_CYCLES];
   string      stimulus_file;
   string      response_file;
+  string      activity_file;
   int         cycles;
   int         response;
 
@@ -85,6 +86,12 @@ module scan_shift_tb;
     response = $fopen(response_file, "w");
     if (response == 0) begin
       $fatal(1, "cannot write %s", response_file);
+    end
+
+    // Activity for power, from a build with tracing
+    if ($value$plusargs("activity=%s", activity_file)) begin
+      $dumpfile(activity_file);
+      $dumpvars(0, dut);
     end
 
     for (int cycle = 0; cycle < cycles; cycle++) begin

@@ -6,6 +6,8 @@ import pathlib
 import re
 import sys
 
+import signoff_grade
+
 PATH_START = re.compile(r"^Startpoint: (\S+)(?: (\(.*\)))?")
 ENDPOINT = re.compile(r"^Endpoint: (\S+)(?: \((.*)\))?")
 CLOCKED = re.compile(r"clocked by (\S+?)\)?$")
@@ -64,11 +66,20 @@ def read_paths(report):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("timing_dir", help="the sign-off run's timing folder")
+    parser.add_argument("run", help="the sign-off run folder")
     parser.add_argument("--count", type=int, default=3)
+    signoff_grade.add_arguments(parser)
     args = parser.parse_args()
 
-    root = pathlib.Path(args.timing_dir)
+    try:
+        print(signoff_grade.heading(args.grade, args.config, args.run))
+    except signoff_grade.WrongGrade as error:
+        print(f"FAIL timing_excerpt: {error}")
+        return 1
+    root = pathlib.Path(args.run) / "timing"
+    if not root.is_dir():
+        print(f"FAIL timing_excerpt: no folder {root}")
+        return 1
     found = 0
     for mode in sorted(path.name for path in root.iterdir() if path.is_dir()):
         for corner_dir in sorted((root / mode).iterdir()):
