@@ -29,5 +29,7 @@ ci-flow: synth-ihp synth-sky130
 	$(MAKE) ci-pnr
 	$(SIGNOFF) run signoff/wombat_ppe.toml --early $(PNR_DIR)/4_place_global.odb \
 	    --out build/signoff/ci_early_ihp
+	$(SIGNOFF) run signoff/wombat_ppe_125.toml --early $(PNR_DIR)/4_place_global.odb \
+	    --out build/signoff/ci_early_ihp_125
 	$(SIGNOFF) run signoff/wombat_ppe_sky130.toml --early build/synth/sky130/wombat_ppe.v \
 	    --out build/signoff/ci_early_sky130

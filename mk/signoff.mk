@@ -54,7 +54,7 @@ signoff: fw synth gds views
 	$(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target signoff-checks eco-cases eco-metal eco-metal-bad || status=1; \
 	$(MAKE) --no-print-directory cell-kinds timing-excerpt repair-origin power-excerpt spare-picture \
 	    power-groups power-modes repair-origin-bad power-excerpt-bad power-groups-bad power-modes-bad \
-	    shift-activity-bad grade-bad || status=1; \
+	    shift-activity-bad grade-bad path-classes path-classes-bad || status=1; \
 	exit $$status
 
 # The project's own checks, each with the bad input that it must refuse

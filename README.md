@@ -151,16 +151,18 @@ document check. `.ci/run` installs the last two.
 | `make eco-cases`     | the ECO stage on a planted setup miss and on an input that its guard must refuse |
 | `make antenna-strict` | the kit's stricter antenna deck on the final GDS (about 7 minutes)    |
 | `make eco-metal`     | the metal-only ECO of `tests/cases/eco_metal` on the spares of `build/pnr`, with its own sign-off run (about 40 minutes); `eco-metal-bad` must refuse a register on `axi_clk` |
-| `make em-grid`, `make em-signal` | current density of the supply grid (after `em-windows`, eight sign-off power runs over the workload) and of the clock and busiest signal nets, against the technology LEF's DC limits |
+| `make em-grid`, `make em-signal` | current density of the supply grid (after `em-windows`, eight sign-off power runs over the workload) and of the clock and busiest signal nets, against the technology LEF's DC limits, on the 125 MHz run unless `GRADE=115` |
 | `make fill-timing`   | the final database filled at the kit's density in a scratch copy, with slack per mode and corner with and without fill; `fill-guard` writes the no-fill list that the GDS draws |
 | `make spare-picture` | `build/pnr/spares.png`, the routed tile with its spare cells marked     |
 | `make check-manifest MANIFEST=...` | the built views against a release manifest (`doc/integration.rst`, section 9.1) |
 | `make check-rst`     | every document of `doc/` and `runs/` parsed by docutils               |
-| `make cell-kinds`, `make timing-excerpt` | cells by kind and the worst sign-off paths         |
+| `make cell-kinds`, `make timing-excerpt` | cells by kind and the worst sign-off paths of each grade |
 | `make repair-origin`, `make power-excerpt` | repair cells by stage and cause, power by group and slack per mode and corner |
-| `make power-groups`, `make power-modes` | sign-off power by register group and unit, and at the slow and fast corners and in the `bist` mode |
+| `make power-groups`, `make power-modes` | sign-off power by register group and unit, and at the slow and fast corners, in the `bist` mode and in the `shift` mode (the bench's `test_mode` run, and the own chain simulation of `make shift-activity`), for each grade |
 | `make check-enables` | each clock gate's enable proved equal to the load enable of the same register in release 1.2; `check-enables-bad` must refuse an enable with one term removed |
 | `make clock-current-ratio` | each routed clock net's current against the tree stage's estimate, which sets the step's threshold |
+
+The checks that read a sign-off run read the run of the grade that `GRADE` names (115 or 125), from `build/signoff/wombat_ppe` or `build/signoff/wombat_ppe_125`, and write their reports under the grade's name, with the grade and the run folder on the first line. The report excerpts, `power-groups` and `power-modes` take both grades unless `GRADE` names one.
 
 `make test` runs `signoff run signoff/wombat_ppe.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with its
