@@ -6,3 +6,6 @@
 # (17.39 ns) follows. The shift mode's 40 ns tester clock is the same in
 # both grades; only the bound on the reset wires there takes the core period.
 set core_period 8.695
+
+# The flow looks up its settings for the grade by this name
+set speed_grade 115

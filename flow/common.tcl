@@ -193,6 +193,13 @@ set eco_hold_margin  0.01
 set eco_hold_cell    sg13g2_dlygate4sd3_1
 set eco_slew_buffer  sg13g2_buf_4
 
+# Slow-corner setup target of both ECO stages, by the speed grade that the
+# SDC names. The 125 MHz grade is planned at +0.10 ns without fill.
+set eco_setup_targets {
+    115  0.35
+    125  0.10
+}
+
 # ----------------------------------------------------------------------------
 #  Procedures
 # ----------------------------------------------------------------------------
@@ -224,6 +231,16 @@ proc set_timing_context {} {
     }
     source $::rc_table
     set_dont_use $::dont_use_cells
+}
+
+# Read once the SDC is, since the grade comes from it
+proc eco_setup_target {} {
+    if {![info exists ::speed_grade] || ![dict exists $::eco_setup_targets $::speed_grade]} {
+        utl::error FLW 116 "no ECO setup target for the speed grade of $::env(PNR_SDC)"
+    }
+    set target [dict get $::eco_setup_targets $::speed_grade]
+    utl::info FLW 117 "setup target at slow $target ns, $::speed_grade MHz grade"
+    return $target
 }
 
 # The functional mode holds scan_en low, which would leave the shift paths

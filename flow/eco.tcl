@@ -195,7 +195,8 @@ proc table_text {figures_list} {
     return [join $lines \n]
 }
 
-# The table goes ahead of the usual stage report
+# The table and the grade that it was timed at go ahead of the usual
+# stage report
 proc finish_stage {table} {
     stage_reports 10_eco extracted
     set file $::env(PNR_DIR)/reports/10_eco.rpt
@@ -204,6 +205,8 @@ proc finish_stage {table} {
     close $handle
     set handle [open $file w]
     puts $handle "$table\n"
+    puts $handle [format "%-24s %s" "speed grade" $::speed_grade]
+    puts $handle [format "%-24s %.3f\n" "setup target (ns)" $::eco_setup_target]
     puts -nonewline $handle $text
     close $handle
     utl::info FLW 121 "ECO took [expr {[clock seconds] - $::started}] s"
@@ -294,9 +297,9 @@ foreach corner $corners {
     }
 }
 
-# The slow corner is also held to the release's setup target, by sizing
+# The slow corner is also held to the grade's setup target, by sizing
 # alone, since the flow's margin reads the routed slack only roughly.
-set eco_setup_target 0.10
+set eco_setup_target [eco_setup_target]
 set setup_short [expr {[dict get $before slow setup_wns] < $eco_setup_target}]
 
 if {$design_violations + $setup_violations + $hold_violations + $hold_short + $setup_short == 0} {

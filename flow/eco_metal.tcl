@@ -426,10 +426,6 @@ file mkdir $hold_dir
 set hold_buffer sg13g2_buf_2
 set hold_rounds 3
 
-# The slow corner keeps the release's setup target, or the patched route's
-# own slack where that is already lower.
-set setup_target 0.35
-
 # The SDC propagates the clocks only when this is set. Read with ideal
 # clocks, the stage saw 108 hold misses that sign-off does not.
 set ::clock_tree_built 1
@@ -439,6 +435,9 @@ extract_corners $hold_dir/routed_0.odb routed_0
 set_timing_context
 shift_paths_timed
 
+# The slow corner keeps the grade's setup target, or the patched route's
+# own slack where that is already lower.
+set setup_target [eco_setup_target]
 set setup_before [sta::worst_slack -max -scene slow]
 set hold_before {}
 foreach corner $corners {

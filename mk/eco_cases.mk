@@ -51,27 +51,39 @@ endef
 # ----------------------------------------------------------------------------
 #  Setup miss
 # ----------------------------------------------------------------------------
-# The clk period is cut by ECO_SETUP_CUT in a copy of the functional SDC,
-# which leaves a few endpoints at the slow corner short by up to about
-# 0.3 ns. The common SDC is copied beside it, since the functional SDC
-# sources it from its own folder.
-ECO_SETUP_SDC = $(ECO_CASE_DIR)/setup/wombat_ppe_func.sdc
+# The report names the grade that the base's slack was read at. That
+# grade's clk period is cut in a copy of the constraints, which leaves a few
+# endpoints at the slow corner short by about ECO_SETUP_MISS, and the stage
+# repairs toward the same grade's target. The grade's functional entry file
+# is copied as setup_func.sdc, beside the grade, mode and common files that
+# it sources from its own folder.
+ECO_SETUP_COPY = $(ECO_CASE_DIR)/setup/constraints
+ECO_SETUP_SDC  = $(ECO_SETUP_COPY)/setup_func.sdc
 
-eco-case-setup: $(PNR_DIR)/9_route_detail.odb constraints/wombat_ppe_func.sdc constraints/wombat_ppe_common.sdc
+eco-case-setup: $(PNR_DIR)/9_route_detail.odb $(PNR_SDC_ALL)
 	$(call eco_case_fresh,setup)
-	@cp constraints/wombat_ppe_common.sdc $(ECO_CASE_DIR)/setup/
-	@slack=$$(awk '$$1 == "setup" && $$2 == "WNS" && $$4 == "slow" { print $$5; exit }' $(PNR_DIR)/reports/10_eco.rpt); \
+	@mkdir -p $(ECO_SETUP_COPY)
+	@cp $(PNR_SDC_ALL) $(ECO_SETUP_COPY)/
+	@report=$(PNR_DIR)/reports/10_eco.rpt; \
+	slack=$$(awk '$$1 == "setup" && $$2 == "WNS" && $$4 == "slow" { print $$5; exit }' $$report); \
+	grade=$$(awk '$$1 == "speed" && $$2 == "grade" { print $$3; exit }' $$report); \
 	expr "$$slack" : '[+-][0-9.]*$$' > /dev/null || \
-	    { echo "FAIL eco_case setup: no slow setup WNS in $(PNR_DIR)/reports/10_eco.rpt"; exit 1; }; \
+	    { echo "FAIL eco_case setup: no slow setup WNS in $$report"; exit 1; }; \
+	expr "$$grade" : '[0-9][0-9]*$$' > /dev/null && test -f constraints/grade_$$grade.sdc || \
+	    { echo "FAIL eco_case setup: no speed grade with a grade file in $$report"; exit 1; }; \
+	entry=$$(grep -l "grade_$$grade\.sdc" $(filter %_func.sdc,$(PNR_SDC_ALL))); \
+	test $$(echo $$entry | wc -w) -eq 1 || \
+	    { echo "FAIL eco_case setup: not one functional SDC of the $$grade MHz grade: $$entry"; exit 1; }; \
 	cut=$$(awk -v slack=$$slack -v miss=$(ECO_SETUP_MISS) 'BEGIN { printf "%.3f", slack + miss }'); \
-	echo "setup slack of the base $$slack ns, clock cut by $$cut ns"; \
-	awk -v cut=$$cut \
-	    '$$1 == "create_clock" && $$3 == "clk" && $$4 == "-period" { $$5 = sprintf("%.3f", $$5 - cut); cut_done = 1 } \
+	echo "setup slack of the base $$slack ns at the $$grade MHz grade, clock cut by $$cut ns"; \
+	awk -v cut=$$cut '$$1 == "set" && $$2 == "core_period" { $$3 = sprintf("%.3f", $$3 - cut); cut_done = 1 } \
 	     { print } END { exit !cut_done }' \
-	    constraints/wombat_ppe_func.sdc > $(ECO_SETUP_SDC) || \
-	    { echo "FAIL eco_case setup: no clk period in constraints/wombat_ppe_func.sdc"; exit 1; }
-	@grep '^create_clock -name clk' $(ECO_SETUP_SDC)
+	    constraints/grade_$$grade.sdc > $(ECO_SETUP_COPY)/grade_$$grade.sdc || \
+	    { echo "FAIL eco_case setup: no core_period in constraints/grade_$$grade.sdc"; exit 1; }; \
+	cp $$entry $(ECO_SETUP_SDC); \
+	echo "$$entry with $$(grep '^set core_period' $(ECO_SETUP_COPY)/grade_$$grade.sdc)"
 	$(call eco_case_run,setup,$(ECO_SETUP_SDC))
+	@grep 'FLW-0117' $(ECO_CASE_DIR)/setup/logs/10_eco.out
 
 # ----------------------------------------------------------------------------
 #  Guard refusal

@@ -14,8 +14,6 @@ ECO_METAL_ONLY    ?= lock,design,size,structure,placement,equiv,grid,antenna,cro
 
 ECO_METAL_SOURCES  = $(addprefix $(ECO_METAL_DIR)/src/,$(SYNTH_SOURCES_ihp))
 ECO_METAL_VIEWS    = physical parasitics lib_slow lib_typ lib_fast sdc_func sdc_shift sdc_bist
-ECO_METAL_CONFIG   = $(ECO_METAL_DIR)/wombat_ppe_eco_metal.toml
-ECO_METAL_BASE_CONFIG = $(ECO_METAL_DIR)/wombat_ppe_eco_base.toml
 ECO_METAL_LIBERTY  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 .PHONY: eco-metal eco-metal-bad eco-metal-inputs
@@ -120,31 +118,41 @@ $(ECO_METAL_DIR)/views/done: $(ECO_METAL_DIR)/final.gds
 # ----------------------------------------------------------------------------
 #  Sign-off of the case
 # ----------------------------------------------------------------------------
-# The case is judged with the tile's configuration, on the patched copy,
-# with [frozen] against the base. The base's own slack is read by a timing
-# run of its own, so that both columns of the report come from the sign-off.
-# ECO_METAL_ONLY narrows the case's run, and the report lists what it left out.
+# One layout serves both speed grades, so the case is judged at each, with
+# the grade's own configuration and design file (wombat_ppe for 115 MHz,
+# wombat_ppe_125 for 125 MHz), on the patched copy, with [frozen] against
+# the base. The grades' runs follow one another. The base's own slack is
+# read by a timing run of its own beside each, so that both columns of the
+# report come from the sign-off. ECO_METAL_ONLY narrows the case's runs,
+# and each report lists what it left out.
+ECO_METAL_TILES ?= wombat_ppe wombat_ppe_125
+
 eco-metal: $(ECO_METAL_DIR)/views/done
-	$(PYTHON) scripts/eco_metal_config.py --design designs/wombat_ppe.json --config signoff/wombat_ppe.toml \
-	    --sources $(ECO_METAL_DIR)/src --synth $(ECO_METAL_DIR)/synth/wombat_ppe.v --layout $(ECO_METAL_DIR) \
-	    --start $(ECO_METAL_BASE)/final.odb \
-	    --design-out $(ECO_METAL_DIR)/wombat_ppe_eco_metal.json --config-out $(ECO_METAL_CONFIG)
-	$(PYTHON) scripts/eco_metal_config.py --design designs/wombat_ppe.json --config signoff/wombat_ppe.toml \
-	    --sources . --synth build/synth/ihp/wombat_ppe.v --layout $(ECO_METAL_BASE) --start $(ECO_METAL_BASE)/final.odb \
-	    --base-only --design-out $(ECO_METAL_DIR)/wombat_ppe_eco_base.json --config-out $(ECO_METAL_BASE_CONFIG)
 	@status=0; \
-	( $(SIGNOFF) run $(ECO_METAL_BASE_CONFIG) --only slack --out $(ECO_METAL_DIR)/signoff_base \
-	    > $(ECO_METAL_DIR)/logs/signoff_base.log 2>&1 ) & base=$$!; \
-	$(SIGNOFF) run $(ECO_METAL_CONFIG) $(if $(ECO_METAL_ONLY),--only $(ECO_METAL_ONLY)) $(SIGNOFF_FLAGS) --out $(ECO_METAL_DIR)/signoff \
-	    > $(ECO_METAL_DIR)/logs/signoff.log 2>&1 || status=1; \
-	tail -3 $(ECO_METAL_DIR)/logs/signoff.log; \
-	wait $$base || { tail -20 $(ECO_METAL_DIR)/logs/signoff_base.log; status=1; }; \
 	$(MAKE) --no-print-directory antenna-strict ANTENNA_DIR=$(ECO_METAL_DIR)/antenna \
 	    ANTENNA_GDS=$(ECO_METAL_DIR)/final.gds ANTENNA_DEF=$(ECO_METAL_DIR)/final.def \
 	    > $(ECO_METAL_DIR)/logs/antenna.log 2>&1 || status=1; \
-	$(PYTHON) scripts/eco_metal_report.py --dir $(ECO_METAL_DIR) --base-signoff $(ECO_METAL_DIR)/signoff_base/report.json \
-	    --signoff $(ECO_METAL_DIR)/signoff/report.json --only "$(ECO_METAL_ONLY)" > $(ECO_METAL_DIR)/eco_metal.rpt || status=1; \
-	cat $(ECO_METAL_DIR)/eco_metal.rpt; \
+	for tile in $(ECO_METAL_TILES); do \
+	    case=$(ECO_METAL_DIR)/$${tile}_eco_metal; \
+	    base=$(ECO_METAL_DIR)/$${tile}_eco_base; \
+	    echo "eco-metal: $$case.toml and $$base.toml"; \
+	    $(PYTHON) scripts/eco_metal_config.py --design designs/$$tile.json --config signoff/$$tile.toml \
+	        --sources $(ECO_METAL_DIR)/src --synth $(ECO_METAL_DIR)/synth/wombat_ppe.v --layout $(ECO_METAL_DIR) \
+	        --start $(ECO_METAL_BASE)/final.odb --design-out $$case.json --config-out $$case.toml || { status=1; continue; }; \
+	    $(PYTHON) scripts/eco_metal_config.py --design designs/$$tile.json --config signoff/$$tile.toml \
+	        --sources . --synth build/synth/ihp/wombat_ppe.v --layout $(ECO_METAL_BASE) --start $(ECO_METAL_BASE)/final.odb \
+	        --base-only --design-out $$base.json --config-out $$base.toml || { status=1; continue; }; \
+	    ( $(SIGNOFF) run $$base.toml --only slack --out $(ECO_METAL_DIR)/signoff_base/$$tile \
+	        > $(ECO_METAL_DIR)/logs/signoff_base_$$tile.log 2>&1 ) & base_run=$$!; \
+	    $(SIGNOFF) run $$case.toml $(if $(ECO_METAL_ONLY),--only $(ECO_METAL_ONLY)) $(SIGNOFF_FLAGS) \
+	        --out $(ECO_METAL_DIR)/signoff/$$tile > $(ECO_METAL_DIR)/logs/signoff_$$tile.log 2>&1 || status=1; \
+	    tail -3 $(ECO_METAL_DIR)/logs/signoff_$$tile.log; \
+	    wait $$base_run || { tail -20 $(ECO_METAL_DIR)/logs/signoff_base_$$tile.log; status=1; }; \
+	    $(PYTHON) scripts/eco_metal_report.py --dir $(ECO_METAL_DIR) \
+	        --base-signoff $(ECO_METAL_DIR)/signoff_base/$$tile/report.json \
+	        --signoff $(ECO_METAL_DIR)/signoff/$$tile/report.json --only "$(ECO_METAL_ONLY)" > $$case.rpt || status=1; \
+	    cat $$case.rpt; \
+	done; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -177,3 +185,55 @@ eco-metal-bad:
 	@grep -q '^FAIL eco_patch: new register u_axi.failed_last_reg is clocked by axi_clk' $(ECO_METAL_BAD_DIR)/patch.log || \
 	    { echo "eco_patch refused $(ECO_METAL_CASE)/bad_rtl.patch for another reason"; exit 1; }
 	@echo "eco_patch refused $(ECO_METAL_CASE)/bad_rtl.patch, as it must"
+
+# ----------------------------------------------------------------------------
+#  Hold repair stops
+# ----------------------------------------------------------------------------
+# Each case reroutes the wire from stage3_reg to stage4_reg of the core's
+# reset synchronizer, so that the stage counts that endpoint as fed by the
+# change, and its SDC plants a hold miss there. Spare cells that a case
+# takes beforehand drive a net of their own, as if an earlier change had
+# used them. The setup case runs at the 115 MHz grade, where the tile's
+# setup is above the target, the others at 125 MHz. A case takes about 6
+# minutes, or 12 where the repair is routed.
+ECO_HOLD_DIR   = $(ECO_METAL_DIR)/hold_cases
+ECO_HOLD_NET   = u_rst_core.stage3
+ECO_HOLD_CASES = eco-metal-hold-setup eco-metal-hold-inverters eco-metal-hold-spent
+
+.PHONY: eco-metal-hold $(ECO_HOLD_CASES)
+
+eco-metal-hold: $(ECO_HOLD_CASES)
+
+# $(call eco_hold_case,name,sdc,spares taken,exit status,log line)
+define eco_hold_case
+	@test -f $(ECO_METAL_BASE)/final.odb -a -f $(ECO_METAL_BASE)/final.def || \
+	    { echo "$(1): no base $(ECO_METAL_BASE)/final.odb and final.def"; exit 1; }
+	@rm -rf $(ECO_HOLD_DIR)/$(1)
+	@mkdir -p $(ECO_HOLD_DIR)/$(1)/logs
+	@printf 'reroute\t%s\n' $(ECO_HOLD_NET) > $(ECO_HOLD_DIR)/$(1)/edits.tsv
+	@awk -v taken='^($(3))$$' '$$1 == "-" && $$2 ~ taken { \
+	        count++; printf "net\ttaken_%d\nconnect\t%s\t%s\ttaken_%d\n", count, $$2, ($$2 ~ /_inv_/ ? "Y" : "X"), count } \
+	     END { print count + 0 " spares taken" > "/dev/stderr" }' \
+	    $(ECO_METAL_BASE)/final.def >> $(ECO_HOLD_DIR)/$(1)/edits.tsv
+	@start=$$(date +%s); \
+	ECO_BASE=$(ECO_METAL_BASE)/final.odb ECO_DIR=$(ECO_HOLD_DIR)/$(1) ECO_EDITS=$(ECO_HOLD_DIR)/$(1)/edits.tsv PNR_SDC=$(2) \
+	$(OPENROAD) -no_init -exit -threads $(ECO_METAL_THREADS) -log $(ECO_HOLD_DIR)/$(1)/logs/eco_metal.log flow/eco_metal.tcl \
+	    > $(ECO_HOLD_DIR)/$(1)/logs/eco_metal.out 2>&1; \
+	status=$$?; \
+	echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s"; \
+	grep -E 'FLW-01(17|41|43)' $(ECO_HOLD_DIR)/$(1)/logs/eco_metal.out; \
+	test $$status -eq $(4) && grep -E '$(5)' $(ECO_HOLD_DIR)/$(1)/logs/eco_metal.out || \
+	    { tail -5 $(ECO_HOLD_DIR)/$(1)/logs/eco_metal.out; echo "FAIL $(1): the stage did not end as planted"; exit 1; }
+endef
+
+# The buffer that mends hold takes setup below the target
+eco-metal-hold-setup:
+	$(call eco_hold_case,$@,$(ECO_METAL_CASE)/hold_setup.sdc,,1,^\[ERROR FLW-0145\] setup at slow is [-0-9.]+ ns after hold repair. under 0.350 ns$$)
+
+# With every spare buffer taken, hold is mended by a pair of inverters
+eco-metal-hold-inverters:
+	$(call eco_hold_case,$@,$(ECO_METAL_CASE)/hold_miss.sdc,spare_[0-9]+_buf_[0-9]+,0,FLW-0143\] u_rst_core.stage4_reg/D: .* takes spare_[0-9]+_inv_[0-9]+ and spare_[0-9]+_inv_[0-9]+$$)
+
+# A single free inverter in each group makes no pair, so the spares are spent
+eco-metal-hold-spent:
+	$(call eco_hold_case,$@,$(ECO_METAL_CASE)/hold_miss.sdc,spare_[0-9]+_buf_[0-9]+|spare_[0-9]+_inv_0,1,^\[ERROR FLW-0142\] .* no free spare buffer or pair of inverters is left$$)

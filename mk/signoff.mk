@@ -51,7 +51,7 @@ signoff: fw synth gds views
 	    --out build/signoff/wombat_ppe_sky130 || status=1; \
 	$(SIGNOFF) run signoff/wombat_ppe_sky130.toml --early build/synth/sky130/wombat_ppe.v \
 	    --out build/signoff/wombat_ppe_sky130.early || status=1; \
-	$(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target signoff-checks eco-cases eco-metal eco-metal-bad || status=1; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target signoff-checks eco-cases eco-metal eco-metal-bad eco-metal-hold || status=1; \
 	$(MAKE) --no-print-directory cell-kinds timing-excerpt repair-origin power-excerpt spare-picture \
 	    power-groups power-modes repair-origin-bad power-excerpt-bad power-groups-bad power-modes-bad \
 	    shift-activity-bad grade-bad path-classes path-classes-bad || status=1; \

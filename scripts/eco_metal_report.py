@@ -127,7 +127,7 @@ if frozen.get("figures"):
                       for name, value in sorted(frozen["figures"].items())))
     for item in frozen.get("items", []):
         print(f"  {item.get('name')}: {item.get('status')}, {item.get('text')}")
-print(f"Sign-off of the case: {eco.get('verdict')}")
+print(f"Sign-off of the case ({eco.get('name')}): {eco.get('verdict')}")
 for name, check in eco.get("checks", {}).items():
     status = check.get("status")
     if status not in ("pass", "n/a"):
