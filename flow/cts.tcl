@@ -68,11 +68,12 @@ estimate_parasitics -placement
 # keep the current under the limit. Each edge's charge is taken to flow as a
 # triangle over the 20 to 80% slew over 0.6, at the rate of the fastest
 # clock on the driver.
-# The routed current of a clock net came to at most 1.34 times this
-# estimate on release 1.2 (scripts/clock_current_ratio.py), so a driver
-# steps above 0.9 / 1.34 of the limit to stay under 0.9 of it after routing.
+# The routed current of a full-rate clock net came to at most 1.443 times
+# this estimate at 125 MHz (run 20, scripts/clock_current_ratio.py), so a
+# driver steps above 0.9 / 1.443 of the limit to stay under 0.9 of it after
+# routing.
 set clock_current_limit 0.4
-set clock_current_share 0.67
+set clock_current_share 0.62
 set clock_step_cells    {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 set clock_register_step_cell sg13g2_buf_8
 set clock_supply        1.32
@@ -104,39 +105,47 @@ proc clock_rms_current {net} {
     return [lindex [clock_estimate $net] 2]
 }
 
+# A net that clocks registers directly stops at buf_8, whose edge still
+# meets the 150 ps clock-pin slew at the typical corner. A buf_4 gave 180 ps
+# on a net of eight flops.
+proc step_tree_driver {net} {
+    set driver [$net getFirstOutput]
+    if {![string match clknet_* [$net getName]] || $driver eq "NULL"} {
+        return {}
+    }
+    set inst [$driver getInst]
+    set before [[$inst getMaster] getName]
+    set index [lsearch -exact $::clock_step_cells $before]
+    if {$index < 0} {
+        return {}
+    }
+    set last [expr {[llength $::clock_step_cells] - 1}]
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ([$master isBlock] ||
+                [string match sg13g2_*df* [$master getName]])} {
+            set last [lsearch -exact $::clock_step_cells $::clock_register_step_cell]
+            break
+        }
+    }
+    set current [clock_rms_current $net]
+    while {$current > $::clock_current_share * $::clock_current_limit && $index < $last} {
+        incr index
+        replace_cell [$inst getName] [lindex $::clock_step_cells $index]
+        set current [clock_rms_current $net]
+    }
+    if {[[$inst getMaster] getName] eq $before} {
+        return {}
+    }
+    return [list [$net getName] $before [[$inst getMaster] getName]]
+}
+
 proc step_tree_drivers {} {
     set stepped {}
     foreach net [$::block getNets] {
-        set driver [$net getFirstOutput]
-        if {![string match clknet_* [$net getName]] || $driver eq "NULL"} {
-            continue
-        }
-        set inst [$driver getInst]
-        set before [[$inst getMaster] getName]
-        set index [lsearch -exact $::clock_step_cells $before]
-        if {$index < 0} {
-            continue
-        }
-        # A net that clocks registers directly stops at buf_8, whose edge
-        # still meets the 150 ps clock-pin slew at the typical corner. A
-        # buf_4 gave 180 ps on a net of eight flops.
-        set last [expr {[llength $::clock_step_cells] - 1}]
-        foreach iterm [$net getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {[$iterm isInputSignal] && ([$master isBlock] ||
-                    [string match sg13g2_*df* [$master getName]])} {
-                set last [lsearch -exact $::clock_step_cells $::clock_register_step_cell]
-                break
-            }
-        }
-        set current [clock_rms_current $net]
-        while {$current > $::clock_current_share * $::clock_current_limit && $index < $last} {
-            incr index
-            replace_cell [$inst getName] [lindex $::clock_step_cells $index]
-            set current [clock_rms_current $net]
-        }
-        if {[[$inst getMaster] getName] ne $before} {
-            lappend stepped [list [$net getName] $before [[$inst getMaster] getName]]
+        set step [step_tree_driver $net]
+        if {$step ne ""} {
+            lappend stepped $step
         }
     }
     estimate_parasitics -placement
@@ -265,6 +274,7 @@ proc tree_taps {} {
 }
 
 set advance_report {}
+set overloaded_taps {}
 set memory_taps {}
 set memory_flops {}
 foreach wrapper [dict keys $macro_pins] {
@@ -306,6 +316,7 @@ foreach wrapper [dict keys $macro_pins] {
     set taps [tree_taps]
     set guess $macro_clock_guess
     set chosen ""
+    set step ""
     for {set pick 0} {$pick < 6} {incr pick} {
         set best ""
         set best_cost 1e9
@@ -331,10 +342,23 @@ foreach wrapper [dict keys $macro_pins] {
         }
         if {$chosen ne ""} {
             $input disconnect
+            if {$step ne ""} {
+                lassign $step name before
+                replace_cell [[[$chosen getFirstOutput] getInst] getName] $before
+            }
         }
         $input connect $best
         set chosen $best
         estimate_parasitics -placement
+
+        # A tap that the memory's buffer takes over the current share has
+        # its driver stepped before the arrival is measured, so the fit
+        # sees the stepped net (two such taps read 1.02 of the limit after
+        # routing in run 20, when they were only listed).
+        set step [step_tree_driver $best]
+        if {$step ne ""} {
+            estimate_parasitics -placement
+        }
 
         set measured [arrival [pin_name [lindex $pins 0]]]
         set guess [expr {$measured - $best_path}]
@@ -344,6 +368,9 @@ foreach wrapper [dict keys $macro_pins] {
     }
 
     lappend memory_taps [$chosen getName]
+    if {$step ne ""} {
+        lappend overloaded_taps [linsert $step 0 $wrapper]
+    }
 
     # Finer steps come from the size of the memory's own buffer
     set best_size  [[$buffer getMaster] getName]
@@ -400,6 +427,12 @@ puts $file [format "%-40s %-14s %-14s %9s" "stepped clock net" before after ma]
 foreach item $stepped {
     lassign $item name before after
     puts $file [format "%-40s %-14s %-14s %9.3f" $name $before $after [clock_rms_current [$block findNet $name]]]
+}
+puts $file ""
+puts $file [format "%-40s %-14s %-14s %s" "tap stepped once tapped" before after memory]
+foreach item $overloaded_taps {
+    lassign $item wrapper name before after
+    puts $file [format "%-40s %-14s %-14s %s" $name $before $after $wrapper]
 }
 puts $file ""
 puts $file [format "%-40s %-14s %9s" "over the share once tapped" cell ma]
