@@ -47,7 +47,10 @@ the exact positions, and ``make check-abstract`` holds it to the windows.
 ========
 
 The tile takes two clocks on the south edge, ``clk`` and ``axi_clk`` at half its
-frequency (Wombat-PPE specification, section 11). ``axi_clk`` must be made by
+frequency (Wombat-PPE specification, section 11). One layout serves two speed
+grades, ``clk`` at 115 MHz (8.695 ns) and at 125 MHz (8.0 ns), and the chip
+takes the SDCs of the grade that it is sold at. Both are signed off on the
+same netlist, database and GDS. ``axi_clk`` must be made by
 the chip's clock controller from the core clock, with its rising edges on every
 second rising edge of ``clk``. The tile uses only the rising edges in the
 ``func`` and ``bist`` modes, and all paths between the two clocks are timed as
@@ -302,7 +305,11 @@ the pins. The models have no input driving cell, so the chip's own drivers and
 wires are added by the chip's timing. Clock-to-output arcs can read up to 1.5%
 early at the budget loads, because the model counts the tile's own pin wire
 against the driver only once. ``make check-models`` compares every arc with
-flat timing of the routed tile to 20 ps or 3%, whichever is larger.
+flat timing of the routed tile to 20 ps or 3%, whichever is larger, once
+under each grade's constraints. The models do not depend on the period,
+because every setup, hold, clock-to-output and insertion arc is measured from
+the clock edge, so one set serves both grades, and the models written under
+the two grades' constraints are identical apart from the library name.
 
 +--------------------------+------------------------+---------------------+
 | Model                    | Cells and memories     | Parasitics          |
@@ -403,8 +410,11 @@ and ``runs/manifest_1.0.csv``.
 | ``wombat_ppe.v``,               | gate-level netlist with scan, without and with     |
 | ``wombat_ppe_pg.v``             | supply pins                                        |
 +---------------------------------+----------------------------------------------------+
-| ``wombat_ppe_{func,shift,bist}``| constraints of each mode as applied after the      |
-| ``.sdc``                        | clock tree                                         |
+| ``wombat_ppe_{func,shift,bist}``| constraints of each mode at 115 MHz as applied     |
+| ``.sdc``                        | after the clock tree                               |
++---------------------------------+----------------------------------------------------+
+| ``wombat_ppe_125_{func,shift,`` | constraints of each mode at 125 MHz as applied     |
+| ``bist}.sdc``                   | after the clock tree                               |
 +---------------------------------+----------------------------------------------------+
 | ``wombat_ppe_sky130.v``,        | sky130hd reference netlist at 85 MHz and its       |
 | ``wombat_ppe_sky130.sdc``       | constraints                                        |
@@ -487,12 +497,13 @@ A metal-only ECO is ordered as a case folder like ``tests/cases/eco_metal``:
 a unified diff of ``rtl/`` and the matching diff of the testbench's reference
 model. ``make eco-metal`` then builds the patched copies, synthesizes them,
 computes and maps the patch onto the spares, routes it, and writes the new
-database, GDS, netlists and views into ``build/eco_metal``. Its report
-(``build/eco_metal/eco_metal.rpt``) lists the spares used, the nets rerouted,
-the layers changed and the slack before and after, and the case's sign-off run
-judges it against the base (specification, section 13.9). The base layers,
-pins and outline stay as released, so the chip takes only the changed metal
-and via masks.
+database, GDS, netlists and views into ``build/eco_metal``. Its reports
+(``build/eco_metal/wombat_ppe_eco_metal.rpt`` at 115 MHz and
+``wombat_ppe_125_eco_metal.rpt`` at 125 MHz) list the spares used, the nets
+rerouted, the layers changed and the slack before and after, and the case's
+sign-off run at each grade judges it against the base (specification,
+section 13.9). The base layers, pins and outline stay as released, so the
+chip takes only the changed metal and via masks.
 
 On release 1.3's base, the planted case of ``tests/cases/eco_metal``
 (``HDR_DROPS`` counting halt drops as well) took five spare gates, both spare

@@ -779,21 +779,39 @@ requests meet is given in the Wombat-PPE interface, section 9.
 
 The tile has the clocks below. ``axi_clk`` is made by the chip's clock controller
 from the core clock, and its rising edges coincide with every second rising edge
-of ``clk``.
+of ``clk``. One layout is sold in two speed grades, which differ only in the
+core period. The flow closes the layout at the faster grade, and the same
+netlist, database and GDS are signed off at both.
 
-+--------------+---------------------+-----------------+--------------------+---------------------+
-| Clock        | Port                | Period          | Modes              | Definition          |
-+==============+=====================+=================+====================+=====================+
-| ``clk``      | ``clk``             | 8.695 ns (115   | ``func``, ``bist`` | primary             |
-|              |                     | MHz)            |                    |                     |
-+--------------+---------------------+-----------------+--------------------+---------------------+
-| ``axi_clk``  | ``axi_clk``         | 17.39 ns (57.5  | ``func``, ``bist`` | generated from      |
-|              |                     | MHz)            |                    | ``clk``, divided by |
-|              |                     |                 |                    | 2, on its port      |
-+--------------+---------------------+-----------------+--------------------+---------------------+
-| ``scan_clk`` | ``clk`` and         | 40 ns (25 MHz)  | ``shift``          | tester clock        |
-|              | ``axi_clk``         |                 |                    |                     |
-+--------------+---------------------+-----------------+--------------------+---------------------+
++--------------+---------------------+------------------+------------------+--------------------+---------------------+
+| Clock        | Port                | 115 MHz grade    | 125 MHz grade    | Modes              | Definition          |
++==============+=====================+==================+==================+====================+=====================+
+| ``clk``      | ``clk``             | 8.695 ns         | 8.0 ns           | ``func``, ``bist`` | primary             |
++--------------+---------------------+------------------+------------------+--------------------+---------------------+
+| ``axi_clk``  | ``axi_clk``         | 17.39 ns (57.5   | 16.0 ns (62.5    | ``func``, ``bist`` | generated from      |
+|              |                     | MHz)             | MHz)             |                    | ``clk``, divided by |
+|              |                     |                  |                  |                    | 2, on its port      |
++--------------+---------------------+------------------+------------------+--------------------+---------------------+
+| ``scan_clk`` | ``clk`` and         | 40 ns (25 MHz)   | 40 ns (25 MHz)   | ``shift``          | tester clock        |
+|              | ``axi_clk``         |                  |                  |                    |                     |
++--------------+---------------------+------------------+------------------+--------------------+---------------------+
+
+Each grade's core period is stated once, in its grade file (``grade_115.sdc``,
+``grade_125.sdc``). The entry file of each mode and grade reads the grade file
+and then the mode's constraints, which both grades share, so the two grades'
+SDCs differ in the ``clk`` period and in the one-period bound on the reset
+wires alone. The sign-off configurations are listed below.
+
++--------------------+-------------------------------+--------------------------------------+-----------------------------------+
+| Grade              | Configuration                 | Design file                          | SDC of each mode                  |
++====================+===============================+======================================+===================================+
+| 115 MHz            | ``wombat_ppe.toml``           | ``wombat_ppe.json`` (8.695 ns)       | ``wombat_ppe_<mode>.sdc``         |
++--------------------+-------------------------------+--------------------------------------+-----------------------------------+
+| 125 MHz            | ``wombat_ppe_125.toml``       | ``wombat_ppe_125.json`` (8.0 ns)     | ``wombat_ppe_125_<mode>.sdc``     |
++--------------------+-------------------------------+--------------------------------------+-----------------------------------+
+
+The design file gives the bench its clock period, and the sign-off's power
+needs the workload at the SDC's period, so each grade has its own design file.
 
 All paths between ``clk`` and ``axi_clk`` are synchronous and timed in one core
 period, so no crossing logic is needed. Requests and responses between the domains
@@ -1212,23 +1230,25 @@ Its request paths gain the difference and its input hold keeps +0.162 ns.
 All ports are registered at the boundary, so the time left inside is the period
 less the external delay and the setup uncertainty. Port budgets count from the
 mean clock arrival at the tile's registers, so the insertion delay does not enter.
-The figures are listed below.
+The external delays are the neighbours' and stay the same in both grades. The
+figures are listed below.
 
-+------------------+--------------+----------------+-------------+
-| Interface        | Clock period | External delay | Left inside |
-+==================+==============+================+=============+
-| header in        | 8.695 ns     | 3.5 ns         | 4.935 ns    |
-+------------------+--------------+----------------+-------------+
-| descriptor out   | 8.695 ns     | 4.35 ns        | 4.085 ns    |
-+------------------+--------------+----------------+-------------+
-| AXI4-Lite        | 17.39 ns     | 7.8 ns         | 9.330 ns    |
-+------------------+--------------+----------------+-------------+
-| BIST and ``irq`` | 8.695 ns     | 4.0 ns         | 4.435 ns    |
-+------------------+--------------+----------------+-------------+
++------------------+----------------+---------------------+---------------------+
+| Interface        | External delay | Left inside, 115    | Left inside, 125    |
+|                  |                | MHz                 | MHz                 |
++==================+================+=====================+=====================+
+| header in        | 3.5 ns         | 4.935 ns            | 4.240 ns            |
++------------------+----------------+---------------------+---------------------+
+| descriptor out   | 4.35 ns        | 4.085 ns            | 3.390 ns            |
++------------------+----------------+---------------------+---------------------+
+| AXI4-Lite        | 7.8 ns         | 9.330 ns            | 7.940 ns            |
++------------------+----------------+---------------------+---------------------+
+| BIST and ``irq`` | 4.0 ns         | 4.435 ns            | 3.740 ns            |
++------------------+----------------+---------------------+---------------------+
 
 The shortest case is ``desc_ready``, which acts directly on the load enables of
 the 65 descriptor output flops (``desc_valid`` and ``desc_data``) and must reach
-them in 4.085 ns less the flops' setup.
+them in 4.085 ns (3.390 ns at 125 MHz) less the flops' setup.
 
 13.6 Thread count
 -----------------
@@ -1334,7 +1354,10 @@ of ``rebuffer`` cells in series on a short net, which it reports as met and
 which fail once they are legal (47 cells and -0.57 ns in runs 13 and 14).
 Both stages therefore take out every chain of four or more such cells and
 repair the path again by sizing alone. The ECO stage also sizes the slow
-corner up to the 0.35 ns setup target when the routed slack falls under it.
+corner up to the setup target of the grade whose SDC it reads (0.10 ns at
+125 MHz, 0.35 ns at 115 MHz) when the routed slack falls under it. The flow
+reads the 125 MHz SDC, so the 115 MHz grade has 0.695 ns more on every path
+timed at the core period.
 
 The repair margins follow from the ratios that remain. They are listed below.
 
@@ -1346,10 +1369,12 @@ The repair margins follow from the ratios that remain. They are listed below.
 |                              |         | nets at half their capacitance limit or     |
 |                              |         | more                                        |
 +------------------------------+---------+---------------------------------------------+
-| setup, after the clock tree  | 0.40 ns | the 0.35 ns slack target at sign-off and    |
-| and at global route          |         | 0.05 ns for the flow reading above the      |
-|                              |         | extracted slack; the chip's fill is kept    |
-|                              |         | off the critical wires instead (13.10)      |
+| setup, after the clock tree  | 0.22 ns | the 125 MHz grade's 0.10 ns target and the  |
+| and at global route          |         | 0.12 ns by which the flow read above the    |
+|                              |         | extracted slack at 8.0 ns (run 19: +0.21 ns |
+|                              |         | at global route, +0.093 ns extracted); the  |
+|                              |         | chip's fill is kept off the critical wires  |
+|                              |         | instead (13.10)                             |
 +------------------------------+---------+---------------------------------------------+
 | hold, after the clock tree   | 0.03 ns | unchanged; the ECO stage mends what remains |
 | and at global route          |         |                                             |
@@ -1357,6 +1382,12 @@ The repair margins follow from the ratios that remain. They are listed below.
 | ECO stage, slew and          | 5%,     | the ECO stage repairs at sign-off           |
 | capacitance, setup, hold     | 0.02 ns,| parasitics, so its margins cover only the   |
 |                              | 0.01 ns | nets that it routes again                   |
++------------------------------+---------+---------------------------------------------+
+| ECO stage, slew at memory    | 33%     | the chip's fill raised the slew of the      |
+| inputs                       |         | 1,168 nets into memory inputs by up to      |
+|                              |         | 32.3% (median 3.9%, 99th percentile 22.8%;  |
+|                              |         | run 18 filled without a guard), so the      |
+|                              |         | largest rise is covered                     |
 +------------------------------+---------+---------------------------------------------+
 
 The ECO stage reads timing as the sign-off does. It extracts the routed
@@ -1530,8 +1561,14 @@ tree while most registers capture behind a clock gate, up to 0.4 ns later. An
 endpoint that the change feeds and that misses by more than the 0.01 ns
 margin takes a free spare buffer of the nearest group, or two spare
 inverters, ahead of its pin, wired by metal, and is routed again. The stage
-stops if hold still misses, if slow-corner setup falls below the 0.35 ns
+<<<<<<< Updated upstream
+stops if hold still misses, if slow-corner setup falls below the grade's
 target (or below the routed patch's own slack, where that is lower), or if
+=======
+stops if hold still misses, if slow-corner setup falls below the setup
+target of the grade whose SDC it reads (or below the routed patch's own
+slack, where that is lower), or if
+>>>>>>> Stashed changes
 the spares run out. The stage stops if any cell was added,
 moved or removed. The patch is refused, with no edit written, when a new
 register has no spare flop of its master and clock (a register on
@@ -1539,10 +1576,31 @@ register has no spare flop of its master and clock (a register on
 port changes, when a net would pass the fanout limit of 8, and when the spares
 run out. ``make eco-metal-bad`` holds the stage to the first of these.
 
-The case is judged by its own sign-off run. Its configuration names the
-patched copies and holds ``[frozen]`` base layers, pins and outline against
-the base, ``equiv`` against the patched RTL's netlist, ``rtl`` and the bench
-on the patched copy, and every other check but mutants. One mutant of the draw
+``make eco-metal-hold`` drives the hold repair into each of its branches on
+the base alone. Every case reroutes the wire from ``stage3_reg`` to
+``stage4_reg`` of the core's reset synchronizer, so that the endpoint counts
+as fed by the change, and plants a hold uncertainty at ``stage4_reg`` that
+its D and SCD inputs miss by about 0.02 ns. The table below lists the cases.
+
++------------------------------+--------------------------------------------+-------------------------------+
+| Case                         | Planted                                    | Expected end                  |
++==============================+============================================+===============================+
+| ``eco-metal-hold-setup``     | 115 MHz grade, the same wire held to a     | stop, setup below the target  |
+|                              | maximum delay that leaves it the worst     |                               |
+|                              | endpoint at about +0.39 ns                 |                               |
++------------------------------+--------------------------------------------+-------------------------------+
+| ``eco-metal-hold-inverters`` | 125 MHz grade, every spare buffer taken    | mended by a pair of inverters |
++------------------------------+--------------------------------------------+-------------------------------+
+| ``eco-metal-hold-spent``     | 125 MHz grade, every spare buffer and one  | stop, no spare left           |
+|                              | inverter of each group taken               |                               |
++------------------------------+--------------------------------------------+-------------------------------+
+
+The case is judged by a sign-off run at each speed grade, since one layout
+serves both, and the runs follow one another. Each configuration is made
+from the grade's own, with its design file. It names the patched copies and
+holds ``[frozen]`` base layers, pins and outline against the base,
+``equiv`` against the patched RTL's netlist, ``rtl`` and the bench on the
+patched copy, and every other check but mutants. One mutant of the draw
 makes the bench grow past 30 GB until the machine runs out of memory, and the
 draw judges the RTL and bench rather than the change, so mutants are left to
 the tile's own sign-off. The kit's stricter antenna deck runs on the case's
@@ -1558,13 +1616,20 @@ with the loss spread from 0.1 to 0.6 ns over the endpoints. A margin large
 enough to cover it everywhere is not practical, and raising the flow's setup
 margin to 0.65 ns made repair string long buffer chains (13.7). The stream
 therefore draws the kit's no-fill markers 2 um around every wire of the nets
-on slow-corner setup paths under 0.95 ns (the 0.35 ns target and the largest
-loss seen at one endpoint), on the wire's own layer and the layers next to
-it. The list comes from the flow's own extraction of the final database.
+on slow-corner setup paths under 0.80 ns at 8.0 ns, on the wire's own layer
+and the layers next to it. The bound is the 125 MHz grade's bar with fill
+(positive slack) and the largest loss of one endpoint under fill made
+without a guard, 0.797 ns (run 18's database at 8.0 ns, shift mode; 0.752 ns
+in ``func`` and ``bist``). A path timed at the core period has 0.695 ns
+more at 115 MHz, so the guard also covers that grade's bar of 0.35 ns. Nets
+at 0.8 of a slew or load limit or more are guarded too. The list comes from
+the flow's own extraction of the final database, under the 125 MHz SDCs.
 ``make fill-timing`` fills a scratch copy of the final database at 0.6 um,
 keeps out of the same rectangles, and times every mode at both corners with
-and without the fill. These are the project's own figures, since the
-sign-off judges the tile without fill.
+and without the fill, once under each grade's SDCs. The 115 MHz grade
+must keep setup of at least +0.35 ns with fill and the 125 MHz grade
+positive setup, and hold must be positive at both. These are the project's
+own figures, since the sign-off judges the tile without fill.
 
 14 Power and Clock Gating
 =========================
