@@ -360,6 +360,9 @@ foreach wrapper [dict keys $macro_pins] {
             estimate_parasitics -placement
         }
 
+        # A stepped or restored driver also moves the memory's own flops
+        set macro_target [expr {[memory_flop_mean $flop_clocks] - $macro_clock_advance}]
+
         set measured [arrival [pin_name [lindex $pins 0]]]
         set guess [expr {$measured - $best_path}]
         if {abs($measured - $macro_target) < $macro_clock_tolerance} {
