@@ -8,7 +8,7 @@ from pathlib import Path
 
 CORNERS = ("slow", "fast")
 CLASSES = ("setup WNS (ns)", "setup TNS (ns)", "setup endpoints", "hold WNS (ns)",
-           "hold endpoints", "slew pins", "capacitance pins", "fanout pins")
+           "hold endpoints", "slew pins", "memory slew pins", "capacitance pins", "fanout pins")
 
 ROW = re.compile(r"^(?P<title>\S.*?)\s+(?P<corner>slow|fast)\s+(?P<before>[-+]?\d+(?:\.\d+)?)"
                  r"\s+(?P<after>[-+]?\d+(?:\.\d+)?)$")
