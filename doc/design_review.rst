@@ -367,3 +367,74 @@ column gives the result of run 18, the release run.
 |         |                          |          | in the gate's cost    |                           |                  |
 |         |                          |          | (14.2).               |                           |                  |
 +---------+--------------------------+----------+-----------------------+---------------------------+------------------+
+
+6 Release 1.4 Review
+====================
+
+The plan of release 1.4 (a 125 MHz speed grade signed off from the same
+layout as the 115 MHz grade, and release 1.3's fill-timing miss closed) was
+reviewed in the same way. Each finding is answered in the design as listed
+below. The status column gives the result of run 22, the release run.
+
++---------+--------------------------+----------+-----------------------+---------------------------+------------------+
+| Finding | Failing case             | Severity | Fix                   | Test or run               | Status           |
++=========+==========================+==========+=======================+===========================+==================+
+| R29     | The 125 MHz              | serious  | A design file of its  | Sign-off of the 125 MHz   | met, run 22: the |
+|         | configuration names the  |          | own for the 125 MHz   | configuration with        | bench and the    |
+|         | 115 MHz design file, so  |          | grade (``clk`` 8.0    | ``bench``, ``power`` and  | workload at 8.0  |
+|         | the bench, gate          |          | ns, ``axi_clk`` 16.0  | ``ir``; the first line of | ns, power 31.70  |
+|         | simulation, mutants and  |          | ns); each own check   | each own report names its | mW, IR 0.100%,   |
+|         | workload run at 8.695 ns |          | that reads a sign-off | grade, and ``grade-bad``  | SIGNOFF PASS at  |
+|         | and ``power`` and ``ir`` |          | run names the grade   | refuses the 115 MHz run   | 125 MHz; reports |
+|         | fail; the own current    |          | whose run it reads    | read as the 125 MHz one   | name their       |
+|         | and power checks would   |          | (specification 11).   |                           | grade; grade-bad |
+|         | report the 115 MHz run's |          |                       |                           | refused          |
+|         | figures as 125 MHz ones. |          |                       |                           |                  |
++---------+--------------------------+----------+-----------------------+---------------------------+------------------+
+| R30     | The fill guard, built on | serious  | The guard is built on | ``make fill-timing`` at   | met, run 22:     |
+|         | the 8.695 ns constraints |          | the 8.0 ns            | each grade and            | 1,054 nets       |
+|         | with a 0.95 ns bound,    |          | constraints with a    | ``fill-timing-bad`` with  | guarded; with    |
+|         | leaves endpoints between |          | bound of 0.80 ns (the |                           | fill +0.772 ns   |
+|         | +0.255 and +0.95 ns at   |          | 125 MHz bar and the   | a table for each grade;   | at 115 MHz and   |
+|         | 8.0 ns unguarded, and    |          | largest measured loss |                           | +0.077 ns at 125 |
+|         | ``fill-timing`` refuses  |          | of one endpoint,      | the guard's net count and | MHz, no slew     |
+|         | any filled setup under   |          | 0.797 ns); each grade | each layer's density in   | miss; both bad   |
+|         | 0.35 ns, which the 125   |          | is judged against its | the 1.4 run record        | tables refused   |
+|         | MHz grade cannot meet.   |          | own SDCs and bar      |                           |                  |
+|         |                          |          | (specification 13.10).|                           |                  |
++---------+--------------------------+----------+-----------------------+---------------------------+------------------+
+| R31     | The ECO case reads the   | serious  | The planted miss is   | ``make eco-cases``; the   | met after        |
+|         | base's slack at 8.0 ns   |          | cut from the period   | metal-only ECO case's     | d38323f: setup   |
+|         | and cuts the 8.695 ns    |          | of the grade named in | sign-off at each grade    | case 3 endpoints |
+|         | SDC by it, so it plants  |          | the stage report, and |                           | to 0 (-0.150 to  |
+|         | no miss; both ECO stages |          | both ECO stages take  |                           | +0.127 ns);      |
+|         | size toward 0.35 ns at   |          | the setup target of   |                           | metal-only case  |
+|         | either grade.            |          | the grade that their  |                           | PARTIAL at both  |
+|         |                          |          | SDC names             |                           | grades, no cell  |
+|         |                          |          | (specification 13.7,  |                           | added (run 22's  |
+|         |                          |          | 13.9).                |                           | setup case       |
+|         |                          |          |                       |                           | stopped on a     |
+|         |                          |          |                       |                           | table row)       |
++---------+--------------------------+----------+-----------------------+---------------------------+------------------+
+| R32     | The sign-off's power     | serious  | The activity comes    | ``make power-modes`` and  | met, run 22:     |
+|         | takes its activity from  |          | from the project's    | ``shift-activity-bad``;   | 5,501 of 5,501   |
+|         | the bench, whose         |          | simulation of the     | every scan flop must      | scan flops       |
+|         | ``test_mode`` run never  |          | eight chains shifting |                           | toggle; shift    |
+|         | shifts a chain, so a     |          | random data at 40 ns, | toggle                    | 30.88 mW against |
+|         | ``shift`` figure from it |          | timed by OpenSTA on   |                           | the bench's      |
+|         | is far too low for the   |          | the final netlist and |                           | 18.75 mW         |
+|         | chip's test-power        |          | the sign-off's        |                           |                  |
+|         | budget.                  |          | parasitics, beside    |                           |                  |
+|         |                          |          | the bench figure      |                           |                  |
+|         |                          |          | (specification 14.8). |                           |                  |
++---------+--------------------------+----------+-----------------------+---------------------------+------------------+
+| R33     | An RMS current grows     | minor    | ``em-signal`` states  | ``make em-signal`` at 125 | met, run 22: RMS |
+|         | with the square root of  |          | which current binds   | MHz and the path-class    | binds on every   |
+|         | the frequency, not in    |          | on each net; the      | table of the 1.4 run      | net, worst clock |
+|         | proportion, so release   |          | paths to gain time    | record                    | net 0.790 at 125 |
+|         | 1.3's worst clock net    |          | are those under about |                           | MHz; 437         |
+|         | reads about 0.91 at 125  |          | +0.80 ns at 115 MHz.  |                           | endpoints under  |
+|         | MHz, not 0.95.           |          |                       |                           | +0.8 ns at 8.0   |
+|         |                          |          |                       |                           | ns on run 18     |
++---------+--------------------------+----------+-----------------------+---------------------------+------------------+
+

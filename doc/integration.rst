@@ -13,23 +13,26 @@ Wombat-PPE Integration Notes
 Wombat-PPE is delivered as a hard IHP SG13G2 block, closed flat, of which the
 chip carries four. The block's functions, its outline and its clocking are given
 in the Wombat-PPE specification, and its ports, registers and ordering rules in
-the Wombat-PPE interface. The figures in these notes come from run 18 (commit
-``2754719``), the run that release 1.3 rests on.
+the Wombat-PPE interface. The figures in these notes come from run 22 (commit
+``85d6767``), the run that release 1.4 rests on.
 
 +---------------------------+---------------------------------------------+
 | Figure                    | Value                                       |
 +===========================+=============================================+
 | die                       | 1810.0 x 1448.0 um (2,620,880 um2)          |
 +---------------------------+---------------------------------------------+
-| core clock                | ``clk``, 115 MHz (8.695 ns)                 |
+| core clock                | ``clk``, 115 MHz (8.695 ns) or 125 MHz (8.0 |
+|                           | ns), by speed grade                         |
 +---------------------------+---------------------------------------------+
-| bus clock                 | ``axi_clk``, 57.5 MHz, ``clk`` divided by 2 |
+| bus clock                 | ``axi_clk``, ``clk`` divided by 2 (57.5 or  |
+|                           | 62.5 MHz)                                   |
 +---------------------------+---------------------------------------------+
-| standard cells, no fill   | 32,151, of them 378 spare cells             |
+| standard cells, no fill   | 32,410, of them 378 spare cells             |
 +---------------------------+---------------------------------------------+
 | memories                  | seven IHP SG13G2 SRAM macros                |
 +---------------------------+---------------------------------------------+
-| power, sustained workload | 29.3 mW at the typical corner (section 6.2) |
+| power, sustained workload | 29.2 mW at 115 MHz, 31.7 mW at 125 MHz, at  |
+|                           | the typical corner (section 6.2)            |
 +---------------------------+---------------------------------------------+
 
 2 Pins
@@ -64,18 +67,18 @@ is not covered by the tile's timing.
 The chip's tree is balanced to the tile's insertion delay, the delay from each
 clock pin to the tile's registers, listed below as the mean arrival at the
 registers that the sign-off measured with propagated clocks. The latest arrival
-at any register is 2.551 ns at the slow corner, under the 2.7 ns limit.
-Each memory's clock pin is reached 0.50 to 0.65 ns before the mean arrival at
+at any register is 2.686 ns at the slow corner, under the 2.7 ns limit.
+Each memory's clock pin is reached 0.46 to 0.71 ns before the mean arrival at
 the flops that launch into it and capture from it, which the tile's own timing
-already contains.
+already contains. The insertion delays do not depend on the grade.
 
 +-------------+----------------------+------------------------+----------------------+
 | Clock       | slow, 1.08 V, 125 C, | typical, 1.20 V, 25 C, | fast, 1.32 V, -40 C, |
 |             | maximum RC (ns)      | nominal RC (ns)        | minimum RC (ns)      |
 +=============+======================+========================+======================+
-| ``clk``     | 2.099                | 1.332                  | 0.903                |
+| ``clk``     | 2.181                | 1.375                  | 0.922                |
 +-------------+----------------------+------------------------+----------------------+
-| ``axi_clk`` | 2.133                | 1.338                  | 0.905                |
+| ``axi_clk`` | 2.287                | 1.430                  | 0.964                |
 +-------------+----------------------+------------------------+----------------------+
 
 3.1 Clock Gates
@@ -88,7 +91,7 @@ specification, section 14). The gates belong to the tile's own trees and add
 nothing at the pins, and the insertion delays above include them. The chip
 must hold ``test_mode`` low in ``func`` and ``bist``. With ``test_mode`` high
 every gate is open, which the ``shift`` mode needs so that scan clocks every
-flop. The power of ``shift`` was not measured.
+flop. The power of ``shift`` is in section 6.2.
 
 4 Resets
 ========
@@ -142,8 +145,9 @@ Fill adds capacitance to the long wires that end at the memory inputs, and
 the densest fill took 0.24 ns of setup from the worst path at the slow corner
 (run 10). The GDS therefore carries no-fill markers (``MetalN.nofill`` and
 ``TopMetal1.nofill``, datatype 23, which the kit's filler keeps out of) 2 um
-around every wire of the nets on setup paths that meet the slow corner by less
-than 0.95 ns, and of the nets whose drivers reach 0.8 of a slew or load limit,
+around every wire of the nets on setup paths that meet the slow corner at
+125 MHz by less than 0.80 ns (1,054 nets in run 22, with those below), and of
+the nets whose drivers reach 0.8 of a slew or load limit,
 on the wire's own layer and the layers next to it. The chip's
 filler must honour them. Nothing is marked on TopMetal2, which is the chip's
 own layer, and the keep-out takes no fill from the tile's side.
@@ -163,58 +167,70 @@ metal, listed below, at 0.6 um between fill shapes on Metal1 to Metal5.
 +------------------+---------------------+----------------+--------------------+
 
 With that fill and the markers in place, the tile reaches the densities below
-(run 18, ``make fill-timing``), over the whole die and over windows of 800 um
+(run 22, ``make fill-timing``), over the whole die and over windows of 800 um
 at a 400 um step.
 
 +-----------+-----------------+-----------------+-------------------+
 | Layer     | Global, without | Global, with    | Windows, with     |
 |           | fill (%)        | fill (%)        | fill, min/max (%) |
 +===========+=================+=================+===================+
-| Metal1    | 27.3            | 33.6            | 30.6 / 36.0       |
+| Metal1    | 27.3            | 33.5            | 30.4 / 35.9       |
 +-----------+-----------------+-----------------+-------------------+
-| Metal2    | 17.1            | 36.0            | 26.3 / 43.9       |
+| Metal2    | 17.1            | 35.4            | 24.9 / 43.3       |
 +-----------+-----------------+-----------------+-------------------+
-| Metal3    | 20.8            | 37.4            | 28.0 / 45.0       |
+| Metal3    | 20.8            | 37.0            | 27.0 / 44.4       |
 +-----------+-----------------+-----------------+-------------------+
-| Metal4    | 19.0            | 42.3            | 31.9 / 50.3       |
+| Metal4    | 19.0            | 41.4            | 29.6 / 49.6       |
 +-----------+-----------------+-----------------+-------------------+
-| Metal5    | 10.8            | 49.1            | 35.5 / 57.3       |
+| Metal5    | 10.7            | 48.5            | 32.5 / 57.3       |
 +-----------+-----------------+-----------------+-------------------+
-| TopMetal1 | 5.6             | 40.2            | 37.2 / 43.6       |
+| TopMetal1 | 5.6             | 39.2            | 33.8 / 43.6       |
 +-----------+-----------------+-----------------+-------------------+
 
 Metal1 stays under the 35% global minimum over the tile, so the chip's fill
-over its own area, or Activ and GatPoly fill, must make it up.
+over its own area, or Activ and GatPoly fill, must make it up. The wider guard
+of the 125 MHz grade leaves one window of Metal2 at 24.9%, just under the
+25% window minimum, which the chip's fill around the tile must make up too.
 
 The effect of the fill was measured by extracting the tile with and without
 it at both RC corners and timing every mode at each corner. Fill was extracted
 as grounded metal, which bounds the added capacitance from above. These are the
 project's own figures, since the sign-off's figures hold for the tile without
-fill.
-The worst slack is listed below.
+fill. The worst slack of each grade is listed below (run 22); hold does not
+depend on the grade.
 
 +--------------+--------+----------------+----------------+----------------+----------------+
-| Mode         | Corner | Setup, no fill | Setup, fill    | Hold, no fill  | Hold, fill     |
-|              |        | (ns)           | (ns)           | (ns)           | (ns)           |
+| Mode and     | Corner | Setup, no fill | Setup, fill    | Hold, no fill  | Hold, fill     |
+| grade        |        | (ns)           | (ns)           | (ns)           | (ns)           |
 +==============+========+================+================+================+================+
-| func, bist   | slow   | +0.457         | +0.383         | +0.030         | +0.083         |
+| func, bist,  | slow   | +0.815         | +0.772         | +0.021         | +0.045         |
+| 115 MHz      |        |                |                |                |                |
 +--------------+--------+----------------+----------------+----------------+----------------+
-| func, bist   | fast   | +2.824         | +2.816         | +0.017         | +0.019         |
+| func, bist,  | slow   | +0.120         | +0.077         | +0.021         | +0.045         |
+| 125 MHz      |        |                |                |                |                |
 +--------------+--------+----------------+----------------+----------------+----------------+
-| shift        | slow   | +1.891         | +1.278         | +0.030         | +0.083         |
+| func, bist,  | fast   | +2.935         | +2.921         | +0.014         | +0.018         |
+| 115 MHz      |        |                |                |                |                |
 +--------------+--------+----------------+----------------+----------------+----------------+
-| shift        | fast   | +6.151         | +5.955         | +0.017         | +0.019         |
+| func, bist,  | fast   | +2.240         | +2.226         | +0.014         | +0.018         |
+| 125 MHz      |        |                |                |                |                |
++--------------+--------+----------------+----------------+----------------+----------------+
+| shift, 115   | slow   | +2.415         | +2.291         | +0.021         | +0.045         |
+| MHz          |        |                |                |                |                |
++--------------+--------+----------------+----------------+----------------+----------------+
+| shift, 125   | slow   | +1.720         | +1.596         | +0.021         | +0.045         |
+| MHz          |        |                |                |                |                |
 +--------------+--------+----------------+----------------+----------------+----------------+
 
 Fill delays both clock trees. At the slow corner the mean arrival at the
-registers of ``clk`` moves from 2.099 to 2.147 ns and that of ``axi_clk`` from
-2.133 to 2.171 ns, so a chip tree balanced to the tile with fill in place
+registers of ``clk`` moves from 2.181 to 2.235 ns and that of ``axi_clk`` from
+2.287 to 2.327 ns, so a chip tree balanced to the tile with fill in place
 should allow for the filled figures. The capacitance that fill adds at the slow
-corner is 5.7% at the median and 18.9% at the 95th percentile on the clock
-nets, 2.7% and 17.3% on the nets of the 200 worst setup paths, and 6.8% and
-24.0% on the nets at half a slew or load limit or more. One BIST address net
-into ``u_hdr0``, at 0.997 of its 0.6 ns slew limit without fill, reaches 1.005
-of it with fill at the slow corner (section 11).
+corner is 5.1% at the median and 17.0% at the 95th percentile on the clock
+nets, 0.9% and 12.9% on the nets of the 200 worst setup paths, and 6.9% and
+23.5% on the nets at half a slew or load limit or more. No pin passes a slew
+or load limit with fill, since the tile holds every memory input to its slew
+limit over 1.33, the largest rise that fill gave such a net.
 
 6 Supply
 ========
@@ -228,7 +244,8 @@ pins.
 
 Static IR drop is budgeted per rail. The tile's share is 2% (24 mV) from its
 TopMetal1 pins to the cells, with the activity of the sustained workload, and
-the sign-off measured 0.086% (1.03 mV, run 18) with the straps fed along their
+the sign-off measured 0.100% (1.20 mV, run 22 at 125 MHz; 0.092% at 115 MHz)
+with the straps fed along their
 length. The chip's drop to the tile's pins comes on top of this, because the two
 levels are in series, so the chip grid must hold its drop to the tile within the
 share of the chip's budget that is left after the tile's 2%.
@@ -238,15 +255,17 @@ share of the chip's budget that is left after the tile's 2%.
 
 The tile's supply grid, clock nets and busiest signal nets stay within the
 direct-current limits of the technology LEF at the fast corner on the
-sustained workload (Wombat-PPE specification, section 12.4). These limits hold for a failure
+sustained workload at 125 MHz, the worse grade (Wombat-PPE specification,
+section 12.4). The supply grid reads 0.326 of its limit at worst and the clock
+nets 0.790, by RMS current, which binds on every net. These limits hold for a failure
 rate below 0.01% after 11 years at 105 C. Above a junction temperature of
 105 C the chip must derate them by the foundry's figures, which the open kit
 does not give.
 
-Each TopMetal1 strap delivers at most 2.74 mA in the busiest eighth of the
-workload (run 18), so a single TopVia2 cut (10 mA) from the chip's TopMetal2 is
-enough for each strap, and a strap fed at one end only stays at a twelfth of
-its limit.
+Each TopMetal1 strap delivers at most 2.95 mA in the busiest eighth of the
+workload at 125 MHz (run 22), so a single TopVia2 cut (10 mA) from the chip's
+TopMetal2 is enough for each strap, and a strap fed at one end only stays at
+about a tenth of its limit.
 
 The kit's views give only a direct-current figure for each layer and cut. A
 chip team needs the following from the foundry before it can sign off
@@ -264,28 +283,39 @@ electromigration:
 ---------
 
 The tile's power below is the sign-off's, from the activity of the final
-netlist and its extracted parasitics (run 18, ``make power-modes``). The
-``func`` figures come from the sustained workload, the ``bist`` figure from
-the testbench's march run, each at its own corner's Liberty, supply and
-extraction. The chip's budget takes the corner of its own analysis.
+netlist and its extracted parasitics (run 22, ``make power-modes``), for each
+grade. The ``func`` figures come from the sustained workload, the ``bist``
+figure from the testbench's march run, each at its own corner's Liberty,
+supply and extraction. The chip's budget takes the corner of its own analysis
+and the grade that the chip is sold at.
 
-+--------------------+----------------------+---------+---------+---------+---------+----------+---------+
-| Mode and run       | Corner               | Total   | Clock   | Flops   | Logic   | Memories | Leakage |
-|                    |                      | mW      | mW      | mW      | mW      | mW       | mW      |
-+====================+======================+=========+=========+=========+=========+==========+=========+
-| ``func``, workload | typical, 1.20 V, 25  | 29.32   | 9.75    | 8.86    | 6.00    | 4.71     | 0.012   |
-|                    | C                    |         |         |         |         |          |         |
-+--------------------+----------------------+---------+---------+---------+---------+----------+---------+
-| ``func``, workload | slow, 1.08 V, 125 C  | 24.37   | 7.77    | 7.69    | 4.99    | 3.93     | 0.059   |
-+--------------------+----------------------+---------+---------+---------+---------+----------+---------+
-| ``func``, workload | fast, 1.32 V, -40 C  | 36.27   | 12.18   | 10.68   | 7.13    | 6.28     | 0.027   |
-+--------------------+----------------------+---------+---------+---------+---------+----------+---------+
-| ``bist``, march    | typical, 1.20 V, 25  | 23.30   | 9.49    | 5.84    | 1.47    | 6.50     | 0.012   |
-|                    | C                    |         |         |         |         |          |         |
-+--------------------+----------------------+---------+---------+---------+---------+----------+---------+
++-----------------------------+---------+---------+---------+
+| Mode and run                | Corner  | 115 MHz | 125 MHz |
+|                             |         | (mW)    | (mW)    |
++=============================+=========+=========+=========+
+| ``func``, workload          | typical | 29.16   | 31.70   |
++-----------------------------+---------+---------+---------+
+| ``func``, workload          | slow    | 24.24   | 26.35   |
++-----------------------------+---------+---------+---------+
+| ``func``, workload          | fast    | 36.08   | 39.21   |
++-----------------------------+---------+---------+---------+
+| ``bist``, march             | typical | 23.09   | 25.10   |
++-----------------------------+---------+---------+---------+
+| ``shift``, chain simulation | typical | 30.88   | 30.88   |
+| (project's own figure)      |         |         |         |
++-----------------------------+---------+---------+---------+
+| ``shift``, bench            | typical | 18.75   | 18.75   |
+| ``test_mode`` run           |         |         |         |
++-----------------------------+---------+---------+---------+
 
-The ``shift`` mode was not measured. In it every clock gate is open and the
-clocks run at 25 MHz.
+In ``shift`` every clock gate is open and the clocks run at 25 MHz in both
+grades. The chip's test-power budget takes the chain-simulation figure: all
+eight chains shift random data at 40 ns, every one of the 5,501 scan flops
+toggles, and OpenSTA times that activity on the final netlist with the
+sign-off's typical parasitics. The bench's ``test_mode`` run, the only shift
+activity that the sign-off has, holds ``scan_en`` low and shifts no chain, so
+its figure is too low for the budget. Shift power was measured at the typical
+corner only.
 
 7 Timing Views
 ==============
@@ -323,8 +353,8 @@ the two grades' constraints are identical apart from the library name.
 +--------------------------+------------------------+---------------------+
 
 Setup is judged with the slow model and hold with the fast one. Hold inside the
-tile has its least margin at the fast corner, +0.017 ns in run 18, on a scan
-path of the walker, and +0.031 ns on memory write data (section 11).
+tile has its least margin at the fast corner, +0.014 ns in run 22, and
++0.023 ns on memory write data (section 11).
 
 8 Test
 ======
@@ -389,9 +419,10 @@ A core reset in mid-march aborts it and clears ``bist_done`` and the fail bits.
 
 The hand-off is built by ``make views`` from a clean checkout into
 ``build/views``, and ``make manifest`` lists each file with its size and
-SHA-256. The manifest of release 1.3 is ``runs/manifest_1.3.csv``, those of
-releases 1.2, 1.1 and 1.0 ``runs/manifest_1.2.csv``, ``runs/manifest_1.1.csv``
-and ``runs/manifest_1.0.csv``.
+SHA-256. The manifest of release 1.4 is ``runs/manifest_1.4.csv``, those of
+releases 1.3, 1.2, 1.1 and 1.0 ``runs/manifest_1.3.csv``,
+``runs/manifest_1.2.csv``, ``runs/manifest_1.1.csv`` and
+``runs/manifest_1.0.csv``.
 
 +---------------------------------+----------------------------------------------------+
 | View                            | Contents                                           |
@@ -443,11 +474,11 @@ byte.
 
 ``make manifest`` records the date of each dated view in the column
 ``source_date_epoch``, which is empty for the other views. The views of release
-1.3 are compared with its manifest as follows:
+1.4 are compared with its manifest as follows:
 
 1. Check out the release commit and build the views with ``make views`` (or
    ``make signoff``). No date is set by hand.
-2. Run ``make check-manifest MANIFEST=runs/manifest_1.3.csv``.
+2. Run ``make check-manifest MANIFEST=runs/manifest_1.4.csv``.
 
 Release 1.1 took the date of the commit itself, so its views match
 ``runs/manifest_1.1.csv`` only when they are built with
@@ -505,23 +536,24 @@ sign-off run at each grade judges it against the base (specification,
 section 13.9). The base layers, pins and outline stay as released, so the
 chip takes only the changed metal and via masks.
 
-On release 1.3's base, the planted case of ``tests/cases/eco_metal``
-(``HDR_DROPS`` counting halt drops as well) took five spare gates, both spare
-flops and the spare buffer of group 01, rerouted 20 nets on Metal2 to Metal5,
-and left the worst setup slack at the base's +0.457 ns. A spare flop hangs on
-the free clock tree and a gated register captures later, so the stage checks
-hold after routing and puts a spare buffer, or two spare inverters, ahead of
-an endpoint that the change feeds and that misses, by metal: here
-``header_drops[0]`` went from -0.026 to +0.072 ns. Its sign-off run passed
+On release 1.4's base, the planted case of ``tests/cases/eco_metal``
+(``HDR_DROPS`` counting halt drops as well) took five spare gates and both
+spare flops of group 01, rerouted 17 nets on Metal2 to Metal4, and left the
+worst setup slack at the base's +0.815 ns at 115 MHz and +0.120 ns at 125 MHz.
+A spare flop hangs on the free clock tree and a gated register captures
+later, so the stage checks hold after routing and puts a spare buffer, or two
+spare inverters, ahead of an endpoint that the change feeds and that misses,
+by metal; on this base none missed. Its sign-off run at each grade passed
 every check but mutants, which it leaves out, with no cell added, moved or
-removed (run record, section 10).
+removed (run record, section 10). An ECO for a part sold at 125 MHz is held
+to the 125 MHz target by the stage and signed off at both grades.
 
 11 Known Limitations
 ====================
 
-- Hold margin inside the tile is small at the fast corner (+0.017 ns with
-  the 50 ps hold uncertainty already taken, on a scan path, and +0.031 ns on
-  the memory write data into ``u_hdr0``). The chip must not add hold
+- Hold margin inside the tile is small at the fast corner (+0.014 ns with
+  the 50 ps hold uncertainty already taken, and +0.023 ns on the memory write
+  data into ``u_tbl1``). The chip must not add hold
   pessimism on these paths beyond its own tree's skew.
 - The memories' timing rests on the kit's Liberty views of the SRAM macros, and
   the fast view is characterized at -55 C where the cells are at -40 C.
@@ -532,17 +564,13 @@ removed (run record, section 10).
   densities with fill in section 5.1 come from the project's own fill in a
   scratch database, and the timing with fill from grounded fill.
 - Electromigration is judged against the kit's direct-current figures alone
-  (section 6.1). The worst clock net reads 0.872 of the RMS bound at the fast
-  corner.
-- With the chip's fill at the kit's density, one BIST address net into
-  ``u_hdr0`` (``B_BIST_ADDR[8]``) reaches 1.005 of its 0.6 ns slew limit at the
-  slow corner, since it is at 0.997 without fill. It switches only in the
-  ``bist`` mode. Setup and hold with fill meet their targets.
-- The outline of release 1.3 is 1810.0 x 1448.0 um, smaller than release
-  1.2's 1837.5 x 1470.0 um, since the requirements set it at 52% starting
-  utilization and the clock gates took out most hold multiplexers. Pins keep
-  their edges and order; their windows are in the Wombat-PPE interface,
-  section 2.1.
+  (section 6.1). The worst clock net reads 0.790 of the RMS bound at the fast
+  corner at 125 MHz.
+- The latest clock arrival is 2.686 ns, 14 ps under the 2.7 ns limit.
+- Under the 125 MHz grade's wider fill guard, one 800 um window of Metal2
+  reaches 24.9% with fill, under the kit's 25% (section 5.1).
+- The outline is release 1.3's, 1810.0 x 1448.0 um, and the pins keep their
+  edges, order and windows (Wombat-PPE interface, section 2.1).
 - The spare flops are clocked by ``clk`` only and are on no scan chain. A fix
   that needs a register on ``axi_clk`` or a scanned register needs new base
   layers.

@@ -11,7 +11,123 @@ Each release is a section of its own, lettered from the newest, and is named
 by the commit that holds it. Section numbers are letters so that none reads as
 a release number.
 
-A Release 1.3
+A Release 1.4
+=============
+
+Release 1.4 is the same tile, RTL and testbench as release 1.3, closed at
+8.0 ns so that one layout sells as two speed grades, 115 MHz and 125 MHz. Its
+design, flow and checks are those of commit ``85d6767``. Run 22 built it by
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of that commit,
+and every figure below comes from run 22. The release commit differs from
+``85d6767`` only in the records of that run, the manifest and the documents.
+
+A.1 What changed and why
+------------------------
+
+- A second sign-off configuration, ``signoff/wombat_ppe_125.toml``, judges
+  the same netlist, database and GDS at 125 MHz (``clk`` 8.0 ns, ``axi_clk``
+  16.0 ns), with a design file of its own so that the bench and the workload
+  run at 8.0 ns. Each grade's period is stated once, in its grade file, and
+  the mode constraints are shared, so the two grades' SDCs differ in the
+  periods alone (specification, section 11). The port budgets stay in
+  nanoseconds.
+- Run 18's layout read -0.238 ns at 8.0 ns, on 8 endpoints of the execute
+  stage and the memory address and enable paths. The flow now reads the
+  125 MHz SDC, with a setup margin of 0.22 ns from the flow-to-extraction
+  residual measured at 8.0 ns, and the ECO stages aim at the grade's target
+  of +0.10 ns. Every path class closed by repair and placement; no RTL,
+  memory position, outline, pin, grid or spare group changed.
+- Release 1.3's fill-timing miss is closed at its cause: the ECO stage holds
+  every memory input to its slew limit over 1.33, the largest rise that the
+  chip's fill gave such a net. The fill guard is built on the 8.0 ns
+  constraints with a bound of 0.80 ns, and ``make fill-timing`` judges each
+  grade against its own constraints and bar.
+- At 125 MHz the clock nets carry more current. The tree stage's threshold
+  is 0.62 of the bound, from the routed ratio at 125 MHz, and a memory's tap
+  net that the memory's clock buffer takes over the threshold has its driver
+  stepped before the memory's clock is fitted.
+- The own checks that read a sign-off run name the grade that they read;
+  the electromigration checks are judged at 125 MHz. ``make power-modes``
+  gives power by mode and corner at both grades and adds the ``shift`` mode,
+  from the project's own simulation of the eight chains shifting.
+- The ECO stages set their setup target by the grade that their SDC names,
+  the ECO case cuts its planted miss from that grade's period, the metal-only
+  ECO case is signed off at both grades, and three committed cases reach the
+  metal-only stage's setup stop, spare exhaustion stop and inverter-pair path.
+- ``bist_en`` is freed in the ECO stage's hold repair, since its input
+  register is timed only by the ``shift`` mode and missed hold there by 6 ps in
+  run 19.
+
+A.2 Signed off
+--------------
+
+The sign-off gave SIGNOFF PASS for the IHP tile at both grades, in the
+``func``, ``shift`` and ``bist`` modes, on the one layout. The table below
+sets the figures against release 1.3.
+
++------------------------------------------+----------------------------+----------------------------+----------------------------+
+| Figure                                   | Release 1.3, 115 MHz       | Release 1.4, 115 MHz       | Release 1.4, 125 MHz       |
++==========================================+============================+============================+============================+
+| worst setup slack, slow corner           | +0.457 ns                  | +0.815 ns                  | +0.120 ns                  |
++------------------------------------------+----------------------------+----------------------------+----------------------------+
+| setup with the chip's fill               | +0.383 ns                  | +0.772 ns                  | +0.077 ns                  |
++------------------------------------------+----------------------------+----------------------------+----------------------------+
+| worst hold slack, fast corner, without   | +0.017, +0.019 ns          | +0.014, +0.018 ns          | +0.014, +0.018 ns          |
+| and with fill                            |                            |                            |                            |
++------------------------------------------+----------------------------+----------------------------+----------------------------+
+| power on the sustained workload          | 29.32 mW                   | 29.16 mW                   | 31.70 mW                   |
++------------------------------------------+----------------------------+----------------------------+----------------------------+
+| clock network, flops, logic, memories    | 9.75, 8.86, 6.00, 4.71 mW  | 9.53, 8.85, 6.07, 4.71 mW  | 10.36, 9.62, 6.60, 5.12 mW |
++------------------------------------------+----------------------------+----------------------------+----------------------------+
+| static IR drop                           | 0.086%                     | 0.092%                     | 0.100%                     |
++------------------------------------------+----------------------------+----------------------------+----------------------------+
+| standard cells, routed, no fill          | 32,151, of them 378 spare  | 32,410, of them 378 spare  | the same layout            |
++------------------------------------------+----------------------------+----------------------------+----------------------------+
+| die, DRC markers, LVS                    | 1810.0 x 1448.0 um, 0,     | the same outline, 0, clean | the same layout            |
+|                                          | clean                      |                            |                            |
++------------------------------------------+----------------------------+----------------------------+----------------------------+
+| clock insertion delay, latest            | 2.551 ns                   | 2.686 ns                   | the same layout            |
++------------------------------------------+----------------------------+----------------------------+----------------------------+
+| supply grid, clock nets, worst of the DC | 0.249, 0.872               | judged at 125 MHz          | 0.326, 0.790               |
+| limit                                    |                            |                            |                            |
++------------------------------------------+----------------------------+----------------------------+----------------------------+
+| metal-only ECO case                      | PARTIAL, no cell added     | PARTIAL, no cell added     | PARTIAL, no cell added     |
++------------------------------------------+----------------------------+----------------------------+----------------------------+
+
+The 115 MHz grade gained 0.36 ns of setup, since the layout was closed at
+8.0 ns, and its power fell by 0.16 mW (the clock network 0.22 mW less, from
+the stepped tree drivers), within the 30.8 mW that the release allowed.
+Hold, coverage, the mutants and the workload's 30.73 cycles per frame are as
+in release 1.3. The latest clock arrival rose by 0.135 ns to 2.686 ns, under
+the 2.7 ns limit, because the tree stage stepped 158 drivers for the clock
+current at 125 MHz. The sky130 reference takes the same RTL, passes its
+checks at 85 MHz, and its descriptor traces match the IHP netlist's.
+
+A.3 Open
+--------
+
+- Run 22's ``make signoff`` ended with one failure: the ECO setup case's
+  reader did not know the stage table's new memory-slew row. Commit
+  ``d38323f`` adds the row, and ``make eco-cases`` then passed on run 22's
+  build; the views were made again at that commit's date. No whole run from
+  a clean checkout of ``d38323f`` was made.
+- Four memory clock advances are 0.08 to 0.14 ns from the 0.6 ns aim, since a
+  tap stepped for one memory moves the flops of the memories fitted before
+  it, and the tree stage fits each memory once (specification, section 13.4).
+- The latest clock arrival is 14 ps under its limit.
+- The flow read 0.39 ns more setup at global routing than the extraction in
+  run 22, against 0.12 ns in run 19, from which its margin was set; the ECO
+  stage sized the difference.
+- One 800 um window of Metal2 reaches 24.9% with fill under the wider guard,
+  and Metal1 33.5% over the die, both under the kit's minimums; the chip's
+  fill around the tile must make them up, and the kit's density deck was not
+  run.
+- The metal-only ECO stage takes a spare from any group, however far, and
+  does not see a hold miss planted by ``set_min_delay``.
+- The four mutant survivors of release 1.3 remain; the testbench is locked.
+- The sky130 gatesim row stays in ``signoff/pending``.
+
+B Release 1.3
 =============
 
 Release 1.3 is the same tile and testbench as release 1.2 with clock gates on
@@ -22,11 +138,11 @@ SIGNOFF_FLAGS=--record`` from ``2754719`` on run 17's build. The stages of
 the flow have the same inputs in both commits and were kept by their stamps,
 so run 18 signed off run 17's databases, with the GDS streamed again under the
 wider fill guard of ``2754719``. Commit ``7fe593b`` adds only the pending row
-of A.3. Every figure below comes from run 18. The
+of B.3. Every figure below comes from run 18. The
 release commit differs from ``7fe593b`` only in the records of that run, the
 manifest and the documents.
 
-A.1 What changed and why
+B.1 What changed and why
 ------------------------
 
 - The sign-off's power of release 1.2, split by register group, put four
@@ -65,7 +181,7 @@ A.1 What changed and why
   the chip's fill took one memory BIST address pin to 1.045 of its slew limit
   in run 17.
 
-A.2 Signed off
+B.2 Signed off
 --------------
 
 The sign-off gave SIGNOFF PASS for the IHP tile in the ``func``, ``shift`` and
@@ -113,7 +229,7 @@ Coverage and the workload are as in release 1.2. The sky130 reference takes
 the same gates through its own wrapper, passes its checks, and its descriptor
 traces match the IHP netlist's.
 
-A.3 Open
+B.3 Open
 --------
 
 - ``signoff/pending`` holds two rows. The sky130 reference's gatesim row stands
@@ -159,7 +275,7 @@ A.3 Open
 - Not run: a committed bad input for the stream script's own via count, and
   the ECO stage's buffering setup pass on a real case.
 
-B Release 1.2
+C Release 1.2
 =============
 
 Release 1.2 is the same tile, RTL and testbench as release 1.1, with spare
@@ -176,7 +292,7 @@ cases, metal-only ECO case and views were then run on run 15's build. The
 release commit differs from ``f214224`` only in the records of that run, the
 manifest and the documents.
 
-B.1 What changed and why
+C.1 What changed and why
 ------------------------
 
 - Every base holds 18 groups of spare cells, placed after global placement by
@@ -210,7 +326,7 @@ B.1 What changed and why
   a clean checkout of this release builds views that match its manifest with
   no date set by hand.
 
-B.2 Signed off
+C.2 Signed off
 --------------
 
 The sign-off gave SIGNOFF PASS for the IHP tile in the ``func``, ``shift`` and
@@ -248,7 +364,7 @@ sign-off does and mends only what misses its margins. Both stay within their
 targets. Coverage, mutants, the workload and the sky130 reference's results
 are as in release 1.1.
 
-B.3 Open
+C.3 Open
 --------
 
 The row of ``signoff/pending`` stands as in release 1.0. Hold at the fast
@@ -259,7 +375,7 @@ density deck was not run. The spare flops are clocked by ``clk`` only and are
 on no scan chain. A clean checkout of ``f214224`` built by ``make views``
 matched all 16 views of ``runs/manifest_1.2.csv``.
 
-C Release 1.1
+D Release 1.1
 =============
 
 Release 1.1 is the same tile, RTL and testbench as release 1.0, with a flow
@@ -270,7 +386,7 @@ checkout of that commit, and every figure below comes from it. The release
 commit differs from it only in the records of that run, the manifest, the
 documents and one comment of the ECO stage.
 
-C.1 What changed and why
+D.1 What changed and why
 ------------------------
 
 - Every stage estimates wire parasitics from ``flow/rc_table.tcl``, fitted to
@@ -296,7 +412,7 @@ C.1 What changed and why
 - The integration and release notes render, and ``make test`` parses every
   document with docutils.
 
-C.2 Signed off
+D.2 Signed off
 --------------
 
 The sign-off gave SIGNOFF PASS for the IHP tile in the ``func``, ``shift`` and
@@ -328,7 +444,7 @@ release 1.0: the RTL and the testbench are unchanged, and run 10 ran them
 again with the same results. The latest clock arrival is now read at 1.12 times
 the nominal capacitance and nominal resistance, as the sign-off extracts.
 
-C.3 Open
+D.3 Open
 --------
 
 The row of ``signoff/pending`` stands as in release 1.0. The flow's setup slack
@@ -337,7 +453,7 @@ after the clock tree reads 0.109 ns below the extraction, just outside the
 (run record, section 10). The metal density rules and a committed bad input
 for the stream script's own via count were not run.
 
-D Release 1.0
+E Release 1.0
 =============
 
 Release 1.0 is the IHP SG13G2 tile at ``THREADS`` = 3, closed flat at 115 MHz,
@@ -348,7 +464,7 @@ only in the records of that run, the manifest, these documents and two report
 targets that ``make signoff`` runs last (cells by kind and the worst paths),
 which change no result.
 
-D.1 Signed off
+E.1 Signed off
 --------------
 
 The sign-off gave SIGNOFF PASS for the IHP tile, in the ``func``, ``shift`` and
@@ -387,7 +503,7 @@ synthesized netlist (design, bench, coverage, mutants, size, and the bench on
 the synthesized netlist), and the early constraint checks. Its descriptor trace
 equals the IHP tile's, cycle for cycle.
 
-D.2 Open
+E.2 Open
 --------
 
 One row stands in ``signoff/pending``: the final-netlist items of the sky130
@@ -398,7 +514,7 @@ stream script's own via count.
 The mutant survivors that no test at the ports can show are listed in the
 README.
 
-E Changes in Release 1.0 since the first full pass
+F Changes in Release 1.0 since the first full pass
 ==================================================
 
 - Flop clears tied high share tie cells, eight at most within 40 um, so the

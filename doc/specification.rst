@@ -19,8 +19,9 @@ Fakhraie, "Customized pipeline and instruction set architecture for embedded
 processing engines", The Journal of Supercomputing 68 (2014), sections 4 and 5,
 with the RISC-V custom opcodes in place of the MIPS encoding used there.
 
-One SystemVerilog RTL serves two kits. The IHP SG13G2 tile is the one that ships
-and is closed flat at 115 MHz. The sky130hd build is synthesized only, at 85 MHz,
+One SystemVerilog RTL serves two kits. The IHP SG13G2 tile is the one that ships.
+It is closed flat at 8.0 ns and sold in two speed grades, 115 MHz and 125 MHz,
+from the one layout (section 11). The sky130hd build is synthesized only, at 85 MHz,
 as the reference, and both netlists must produce the same descriptor trace cycle
 for cycle. Only the kit layer, which holds the memory wrappers, the clock gate and
 the synchronizer flop, differs between them.
@@ -1037,13 +1038,14 @@ as fractions of that bound, are listed below.
 +----------------------+-------+---------------+----------------+--------------------------+
 | Nets                 | Count | Worst average | Worst RMS      | Worst net                |
 +======================+=======+===============+================+==========================+
-| clock, fast corner   | 2,116 | 0.095         | 0.872          | clknet_3_1_0_clk         |
+| clock, fast corner   | 2,111 | 0.053         | 0.790          | clknet_3_6_0_clk         |
 +----------------------+-------+---------------+----------------+--------------------------+
-| signal, fast corner  | 100   | 0.010         | 0.142          | net14754                 |
+| signal, fast corner  | 100   | 0.014         | 0.165          | net15077                 |
 +----------------------+-------+---------------+----------------+--------------------------+
 
-The table gives run 18's figures, as fractions of the bound (run 15: 1,561 clock
-nets, worst 0.973 on ``clknet_7_116_0_clk_regs``).
+The table gives run 22's figures at 125 MHz, as fractions of the bound (run 18
+at 115 MHz: 2,116 clock nets, worst 0.872 on ``clknet_3_1_0_clk``; the same
+net would read about 0.872 x (125/115)^0.5 = 0.909 at 125 MHz).
 
 On release 1.1 (run 10), four clock nets exceeded the bound in RMS current at
 the fast corner, by up to 9.4%. Each was driven by an ``sg13g2_buf_16`` into
@@ -1063,26 +1065,29 @@ In run 15 the step took seven nets, estimated at 0.327 to 0.380 mA before and
 was estimated under 0.8 from the placement parasitics and kept its
 ``sg13g2_buf_16``.
 
-The threshold is now set from the ratio of each clock net's routed current to
-its estimate (``make clock-current-ratio``). Over run 15's 1,527 clock nets,
-with the estimate taken once the memories and spare gates hang on the tree,
-the ratio had a median of 0.94, a 99th percentile of 1.12 and a maximum of
-1.334, on ``clknet_7_116_0_clk_regs``. The highest values form a tail of nets
-whose placement estimate reads the routed wire short (46 against 85 fF on that
-net), not an outlier, so the maximum is used: a driver steps down above
-0.9 / 1.334 = 0.67 of the bound, so that no net should pass 0.9 of it after
+The threshold is set from the ratio of each clock net's routed current to
+its estimate (``make clock-current-ratio``). The RMS current binds on every
+net, since the edges last a few tens of picoseconds, and it grows with the
+square root of the rate, while the average grows with the rate. The estimate
+takes its rate from the SDC that the flow reads, now the 125 MHz one, and
+both sides of the ratio scale alike, so the ratio does not depend on the
+grade. ``em-signal`` and ``em-grid`` are judged at 125 MHz, the worse grade.
+On run 20, the first layout closed at 8.0 ns, the ratio of the full-rate nets
+reached 1.443 (99th percentile 1.30), so a driver steps down above
+0.9 / 1.443 = 0.62 of the bound, so that no net should pass 0.9 of it after
 routing. The step goes from ``sg13g2_buf_16`` to ``sg13g2_buf_8`` and on to
 ``sg13g2_buf_4`` while the estimate stays above the threshold, and each net's
 rate is that of the fastest clock on its driver (``axi_clk`` nets switch at
-half the rate). A tree net feeds at most one memory's clock buffer, since the
-wire to a memory can more than double a net's load after the step. Nets that
-pass the threshold only once a memory or a spare gate hangs on them are listed
-in the stage's report and not stepped, because stepping them would move the
-fitted memory advance. In run 18 the step took 45 nets (37 to ``sg13g2_buf_8``,
-8 to ``sg13g2_buf_4`` at the roots of gated trees), and the worst clock net
-after routing read 0.872 of the bound, under the 0.9 aim: ``clknet_3_1_0_clk``,
-stepped to ``sg13g2_buf_8`` and then given the clock buffer of ``u_prog0``,
-which raised its estimate to 0.85 of the bound.
+half the rate). A tree net feeds at most one memory's clock buffer. In run 20
+the two nets that passed the bound after routing (1.017 and 1.016, both
+``sg13g2_buf_16``) were taps that a memory's buffer had taken over the share
+after the step, which the stage only listed. The stage now steps such a tap's
+driver before it measures the memory's clock (13.4). In run 22 the step took 158 nets (140 to ``sg13g2_buf_8``, 18 to
+``sg13g2_buf_4``) and six memory taps, and the worst clock net after routing
+read 0.790 of the bound at 125 MHz: ``clknet_3_6_0_clk``, an ``sg13g2_buf_16``
+net under the threshold at the step that read 0.304 mA once the memories were
+fitted. The stage lists such nets and does not step them; the cause of its
+rise was not traced.
 
 13 Sizes and Margins
 ====================
@@ -1133,7 +1138,8 @@ channel take 0.41 mm of the 1.07 mm between the table and header banks.
 
 A minimum-size frame occupies 84 bytes on the wire (64 bytes, preamble and
 inter-frame gap), or 672 bits. At the tile's share of 2 Gb/s that is 336 ns, which
-is 38.6 cycles at 115 MHz. The tile therefore has 38 issue cycles per frame. A
+is 38.6 cycles at 115 MHz and 42.0 at 125 MHz. The tile therefore has 38 issue
+cycles per frame, which covers both grades. A
 minimum-size frame needs about 17 instructions (``HGET``, four header loads,
 ``CRC4``, ``TWALK`` and its reissue, ``TMATCH``, three to four for the descriptor,
 ``DSEND`` and a branch), counting a pair as two. The sustained workload offers
@@ -1196,33 +1202,42 @@ arrive later than the free ones, which would move a memory's clock away from
 the free flops that launch its address and data and shrink their hold margin
 into it. The tree stage lists each memory's flops, their mean and the advance,
 and the sign-off's fast-corner hold gives the margin of the memory inputs, as
-below (run 18). The arrivals are the tree stage's estimate, and the hold is the
-sign-off's worst slack at the memory's input pins in the ``func`` mode.
+below (run 22, the layout of both grades). The arrivals are the tree stage's
+estimate, and the hold is the sign-off's worst slack at the memory's input
+pins in the ``func`` mode.
 
 +-------------+-----------+------------------+------------------+-----------+--------------+
 | Memory      | Own flops | Their mean       | Memory clock     | Advance   | Input hold,  |
 |             |           | arrival, slow    | pin, slow (ns)   | (ns)      | fast (ns)    |
 |             |           | (ns)             |                  |           |              |
 +=============+===========+==================+==================+===========+==============+
-| ``u_prog0`` | 284       | 2.234            | 1.736            | 0.498     | +0.162       |
+| ``u_prog0`` | 284       | 2.333            | 1.653            | 0.681     | +0.177       |
 +-------------+-----------+------------------+------------------+-----------+--------------+
-| ``u_prog1`` | 284       | 2.235            | 1.589            | 0.646     | +0.198       |
+| ``u_prog1`` | 284       | 2.331            | 1.870            | 0.461     | +0.228       |
 +-------------+-----------+------------------+------------------+-----------+--------------+
-| ``u_tbl0``  | 193       | 2.224            | 1.610            | 0.614     | +0.098       |
+| ``u_tbl0``  | 193       | 2.376            | 1.662            | 0.714     | +0.112       |
 +-------------+-----------+------------------+------------------+-----------+--------------+
-| ``u_tbl1``  | 193       | 2.216            | 1.606            | 0.611     | +0.038       |
+| ``u_tbl1``  | 193       | 2.356            | 1.679            | 0.677     | +0.023       |
 +-------------+-----------+------------------+------------------+-----------+--------------+
-| ``u_hdr0``  | 118       | 2.233            | 1.611            | 0.622     | +0.031       |
+| ``u_hdr0``  | 118       | 2.365            | 1.748            | 0.617     | +0.058       |
 +-------------+-----------+------------------+------------------+-----------+--------------+
-| ``u_hdr1``  | 118       | 2.202            | 1.606            | 0.596     | +0.052       |
+| ``u_hdr1``  | 118       | 2.330            | 1.733            | 0.596     | +0.030       |
 +-------------+-----------+------------------+------------------+-----------+--------------+
-| ``u_scr``   | 170       | 2.255            | 1.690            | 0.565     | +0.203       |
+| ``u_scr``   | 170       | 2.316            | 1.717            | 0.599     | +0.216       |
 +-------------+-----------+------------------+------------------+-----------+--------------+
 
-The advance of ``u_prog0`` came to 0.50 ns, outside the fit's tolerance of
-0.05 ns around 0.6 ns, because no tree net with room near its pin edge arrived
-nearer the target.
-Its request paths gain the difference and its input hold keeps +0.162 ns.
+At 125 MHz each memory's clock buffer can take its tap net over the clock
+current's share (12.4.2), so the tree stage steps that net's driver before
+it measures the arrival, and then takes the memory's target again, since the
+step also moves the memory's own flops. The step of one memory's tap moves
+the flops of the memories fitted before it as well, and the stage fits each
+memory once, so four memories ended 0.08 to 0.14 ns from 0.6 ns (``u_prog1``
+at 0.46 ns, ``u_prog0``, ``u_tbl0`` and ``u_tbl1`` at 0.68 to 0.71 ns). A
+second pass over the memories after all the steps would bring them back
+within the tolerance; it was not made in release 1.4. The memory paths keep
+at least +0.38 ns of setup at 125 MHz at the slow corner (the write data and
+address of ``u_scr``), and their input hold at the fast corner is in the table,
+so the advances were kept.
 
 13.5 Port budgets
 -----------------
@@ -1953,3 +1968,35 @@ The slow corner draws less than the typical one on the same activity, since
 its supply is 1.08 V. The ``shift`` mode was not measured, since the testbench
 has no run that shifts the chains. With ``test_mode`` high every gate is
 open.
+
+14.9 Power of release 1.4
+-------------------------
+
+Release 1.4 signs off the same layout at 115 MHz and 125 MHz. Every dynamic
+figure scales with the clock, so the faster grade draws 8.7% more on the same
+workload. The sign-off's figures and those of ``make power-modes`` are listed
+below (run 22). The ``shift`` figure marked own comes from the project's
+simulation of all eight chains shifting random data at 40 ns, with every scan
+flop toggling, timed by OpenSTA on the final netlist with the sign-off's
+typical parasitics, since the bench's ``test_mode`` run holds ``scan_en`` low
+and shifts no chain. Shift runs at 25 MHz in both grades.
+
++-----------------------------+---------+---------+---------+
+| Mode and run                | Corner  | 115 MHz | 125 MHz |
+|                             |         | (mW)    | (mW)    |
++=============================+=========+=========+=========+
+| ``func``, workload          | typical | 29.16   | 31.70   |
++-----------------------------+---------+---------+---------+
+| ``func``, workload          | slow    | 24.24   | 26.35   |
++-----------------------------+---------+---------+---------+
+| ``func``, workload          | fast    | 36.08   | 39.21   |
++-----------------------------+---------+---------+---------+
+| ``bist``, march             | typical | 23.09   | 25.10   |
++-----------------------------+---------+---------+---------+
+| ``shift``, bench            | typical | 18.75   | 18.75   |
+| ``test_mode`` run           |         |         |         |
++-----------------------------+---------+---------+---------+
+| ``shift``, own chain        | typical | 30.88   | 30.88   |
+| simulation                  |         |         |         |
++-----------------------------+---------+---------+---------+
+

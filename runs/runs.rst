@@ -39,6 +39,10 @@ DRC by the kit's KLayout deck).
    16   2b1a345       3        GDS      +0.513   0.00    +0.021   0         0    1810.00 x 1448.00      32,354
    17   71d0427       3        GDS      +0.457   0.00    +0.017   0         0    1810.00 x 1448.00      32,151
    18   2754719       3        GDS      +0.457   0.00    +0.017   0         0    1810.00 x 1448.00      32,151
+   19   2d4bb11 [1]_  3        GDS      +0.119   0.00    -0.006   0         --   1810.00 x 1448.00      32,336
+   20   f147e57       3        GDS      +0.126   0.00    +0.015   0         --   1810.00 x 1448.00      32,350
+   21   62ed0ea [2]_  3        GR       +0.25    0.00    +0.03    0         --   1810.00 x 1448.00      --
+   22   85d6767       3        GDS      +0.120   0.00    +0.014   0         0    1810.00 x 1448.00      32,410
    ===  ============  =======  =======  =======  ======  =======  ========  ===  =====================  ======
 
 Run 1 ran the tile at the plan's four threads and run 2 at the chosen three
@@ -92,3 +96,21 @@ release 1.3 run. The die follows the requirements' 52% starting utilization
 and shrank with the logic. Its sign-off figures are recorded in
 ``runs/signoff.csv`` and the manifest of its views in
 ``runs/manifest_1.3.csv``.
+
+Runs 19 to 22 close the layout at 8.0 ns for a 125 MHz grade beside the
+115 MHz one (record: A 125 MHz grade from the same layout and release 1.4).
+From run 19 on, WNS is at 8.0 ns; the 115 MHz grade has 0.695 ns more on every
+path timed at the core period. Run 19's hold miss is a ``shift`` mode path
+from ``bist_en``, which the ECO stage repairs from run 20 on. Run 21 stopped
+during detailed routing, and its figures are the global-route stage's. Run 22
+is ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ``85d6767``
+and the release 1.4 run: SIGNOFF PASS at both grades, +0.815 ns at 115 MHz.
+Its sign-off figures are recorded in ``runs/signoff.csv`` and the manifest of
+its views in ``runs/manifest_1.4.csv``.
+
+.. [1] Run 19 ran from the working tree on top of ``bf0b62b``, with the setup
+   margin at 0.15 ns; ``2d4bb11`` holds its flow with the margin that run 19
+   measured.
+.. [2] Run 21's tree stage gave up memory taps over the clock-current share;
+   ``62ed0ea`` steps them instead.
+
