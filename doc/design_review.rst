@@ -432,9 +432,11 @@ below. The status column gives the result of run 22, the release run.
 |         | with the square root of  |          | which current binds   | MHz and the path-class    | binds on every   |
 |         | the frequency, not in    |          | on each net; the      | table of the 1.4 run      | net, worst clock |
 |         | proportion, so release   |          | paths to gain time    | record                    | net 0.790 at 125 |
-|         | 1.3's worst clock net    |          | are those under about |                           | MHz; 437         |
-|         | reads about 0.91 at 125  |          | +0.80 ns at 115 MHz.  |                           | endpoints under  |
-|         | MHz, not 0.95.           |          |                       |                           | +0.8 ns at 8.0   |
-|         |                          |          |                       |                           | ns on run 18     |
+|         | 1.3's worst clock net    |          | are those under about |                           | MHz; on run 18,  |
+|         | reads about 0.91 at 125  |          | +0.80 ns at 115 MHz.  |                           | 15 endpoints     |
+|         | MHz, not 0.95.           |          |                       |                           | under +0.10 ns   |
+|         |                          |          |                       |                           | at 8.0 ns        |
+|         |                          |          |                       |                           | (+0.795 ns at    |
+|         |                          |          |                       |                           | 115 MHz)         |
 +---------+--------------------------+----------+-----------------------+---------------------------+------------------+
 

@@ -518,7 +518,10 @@ where the grade changes the figure, except ``eco-case-setup`` (section 10).
 ``make signoff`` took 144 minutes on this machine (15 cores, 47 GB), with
 stages 1 to 6 of the flow kept from the run's first attempt (about 10 minutes
 with synthesis). The views were made again at ``d38323f``'s date, and
-``runs/manifest_1.4.csv`` lists them; @@VERIFY@@
+``runs/manifest_1.4.csv`` lists them; a clone of ``d38323f`` in a fresh
+folder, built by ``make views`` with no date set by hand, matched all 19
+views (``make check-manifest``), so the whole flow reproduced run 22's
+layout.
 
 Not run: shift power at the slow and fast corners, the kit's density deck,
 a bad input for the stream script's via count, and the ECO stage's buffering

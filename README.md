@@ -32,7 +32,9 @@ stage table's new row; after the fix of `d38323f` the ECO cases were run again
 on run 22's build and passed, and the views were made again at `d38323f`'s
 date. `make signoff` took 144 minutes on this machine (15 cores, 47 GB), with the flow's stages 1 to 6 kept from the run's first attempt, which was stopped after the tree stage. The figures below come from run 22 (table in
 `runs/runs.rst`, record in `runs/07_release_1_4.rst`, recorded figures in
-`runs/signoff.csv`, manifest of the views in `runs/manifest_1.4.csv`).
+`runs/signoff.csv`, manifest of the views in `runs/manifest_1.4.csv`, which a
+clone of `d38323f` in a fresh folder built by `make views` matched view for
+view, with no date set by hand).
 Release 1.3 is held in commit `3c76158` (design of `7fe593b`, run 18), release
 1.2 in `257c1ba` (design of `f214224`, run 15), release 1.1 in `b7643bc` (flow
 of `4c3113a`, run 10) and release 1.0 in `414060e` (flow of `be41d06`, run 7);
