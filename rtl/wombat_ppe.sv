@@ -3,8 +3,13 @@
 // Wombat-PPE packet-processing engine tile, top level
 // ---------------------------------------------------------------------------
 
+// Thread count of the build: three for the tile, four for its derivative
+`ifndef WOMBAT_THREADS
+`define WOMBAT_THREADS 3
+`endif
+
 module wombat_ppe #(
-    parameter int THREADS = 3
+    parameter int THREADS = `WOMBAT_THREADS
 ) (
     input  logic        clk,
     input  logic        axi_clk,
