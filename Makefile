@@ -9,9 +9,43 @@ OPENROAD     ?= openroad
 PYTHON       ?= $(or $(PYTHON_EXE),python3)
 FLOW_THREADS ?= 8
 
+# ----------------------------------------------------------------------------
+#  Layouts
+# ----------------------------------------------------------------------------
+# The three-thread tile and its four-thread derivative are laid out from the
+# same RTL, each from its own synthesis on. LAYOUT picks one for a make run;
+# the tile keeps the folders of release 1.4. The thread count comes from the
+# layout's design file, as the sign-off reads it.
+LAYOUT  ?= wombat_ppe
+LAYOUTS  = wombat_ppe wombat_ppe_t4
+
+LAYOUT_BUILD_wombat_ppe      = build
+LAYOUT_BUILD_wombat_ppe_t4   = build/wombat_ppe_t4
+LAYOUT_CONFIGS_wombat_ppe    = wombat_ppe wombat_ppe_125
+LAYOUT_CONFIGS_wombat_ppe_t4 = wombat_ppe_t4
+LAYOUT_SDC_wombat_ppe        = constraints/wombat_ppe_125_func.sdc
+LAYOUT_SDC_wombat_ppe_t4     = constraints/wombat_ppe_func.sdc
+
+LAYOUT_BUILD   = $(or $(LAYOUT_BUILD_$(LAYOUT)),$(error LAYOUT is '$(LAYOUT)', expected one of $(LAYOUTS)))
+LAYOUT_CONFIGS = $(LAYOUT_CONFIGS_$(LAYOUT))
+LAYOUT_DESIGN  = designs/$(LAYOUT).json
+
+# A thread count given by hand would write one layout's netlist into the
+# other's folder
+LAYOUT_THREADS := $(or $(shell sed -n 's/.*"WOMBAT_THREADS": *"\([0-9]*\)".*/\1/p' $(LAYOUT_DESIGN) | head -1),3)
+ifneq ($(origin THREADS),file)
+ifneq ($(origin THREADS),undefined)
+ifneq ($(THREADS),$(LAYOUT_THREADS))
+$(error THREADS=$(THREADS) differs from $(LAYOUT_DESIGN); pick the layout instead, for example LAYOUT=wombat_ppe_t4)
+endif
+endif
+endif
+THREADS := $(LAYOUT_THREADS)
+
 # Flow database folder, set here since several makefiles name it in
 # prerequisites, which are expanded as they are read
-PNR_DIR      ?= build/pnr
+SYNTH_DIR    ?= $(LAYOUT_BUILD)/synth
+PNR_DIR      ?= $(LAYOUT_BUILD)/pnr
 
 # ----------------------------------------------------------------------------
 #  Date of the GDS and SPEF

@@ -3,9 +3,10 @@
 # ============================================================================
 
 PNR_DIR     ?= build/pnr
-PNR_NETLIST ?= build/synth/ihp/wombat_ppe.v
-# The layout is closed at the faster grade, 125 MHz, and signed off at both
-PNR_SDC     ?= constraints/wombat_ppe_125_func.sdc
+PNR_NETLIST ?= $(SYNTH_DIR)/ihp/wombat_ppe.v
+# The tile is closed at its faster grade, 125 MHz, and signed off at both;
+# the derivative is closed at 115 MHz
+PNR_SDC     ?= $(LAYOUT_SDC_$(LAYOUT))
 PNR_SDC_ALL  = $(filter-out %sky130.sdc,$(sort $(wildcard constraints/*.sdc)))
 
 PNR_STAGES   = 1_floorplan 2_scan 3_pdn 4_place_global 5_place_detail \
@@ -133,9 +134,17 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/stream.py $(PNR_DIR)/fill_guard.
 # of one endpoint under fill made without a guard, 0.797 ns in shift and
 # 0.752 ns in func and bist (run 18's database at 8.0 ns, slow corner),
 # rounded up.
+#
+# The derivative is closed at 115 MHz, so its guard is built on its own
+# 115 MHz constraints. Its bound is the 0.35 ns bar plus the tile's largest
+# loss until the derivative's own is measured.
 FILL_GUARD_WORK   = $(PNR_DIR)/fill_guard
-FILL_GUARD_SDC    = constraints/wombat_ppe_125_
-FILL_GUARD_SLACK ?= 0.80
+FILL_GUARD_SDC_wombat_ppe      = constraints/wombat_ppe_125_
+FILL_GUARD_SDC_wombat_ppe_t4   = constraints/wombat_ppe_
+FILL_GUARD_SLACK_wombat_ppe    = 0.80
+FILL_GUARD_SLACK_wombat_ppe_t4 = 1.15
+FILL_GUARD_SDC    = $(FILL_GUARD_SDC_$(LAYOUT))
+FILL_GUARD_SLACK ?= $(FILL_GUARD_SLACK_$(LAYOUT))
 FILL_GUARD_LIMIT ?= 0.8
 FILL_GUARD_HALO  ?= 2.0
 

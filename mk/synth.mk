@@ -1,9 +1,6 @@
 # ============================================================================
 #  synth.mk            Yosys netlists and reports for both kits
 # ============================================================================
-
-THREADS ?= 3
-
 SYNTH_SOURCES_ihp    = $(sort $(wildcard rtl/*.sv rtl/ihp/*.sv))
 SYNTH_LIBERTY_ihp    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SYNTH_MACROS_ihp     = $(foreach macro,1P_512x32 1P_512x64 2P_512x32,\
@@ -14,17 +11,18 @@ SYNTH_LIBERTY_sky130 = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_f
 SYNTH_MACROS_sky130  = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
 .PHONY: synth synth-ihp synth-sky130 synth-inputs
-.PRECIOUS: build/synth/%/inputs.sha256
+.PRECIOUS: $(SYNTH_DIR)/%/inputs.sha256
 
-synth: synth-ihp synth-sky130
+# The sky130 reference is the tile's alone
+synth: synth-ihp $(if $(filter wombat_ppe,$(LAYOUT)),synth-sky130)
 
-synth-ihp: build/synth/ihp/wombat_ppe.v
+synth-ihp: $(SYNTH_DIR)/ihp/wombat_ppe.v
 
-synth-sky130: build/synth/sky130/wombat_ppe.v
+synth-sky130: $(SYNTH_DIR)/sky130/wombat_ppe.v
 
 # The stamp is rewritten only when the hash of the inputs changes, so an
 # edit reruns synthesis and a new date alone never does.
-build/synth/%/inputs.sha256: synth-inputs
+$(SYNTH_DIR)/%/inputs.sha256: synth-inputs
 	@mkdir -p $(@D)
 	@{ yosys -V; \
 	   echo "THREADS=$(THREADS)"; \
@@ -32,7 +30,7 @@ build/synth/%/inputs.sha256: synth-inputs
 	 } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-build/synth/%/wombat_ppe.v build/synth/%/cells.rpt build/synth/%/summary.rpt: build/synth/%/inputs.sha256
+$(SYNTH_DIR)/%/wombat_ppe.v $(SYNTH_DIR)/%/cells.rpt $(SYNTH_DIR)/%/summary.rpt: $(SYNTH_DIR)/%/inputs.sha256
 	SYNTH_KIT=$* \
 	SYNTH_OUT=$(@D) \
 	SYNTH_THREADS=$(THREADS) \
