@@ -39,3 +39,36 @@ $(SYNTH_DIR)/%/wombat_ppe.v $(SYNTH_DIR)/%/cells.rpt $(SYNTH_DIR)/%/summary.rpt:
 	SYNTH_MACROS="$(SYNTH_MACROS_$*)" \
 	yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 	@cat $(@D)/summary.rpt
+
+# ----------------------------------------------------------------------------
+#  Cells by kind and unit, tile against derivative
+# ----------------------------------------------------------------------------
+# Each layout's RTL is mapped once more with its hierarchy kept, so that the
+# cost of the fourth thread is seen where it lands.
+UNIT_DIR      ?= build/units
+UNIT_SESSION   = UNIT_LIBERTY=$(SYNTH_LIBERTY_ihp) UNIT_MACROS="$(SYNTH_MACROS_ihp)" \
+                 UNIT_SOURCES="$(SYNTH_SOURCES_ihp)"
+UNIT_THREADS_OF = $(or $(shell sed -n 's/.*"WOMBAT_THREADS": *"\([0-9]*\)".*/\1/p' designs/$(1).json | head -1),3)
+
+.PHONY: unit-count unit-count-bad
+$(UNIT_DIR)/%.json: scripts/unit_count.tcl $(SYNTH_SOURCES_ihp) designs/%.json
+	@mkdir -p $(@D)
+	$(UNIT_SESSION) UNIT_THREADS=$(call UNIT_THREADS_OF,$*) UNIT_OUTPUT=$@.new \
+	    yosys -q -l $(UNIT_DIR)/$*.log -c scripts/unit_count.tcl > $(UNIT_DIR)/$*.out 2>&1 || \
+	    { tail -20 $(UNIT_DIR)/$*.out; exit 1; }
+	@mv $@.new $@
+
+unit-count: $(UNIT_DIR)/wombat_ppe.json $(UNIT_DIR)/wombat_ppe_t4.json
+	@$(PYTHON) scripts/unit_count.py $^ --names wombat_ppe wombat_ppe_t4 | tee $(UNIT_DIR)/unit_count.txt
+
+# A cell that is neither a kit cell nor a module must be refused
+unit-count-bad:
+	@mkdir -p $(UNIT_DIR)
+	@if $(PYTHON) scripts/unit_count.py tests/cases/unit_count_bad.json tests/cases/unit_count_bad.json \
+	        > $(UNIT_DIR)/unit_count_bad.log 2>&1; then \
+	    echo "unit_count passed tests/cases/unit_count_bad.json"; exit 1; \
+	fi
+	@grep -q '^FAIL unit_count: tests/cases/unit_count_bad.json: cell type bogus_cell is neither a kit cell nor a module' \
+	    $(UNIT_DIR)/unit_count_bad.log || \
+	    { cat $(UNIT_DIR)/unit_count_bad.log; echo "unit_count refused tests/cases/unit_count_bad.json for another reason"; exit 1; }
+	@echo "unit_count refused tests/cases/unit_count_bad.json, as it must"
