@@ -26,6 +26,11 @@ LAYOUT_CONFIGS_wombat_ppe_t4 = wombat_ppe_t4
 LAYOUT_SDC_wombat_ppe        = constraints/wombat_ppe_125_func.sdc
 LAYOUT_SDC_wombat_ppe_t4     = constraints/wombat_ppe_func.sdc
 
+# The derivative's flow aims at its 0.35 ns target plus the 0.18 ns by which
+# its global-route slack read above the ECO stage's extraction in its first
+# flow (+0.32 ns against +0.141 ns). The tile keeps flow/common.tcl's margin.
+LAYOUT_SETUP_MARGIN_wombat_ppe_t4 = 0.53
+
 LAYOUT_BUILD   = $(or $(LAYOUT_BUILD_$(LAYOUT)),$(error LAYOUT is '$(LAYOUT)', expected one of $(LAYOUTS)))
 LAYOUT_CONFIGS = $(LAYOUT_CONFIGS_$(LAYOUT))
 LAYOUT_DESIGN  = designs/$(LAYOUT).json

@@ -149,6 +149,8 @@ set tree_balance_tolerance 0.05
 # The chip's metal fill is kept off the critical wires by no-fill markers in
 # the GDS, not by margin: at 0.65 ns, repair after the tree strung 45
 # buffers on one path that it could not meet and left it at -0.65 ns (run 13).
+# The derivative, closed at 115 MHz, takes its own margin from SETUP_MARGIN,
+# its target plus its own residual.
 set setup_margin 0.22
 set hold_margin  0.03
 
@@ -161,7 +163,7 @@ set hold_margin  0.03
 # in hand and the ECO stage mends the rest.
 set route_slew_margin    25
 set route_cap_margin     25
-foreach {name variable} {ROUTE_SLEW_MARGIN route_slew_margin ROUTE_CAP_MARGIN route_cap_margin} {
+foreach {name variable} {ROUTE_SLEW_MARGIN route_slew_margin ROUTE_CAP_MARGIN route_cap_margin SETUP_MARGIN setup_margin} {
     if {[info exists ::env($name)]} {
         set $variable $::env($name)
     }

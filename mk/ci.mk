@@ -5,14 +5,14 @@
 SIGNOFF      ?= signoff
 CI_DIR       ?= build/ci
 
-.PHONY: ci ci-function ci-flow test
+.PHONY: ci ci-function ci-function-t4 ci-flow test
 
 # The function checks and the flow share no file, so they run side by side.
 # The document checks take seconds and go first.
 test: ci
 ci: ci-docs
 	@mkdir -p $(CI_DIR)
-	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) -j3 ci-function ci-function-t4 ci-flow
 
 # ----------------------------------------------------------------------------
 #  Bench, coverage and mutants on the RTL
@@ -20,6 +20,11 @@ ci: ci-docs
 ci-function: fw
 	$(SIGNOFF) run signoff/wombat_ppe.toml --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/ci_function -j 6
+
+# The locked bench at four threads, on the derivative's RTL
+ci-function-t4: fw
+	$(SIGNOFF) run signoff/wombat_ppe_t4.toml --only lock,design,bench \
+	    --out build/signoff/ci_function_t4 -j 2
 
 # ----------------------------------------------------------------------------
 #  Flow through global placement, rules and early sign-off
