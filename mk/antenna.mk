@@ -2,7 +2,9 @@
 #  antenna.mk          Stricter antenna deck on the final GDS
 # ============================================================================
 
-ANTENNA_DIR     ?= build/antenna
+# The flow's GDS keeps the design's name, wombat_ppe, for both layouts. Only
+# the hand-off views take the layout's name.
+ANTENNA_DIR     ?= $(LAYOUT_BUILD)/antenna
 ANTENNA_GDS     ?= $(PNR_DIR)/final.gds
 ANTENNA_DEF     ?= $(PNR_DIR)/final.def
 ANTENNA_TOP     ?= wombat_ppe
@@ -10,6 +12,7 @@ ANTENNA_THREADS ?= 4
 ANTENNA_ALLOWED ?= 220
 KLAYOUT         ?= klayout
 
+ANTENNA_MAP      = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 ANTENNA_KIT_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 ANTENNA_LEFS     = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
                    $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*.lef)
@@ -65,6 +68,7 @@ antenna-strict:
 	$(call antenna_deck,$(ANTENNA_DIR))
 	$(call antenna_run,$(ANTENNA_DIR),$(ANTENNA_GDS),$(ANTENNA_TOP))
 	@$(PYTHON) scripts/antenna_summary.py $(ANTENNA_DIR)/antenna.lyrdb --allowed $(ANTENNA_ALLOWED) \
+	    --layout $(LAYOUT) --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP) --map $(ANTENNA_MAP) \
 	    --def $(ANTENNA_DEF) $(addprefix --lef ,$(ANTENNA_LEFS)) $(addprefix --cell-gds ,$(ANTENNA_CELL_GDS)) \
 	    > $(ANTENNA_DIR)/antenna_strict.rpt 2>&1; \
 	status=$$?; \
@@ -78,6 +82,8 @@ antenna-strict:
 # Four gates of 0.5 um2: on 500 um2 of Metal2 without a diode, the same with
 # a diode that only Metal3 joins, 104.5 um2 (ratio 209.5, which stands) and
 # 500 um2 with a diode on Metal1, which passes. The first two must fail.
+# Against a DEF whose die is 20 um wider, as another layout's would be, the
+# same GDS must be refused.
 ANTENNA_BAD_DIR = $(ANTENNA_DIR)/bad
 
 antenna-strict-bad:
@@ -86,6 +92,7 @@ antenna-strict-bad:
 	$(call antenna_deck,$(ANTENNA_BAD_DIR))
 	$(call antenna_run,$(ANTENNA_BAD_DIR),$(ANTENNA_BAD_DIR)/antenna_bad.gds,antenna_bad)
 	@if $(PYTHON) scripts/antenna_summary.py $(ANTENNA_BAD_DIR)/antenna.lyrdb --allowed $(ANTENNA_ALLOWED) \
+	        --layout $(LAYOUT) --gds $(ANTENNA_BAD_DIR)/antenna_bad.gds --top antenna_bad \
 	        > $(ANTENNA_BAD_DIR)/antenna_strict.rpt 2>&1; then \
 	    cat $(ANTENNA_BAD_DIR)/antenna_strict.rpt; echo "antenna_summary passed tests/cases/antenna_bad.py"; exit 1; \
 	fi
@@ -101,3 +108,13 @@ antenna-strict-bad:
 	@grep -q '^FAIL antenna_strict: 2 gates above' $(ANTENNA_BAD_DIR)/antenna_strict.rpt || \
 	    { echo "antenna_summary refused tests/cases/antenna_bad.py for another reason"; exit 1; }
 	@echo "antenna_summary refused tests/cases/antenna_bad.py, as it must"
+	@if $(PYTHON) scripts/antenna_summary.py $(ANTENNA_BAD_DIR)/antenna.lyrdb --allowed $(ANTENNA_ALLOWED) \
+	        --layout $(LAYOUT) --gds $(ANTENNA_BAD_DIR)/antenna_bad.gds --top antenna_bad --map $(ANTENNA_MAP) \
+	        --def tests/cases/antenna_die_bad.def > $(ANTENNA_BAD_DIR)/antenna_die.rpt 2>&1; then \
+	    cat $(ANTENNA_BAD_DIR)/antenna_die.rpt; echo "antenna_summary passed a GDS against the DEF of another die"; exit 1; \
+	fi
+	@grep '^FAIL' $(ANTENNA_BAD_DIR)/antenna_die.rpt
+	@grep -q '^FAIL antenna_strict: the die of .*antenna_bad.gds is 360.00 x 50.00 um, the die of tests/cases/antenna_die_bad.def 380.00 x 50.00 um$$' \
+	    $(ANTENNA_BAD_DIR)/antenna_die.rpt || \
+	    { echo "antenna_summary refused tests/cases/antenna_die_bad.def for another reason"; exit 1; }
+	@echo "antenna_summary refused the GDS against tests/cases/antenna_die_bad.def, as it must"

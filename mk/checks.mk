@@ -2,9 +2,11 @@
 #  checks.mk           Scan shift, clock tree and utilization checks
 # ============================================================================
 
-CHECKS_DIR     ?= build/checks
+# Each layout's checks write beside its own build, the tile's in build/checks
+CHECKS_DIR     ?= $(LAYOUT_BUILD)/checks
 CHECK_THREADS  ?= 2
 SCAN_NETLIST   ?= $(PNR_DIR)/final.v
+SCAN_ORDER     ?= $(PNR_DIR)/6_scan_chains.order
 CLOCK_STAGES   ?= 7_cts final
 UTIL_STAGES    ?= 1_floorplan final
 
@@ -15,15 +17,16 @@ CHECK_QUIET = grep -v -E '^(OpenROAD |Features included|This program|Components 
 .PHONY: check-utilization check-utilization-bad
 
 # The inputs are no prerequisites, so a check never starts the flow. A
-# missing netlist or database fails the check.
+# missing netlist or database fails the check. Every log names the layout
+# and the files that it read on its first line.
 
 # ----------------------------------------------------------------------------
 #  Scan shift through every chain
 # ----------------------------------------------------------------------------
 check-scan:
 	@mkdir -p $(CHECKS_DIR)/scan
-	@$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --work $(CHECKS_DIR)/scan \
-	    --threads $(CHECK_THREADS) > $(CHECKS_DIR)/scan.log 2>&1; \
+	@$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --work $(CHECKS_DIR)/scan --layout $(LAYOUT) \
+	    --order $(SCAN_ORDER) --threads $(CHECK_THREADS) > $(CHECKS_DIR)/scan.log 2>&1; \
 	status=$$?; \
 	cat $(CHECKS_DIR)/scan.log; \
 	grep -q '^PASS scan_shift:' $(CHECKS_DIR)/scan.log && exit $$status; \
@@ -33,10 +36,12 @@ check-scan:
 # wrong scan input (3), closed clock gate (5), missing lockup latch (6), tied
 # scan output (7) and the flops left off a chain, while its sound chains 0,
 # 1 and 4 pass.
+# Against a stitch order whose chain 4 holds a third flop, as another
+# layout's would, chain 4 must be refused while 0 and 1 still pass.
 check-scan-bad:
 	@mkdir -p $(CHECKS_DIR)/scan_bad
 	@if $(PYTHON) scripts/scan_shift.py tests/cases/scan_shift_bad.v --work $(CHECKS_DIR)/scan_bad \
-	        --threads $(CHECK_THREADS) > $(CHECKS_DIR)/scan_bad.log 2>&1; then \
+	        --layout $(LAYOUT) --threads $(CHECK_THREADS) > $(CHECKS_DIR)/scan_bad.log 2>&1; then \
 	    cat $(CHECKS_DIR)/scan_bad.log; echo "scan_shift passed tests/cases/scan_shift_bad.v"; exit 1; \
 	fi
 	@cat $(CHECKS_DIR)/scan_bad.log
@@ -51,6 +56,20 @@ check-scan-bad:
 	@grep -q '^FAIL unchained: 5 ' $(CHECKS_DIR)/scan_bad.log || \
 	    { echo "scan_shift did not count the five flops on no chain"; exit 1; }
 	@echo "scan_shift refused tests/cases/scan_shift_bad.v, as it must"
+	@mkdir -p $(CHECKS_DIR)/scan_order_bad
+	@if $(PYTHON) scripts/scan_shift.py tests/cases/scan_shift_bad.v --work $(CHECKS_DIR)/scan_order_bad \
+	        --layout $(LAYOUT) --order tests/cases/scan_order_bad.order --threads $(CHECK_THREADS) \
+	        > $(CHECKS_DIR)/scan_order_bad.log 2>&1; then \
+	    cat $(CHECKS_DIR)/scan_order_bad.log; echo "scan_shift passed tests/cases/scan_order_bad.order"; exit 1; \
+	fi
+	@cat $(CHECKS_DIR)/scan_order_bad.log
+	@grep -q -E '^4 .* FAIL, 2 flops and 0 latches, the stitch order 3 and 0$$' $(CHECKS_DIR)/scan_order_bad.log || \
+	    { echo "scan_shift did not hold chain 4 to the stitch order"; exit 1; }
+	@for chain in 0 1; do \
+	    grep -q -E "^$$chain .* PASS$$" $(CHECKS_DIR)/scan_order_bad.log || \
+	        { echo "scan_shift refused chain $$chain, which matches the stitch order"; exit 1; }; \
+	done
+	@echo "scan_shift refused a chain that the stitch order of tests/cases/scan_order_bad.order does not hold, as it must"
 
 # ----------------------------------------------------------------------------
 #  Clock trees at the slow corner
@@ -60,8 +79,8 @@ check-clocks:
 	@status=0; \
 	for stage in $(CLOCK_STAGES); do \
 	    log=$(CHECKS_DIR)/clock_tree_$$stage.log; \
-	    PNR_DIR=$(PNR_DIR) CHECK_STAGE=$$stage CHECK_WORK=$(CHECKS_DIR) \
-	    $(OPENROAD) -no_init -exit -log $$log scripts/clock_tree.tcl > /dev/null 2>&1 || status=1; \
+	    PNR_DIR=$(PNR_DIR) CHECK_STAGE=$$stage CHECK_WORK=$(CHECKS_DIR) CHECK_LAYOUT=$(LAYOUT) \
+	    $(OPENROAD) -no_splash -no_init -exit -log $$log scripts/clock_tree.tcl > /dev/null 2>&1 || status=1; \
 	    $(CHECK_QUIET) $$log; \
 	    grep -q '^[0-9]* passed, 0 failed$$' $$log || status=1; \
 	done; \
@@ -73,7 +92,7 @@ CLOCK_BAD_ITEMS = insertion_clk registers_clocked balance memory_clocks
 
 check-clocks-bad:
 	@mkdir -p $(CHECKS_DIR)
-	@if CHECK_DEF=tests/cases/clock_tree_bad.def CHECK_WORK=$(CHECKS_DIR) $(OPENROAD) -no_init -exit \
+	@if CHECK_DEF=tests/cases/clock_tree_bad.def CHECK_WORK=$(CHECKS_DIR) CHECK_LAYOUT=$(LAYOUT) $(OPENROAD) -no_splash -no_init -exit \
 	        -log $(CHECKS_DIR)/clock_tree_bad.log scripts/clock_tree.tcl > /dev/null 2>&1; then \
 	    echo "clock_tree passed tests/cases/clock_tree_bad.def"; exit 1; \
 	fi
@@ -94,7 +113,7 @@ check-utilization:
 	@status=0; \
 	for stage in $(UTIL_STAGES); do \
 	    log=$(CHECKS_DIR)/utilization_$$stage.log; \
-	    PNR_DIR=$(PNR_DIR) CHECK_STAGE=$$stage $(OPENROAD) -no_init -exit -log $$log \
+	    PNR_DIR=$(PNR_DIR) CHECK_STAGE=$$stage CHECK_LAYOUT=$(LAYOUT) $(OPENROAD) -no_splash -no_init -exit -log $$log \
 	        scripts/utilization.tcl > /dev/null 2>&1 || status=1; \
 	    $(CHECK_QUIET) $$log; \
 	    grep -q '^PASS utilization:' $$log || status=1; \
@@ -105,7 +124,7 @@ check-utilization:
 # floorplan
 check-utilization-bad:
 	@mkdir -p $(CHECKS_DIR)
-	@if CHECK_DEF=tests/cases/utilization_bad.def $(OPENROAD) -no_init -exit \
+	@if CHECK_DEF=tests/cases/utilization_bad.def CHECK_LAYOUT=$(LAYOUT) $(OPENROAD) -no_splash -no_init -exit \
 	        -log $(CHECKS_DIR)/utilization_bad.log scripts/utilization.tcl > /dev/null 2>&1; then \
 	    echo "utilization passed tests/cases/utilization_bad.def"; exit 1; \
 	fi

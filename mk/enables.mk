@@ -2,7 +2,9 @@
 #  enables.mk          Clock-gate enables against the release 1.2 RTL
 # ============================================================================
 
-ENABLES_DIR     ?= build/checks
+# The RTL is read at the layout's thread count, so each layout keeps its own
+# results
+ENABLES_DIR     ?= $(LAYOUT_BUILD)/checks
 ENABLES_RELEASE ?= f214224
 ENABLES_ARGS     = --release $(ENABLES_RELEASE) --threads $(THREADS) \
                    $(foreach lib,$(SYNTH_LIBERTY_ihp) $(SYNTH_MACROS_ihp),--liberty $(lib)) \
@@ -20,9 +22,10 @@ ENABLES_CAPTURE  = u_*.capture=macro output changes only after an access edge, s
 # ----------------------------------------------------------------------------
 check-enables:
 	@mkdir -p $(ENABLES_DIR)
-	@$(PYTHON) scripts/check_enables.py --rtl rtl $(ENABLES_ARGS) \
-	    --work $(ENABLES_DIR)/enables --report $(ENABLES_DIR)/enables.rpt \
-	    > $(ENABLES_DIR)/enables.log 2>&1; \
+	@{ echo "layout $(LAYOUT), RTL rtl and release $(ENABLES_RELEASE) at THREADS=$(THREADS)"; \
+	   $(PYTHON) scripts/check_enables.py --rtl rtl $(ENABLES_ARGS) \
+	       --work $(ENABLES_DIR)/enables --report $(ENABLES_DIR)/enables.rpt; \
+	 } > $(ENABLES_DIR)/enables.log 2>&1; \
 	status=$$?; \
 	cat $(ENABLES_DIR)/enables.log; \
 	grep -q '^ENABLES PASS ' $(ENABLES_DIR)/enables.log && exit $$status; \

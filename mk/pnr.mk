@@ -240,9 +240,10 @@ route-load-ratio:
 	 ( $(call rc_nets,global,global) ) & second=$$!; \
 	 ( $(call rc_nets,placement,placement) ) & third=$$!; \
 	 status=0; for job in $$first $$second $$third; do wait $$job || status=1; done; exit $$status
-	$(PYTHON) scripts/rc_correlation.py --table flow/rc_table.tcl --reports $(PNR_DIR)/reports \
+	{ echo "layout $(LAYOUT), databases $(RC_DATABASES), stage reports $(PNR_DIR)/reports"; \
+	  $(PYTHON) scripts/rc_correlation.py --table flow/rc_table.tcl --reports $(PNR_DIR)/reports \
 	    --extracted $(RC_DIR)/extracted.txt --global-route $(RC_DIR)/global.txt \
-	    --placement $(RC_DIR)/placement.txt > $(PNR_DIR)/reports/route_load_ratio.rpt; \
+	    --placement $(RC_DIR)/placement.txt; } > $(PNR_DIR)/reports/route_load_ratio.rpt; \
 	    status=$$?; cat $(PNR_DIR)/reports/route_load_ratio.rpt; exit $$status
 
 # The platform's stock table must fail the bounds on the same nets
@@ -250,9 +251,10 @@ route-load-ratio-bad: route-load-ratio
 	@( $(call rc_nets,global,global_stock,RC_TABLE=$(RC_STOCK)) ) & first=$$!; \
 	 ( $(call rc_nets,placement,placement_stock,RC_TABLE=$(RC_STOCK)) ) & second=$$!; \
 	 status=0; for job in $$first $$second; do wait $$job || status=1; done; exit $$status
-	@$(PYTHON) scripts/rc_correlation.py --table $(RC_STOCK) \
+	@{ echo "layout $(LAYOUT), databases $(RC_DATABASES), stock table $(RC_STOCK)"; \
+	  $(PYTHON) scripts/rc_correlation.py --table $(RC_STOCK) \
 	    --extracted $(RC_DIR)/extracted.txt --global-route $(RC_DIR)/global_stock.txt \
-	    --placement $(RC_DIR)/placement_stock.txt > $(RC_DIR)/route_load_ratio_stock.rpt; status=$$?; \
+	    --placement $(RC_DIR)/placement_stock.txt; } > $(RC_DIR)/route_load_ratio_stock.rpt; status=$$?; \
 	if [ $$status -ne 3 ] || ! grep -q '^FAIL median load ratio' $(RC_DIR)/route_load_ratio_stock.rpt; then \
 	    echo "rc_correlation.py did not refuse the stock table (status $$status)"; \
 	    cat $(RC_DIR)/route_load_ratio_stock.rpt; exit 1; \
@@ -265,22 +267,32 @@ route-load-ratio-bad: route-load-ratio
 # ----------------------------------------------------------------------------
 CHECK_STAGE ?= 5_place_detail
 
+# The outline is held to the 52% rule for the areas of the layout's own
+# synthesis, so that a database of the other layout is refused.
+CHECK_FLOORPLAN = CHECK_LAYOUT=$(LAYOUT) $(OPENROAD) -no_splash -no_init -exit scripts/check_floorplan.tcl
+
 .PHONY: check-floorplan check-floorplan-bad
 check-floorplan: $(PNR_DIR)/$(CHECK_STAGE).odb
-	PNR_DIR=$(PNR_DIR) CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	@mkdir -p $(CHECKS_DIR)
+	@PNR_DIR=$(PNR_DIR) CHECK_STAGE=$(CHECK_STAGE) CHECK_SYNTH=$(SYNTH_DIR)/ihp/summary.rpt $(CHECK_FLOORPLAN) \
+	    > $(CHECKS_DIR)/floorplan_$(CHECK_STAGE).log 2>&1; \
+	status=$$?; \
+	cat $(CHECKS_DIR)/floorplan_$(CHECK_STAGE).log; \
+	grep -q '^[0-9]* passed, 0 failed$$' $(CHECKS_DIR)/floorplan_$(CHECK_STAGE).log && exit $$status; \
+	exit 1
 
 # The bad floorplan must be refused for the faults planted in it: a wrong
 # outline, a rotated memory, a narrow channel, a cell and a pin in the
 # keep-out and a header pin on the south edge. A crash is no refusal.
-CHECK_BAD_ITEMS = aspect macro_prog0 channels keepout_empty pins_west
+CHECK_BAD_ITEMS = aspect die_rule macro_prog0 channels keepout_empty pins_west
 
 check-floorplan-bad:
-	@mkdir -p $(PNR_DIR)/logs
-	@CHECK_DEF=tests/cases/floorplan_bad.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
-	    > $(PNR_DIR)/logs/check_floorplan_bad.log 2>&1 || true
-	@grep '^FAIL' $(PNR_DIR)/logs/check_floorplan_bad.log || true
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_DEF=tests/cases/floorplan_bad.def $(CHECK_FLOORPLAN) > $(CHECKS_DIR)/floorplan_bad.log 2>&1 || true
+	@head -1 $(CHECKS_DIR)/floorplan_bad.log
+	@grep '^FAIL' $(CHECKS_DIR)/floorplan_bad.log || true
 	@for item in $(CHECK_BAD_ITEMS); do \
-	    grep -q "^FAIL $$item:" $(PNR_DIR)/logs/check_floorplan_bad.log || \
+	    grep -q "^FAIL $$item:" $(CHECKS_DIR)/floorplan_bad.log || \
 	        { echo "check_floorplan did not refuse $$item in tests/cases/floorplan_bad.def"; exit 1; }; \
 	done
 	@echo "check_floorplan refused tests/cases/floorplan_bad.def, as it must"

@@ -1,8 +1,11 @@
 # ============================================================================
-#  verify.mk           Four-state reset run and port-result traces
+#  verify.mk           Four-state reset run and descriptor traces
 # ============================================================================
 
-VERIFY_DIR ?= build/verify
+# The RTL runs at the layout's thread count, so each layout keeps its own
+# results, the tile's in build/verify
+VERIFY_DIR ?= $(LAYOUT_BUILD)/verify
+RESET_X     = RESET_X_LAYOUT=$(LAYOUT) RESET_X_DESIGN=$(LAYOUT_DESIGN) PYTHON=$(PYTHON) scripts/reset_x.sh
 
 .PHONY: check-reset-x check-reset-x-bad
 
@@ -10,7 +13,11 @@ VERIFY_DIR ?= build/verify
 #  Four-state reset
 # ----------------------------------------------------------------------------
 check-reset-x:
-	RESET_X_DIR=$(VERIFY_DIR)/reset_x scripts/reset_x.sh rtl
+	@mkdir -p $(VERIFY_DIR)/reset_x
+	@RESET_X_DIR=$(VERIFY_DIR)/reset_x $(RESET_X) rtl > $(VERIFY_DIR)/reset_x.log 2>&1; \
+	status=$$?; \
+	cat $(VERIFY_DIR)/reset_x.log; \
+	exit $$status
 
 # A copy of the RTL whose descriptor queue count has no reset must be refused
 # for desc_valid. A patch that no longer applies stops the target.
@@ -19,7 +26,7 @@ check-reset-x-bad:
 	@mkdir -p $(VERIFY_DIR)/reset_x_bad
 	cp -r rtl $(VERIFY_DIR)/reset_x_bad/rtl
 	patch -s -d $(VERIFY_DIR)/reset_x_bad -p1 < tests/cases/reset_x_bad.patch
-	@if RESET_X_DIR=$(VERIFY_DIR)/reset_x_bad scripts/reset_x.sh $(VERIFY_DIR)/reset_x_bad/rtl \
+	@if RESET_X_DIR=$(VERIFY_DIR)/reset_x_bad $(RESET_X) $(VERIFY_DIR)/reset_x_bad/rtl \
 	        > $(VERIFY_DIR)/reset_x_bad/check.log 2>&1; then \
 	    cat $(VERIFY_DIR)/reset_x_bad/check.log; \
 	    echo "reset_x passed the RTL with a reset removed"; exit 1; \
@@ -30,17 +37,28 @@ check-reset-x-bad:
 	@echo "reset_x refused the RTL with a reset removed, as it must"
 
 # ----------------------------------------------------------------------------
-#  Descriptor traces of the sky130 and IHP netlists
+#  Descriptor traces of the IHP netlist and its reference
 # ----------------------------------------------------------------------------
-TRACE_DIR    ?= $(VERIFY_DIR)/trace
-TRACE_SKY130 ?= build/synth/sky130/wombat_ppe.v
-TRACE_IHP    ?= $(if $(wildcard $(PNR_DIR)/final.v),$(PNR_DIR)/final.v,build/synth/ihp/wombat_ppe.v)
+# The tile's netlist is held to the sky130 reference, which has three
+# threads. The derivative's is held to its own RTL at its thread count.
+TRACE_REFERENCE_wombat_ppe    = sky130
+TRACE_REFERENCE_wombat_ppe_t4 = rtl
+
+TRACE_DIR       ?= $(VERIFY_DIR)/trace
+TRACE_REFERENCE ?= $(TRACE_REFERENCE_$(LAYOUT))
+TRACE_SKY130    ?= build/synth/sky130/wombat_ppe.v
+TRACE_IHP       ?= $(if $(wildcard $(PNR_DIR)/final.v),$(PNR_DIR)/final.v,$(SYNTH_DIR)/ihp/wombat_ppe.v)
 
 .PHONY: check-trace check-trace-bad
 
-check-trace: build/fw/classify.hex $(TRACE_SKY130) $(TRACE_IHP)
-	TRACE_DIR=$(TRACE_DIR) SKY130_NETLIST=$(TRACE_SKY130) IHP_NETLIST=$(TRACE_IHP) \
-	    scripts/trace_compare.sh
+check-trace: build/fw/classify.hex $(if $(filter sky130,$(TRACE_REFERENCE)),$(TRACE_SKY130)) $(TRACE_IHP)
+	@mkdir -p $(TRACE_DIR)
+	@TRACE_DIR=$(TRACE_DIR) TRACE_LAYOUT=$(LAYOUT) TRACE_REFERENCE=$(TRACE_REFERENCE) TRACE_DESIGN=$(LAYOUT_DESIGN) \
+	TRACE_THREADS=$(THREADS) SKY130_NETLIST=$(TRACE_SKY130) IHP_NETLIST=$(TRACE_IHP) PYTHON=$(PYTHON) \
+	    scripts/trace_compare.sh > $(TRACE_DIR)/check.log 2>&1; \
+	status=$$?; \
+	cat $(TRACE_DIR)/check.log; \
+	exit $$status
 
 # The IHP trace with one bit of descriptor 200 flipped, and the same trace cut
 # one descriptor short, must both be refused.
@@ -51,7 +69,7 @@ check-trace-bad:
 	@if cmp -s $(TRACE_DIR)/trace_ihp.txt $(TRACE_DIR)/bad/trace_flipped.txt; then \
 	    echo "tests/cases/trace_bad.awk left the trace unchanged"; exit 1; \
 	fi
-	@if TRACE_DIR=$(TRACE_DIR)/bad scripts/trace_compare.sh --compare \
+	@if TRACE_DIR=$(TRACE_DIR)/bad TRACE_LAYOUT=$(LAYOUT) scripts/trace_compare.sh --compare \
 	        $(TRACE_DIR)/trace_ihp.txt $(TRACE_DIR)/bad/trace_flipped.txt > $(TRACE_DIR)/bad/flipped.log 2>&1; then \
 	    cat $(TRACE_DIR)/bad/flipped.log; echo "trace_compare passed a changed descriptor"; exit 1; \
 	fi
@@ -59,7 +77,7 @@ check-trace-bad:
 	@grep -q 'descriptors that differ: 1 in .*, 1 in ' $(TRACE_DIR)/bad/flipped.log || \
 	    { echo "trace_compare refused the changed trace for another reason"; exit 1; }
 	head -n 399 $(TRACE_DIR)/trace_ihp.txt > $(TRACE_DIR)/bad/trace_short.txt
-	@if TRACE_DIR=$(TRACE_DIR)/bad scripts/trace_compare.sh --compare \
+	@if TRACE_DIR=$(TRACE_DIR)/bad TRACE_LAYOUT=$(LAYOUT) scripts/trace_compare.sh --compare \
 	        $(TRACE_DIR)/trace_ihp.txt $(TRACE_DIR)/bad/trace_short.txt > $(TRACE_DIR)/bad/short.log 2>&1; then \
 	    cat $(TRACE_DIR)/bad/short.log; echo "trace_compare passed a short trace"; exit 1; \
 	fi

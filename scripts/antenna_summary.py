@@ -16,8 +16,14 @@ parser.add_argument("--def", dest="def_file")
 parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--cell-gds", action="append", default=[])
 parser.add_argument("--list", type=int, default=60)
+parser.add_argument("--layout", default="none given")
+parser.add_argument("--gds", help="layout that the deck read, held to the DEF's die")
+parser.add_argument("--top", help="top cell that the deck read")
+parser.add_argument("--map", help="the platform's layer map, which names the die's layer")
 args = parser.parse_args()
 
+print(f"layout {args.layout}, report {args.lyrdb}, GDS {args.gds or 'not given'} top cell {args.top or 'not given'}, "
+      f"DEF {args.def_file or 'not given'}", flush=True)
 failures = []
 
 # ----------------------------------------------------------------------------
@@ -186,8 +192,11 @@ def read_lef(path):
                 pin = None
 
 
+def_die = None
+
+
 def read_def(path):
-    global def_units
+    global def_units, def_die
     section = None
     net = None
     collecting = False
@@ -198,6 +207,9 @@ def read_def(path):
                 continue
             if words[0] == "UNITS":
                 def_units = int(words[3])
+            elif words[0] == "DIEAREA":
+                corners = [int(word) / def_units for word in re.findall(r"-?\d+", line)]
+                def_die = db.DBox(min(corners[0::2]), min(corners[1::2]), max(corners[0::2]), max(corners[1::2]))
             elif words[0] in ("COMPONENTS", "NETS") and section is None:
                 section = words[0]
             elif words[0] == "END" and len(words) > 1 and words[1] == section:
@@ -367,6 +379,51 @@ if args.def_file:
         instance, master, pins = locate(gate)
         nets = sorted({pin_nets.get((instance, pin), "?") for pin in pins}) or ["?"]
         mapped[key] = (instance, master, "/".join(pins) or "?", ",".join(nets))
+
+# ----------------------------------------------------------------------------
+#  Layout against the DEF
+# ----------------------------------------------------------------------------
+# The report's gates are named from the DEF, so the GDS must hold one top
+# cell, the one that the deck read, with the DEF's die on the layer that the
+# platform's map gives DIEAREA. Only that layer is read.
+if args.top and database.top_cell_name != args.top:
+    failures.append(f"the report is of cell {database.top_cell_name}, not {args.top}")
+if args.gds:
+    die_layer = None
+    if args.map:
+        with open(args.map) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) == 4 and words[0] == "DIEAREA":
+                    die_layer = db.LayerInfo(int(words[2]), int(words[3]))
+    options = db.LoadLayoutOptions()
+    if die_layer is not None:
+        options.layer_map = db.LayerMap()
+        options.layer_map.map(die_layer, 0)
+        options.create_other_layers = False
+    stream = db.Layout()
+    try:
+        stream.read(args.gds, options)
+    except RuntimeError as error:
+        failures.append(f"cannot read {args.gds}: {error}")
+    else:
+        tops = sorted(cell.name for cell in stream.top_cells())
+        if tops != [args.top or tops[0]]:
+            failures.append(f"{args.gds} has top cells {' '.join(tops)}, {args.top} expected")
+        elif args.def_file:
+            if die_layer is None:
+                failures.append(f"no DIEAREA layer in the map {args.map}")
+            elif def_die is None:
+                failures.append(f"no DIEAREA in {args.def_file}")
+            else:
+                extent = stream.cell(tops[0]).dbbox_per_layer(stream.find_layer(die_layer))
+                corners = zip((extent.left, extent.bottom, extent.right, extent.top),
+                              (def_die.left, def_die.bottom, def_die.right, def_die.top))
+                if extent.empty() or any(abs(gds - drawn) > 0.001 for gds, drawn in corners):
+                    failures.append(f"the die of {args.gds} is {extent.width():.2f} x {extent.height():.2f} um, "
+                                    f"the die of {args.def_file} {def_die.width():.2f} x {def_die.height():.2f} um")
+                else:
+                    print(f"die of cell {tops[0]} {extent.width():.2f} x {extent.height():.2f} um, as in the DEF")
 
 # ----------------------------------------------------------------------------
 #  Report

@@ -1,5 +1,5 @@
 # ============================================================================
-#  check_floorplan.tcl  Floorplan, grid and scan rules on the placed tile
+#  check_floorplan.tcl  Floorplan, grid and scan rules on a placed layout
 # ============================================================================
 source [file join [file dirname [info script]] .. flow common.tcl]
 
@@ -11,6 +11,7 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 set target_aspect      1.25
 set target_utilization 52.0
 set target_keepout     200.0
+set target_margin      10.08
 set target_channel     30.0
 set target_chains      8
 set target_top_layer   Metal5
@@ -66,7 +67,12 @@ proc overlaps {box x0 y0 x1 y1} {
 # ----------------------------------------------------------------------------
 # A DEF given in CHECK_DEF stands for every stage, which serves a small
 # hand-written case. Otherwise the databases of the flow are read.
+# CHECK_SYNTH names the layout's synthesis summary, whose areas give the
+# outline that the 52% rule asks for.
+set layout [expr {[info exists ::env(CHECK_LAYOUT)] ? $::env(CHECK_LAYOUT) : "none given"}]
+set synth_summary [expr {[info exists ::env(CHECK_SYNTH)] ? $::env(CHECK_SYNTH) : ""}]
 if {[info exists ::env(CHECK_DEF)]} {
+    puts "layout $layout, DEF $::env(CHECK_DEF)"
     read_physical_views
     read_def $::env(CHECK_DEF)
     set start_block [ord::get_db_block]
@@ -74,8 +80,11 @@ if {[info exists ::env(CHECK_DEF)]} {
 } else {
     set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
     set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "5_place_detail"}]
-    foreach file [list $pnr_dir/1_floorplan.odb $pnr_dir/$stage.odb] {
-        if {![file exists $file]} {
+    set scan_report $pnr_dir/reports/scan_config.rpt
+    puts "layout $layout, databases $pnr_dir/1_floorplan.odb $pnr_dir/$stage.odb, scan report $scan_report,\
+          synthesis [expr {$synth_summary eq "" ? "none" : $synth_summary}]"
+    foreach file [list $pnr_dir/1_floorplan.odb $pnr_dir/$stage.odb $synth_summary] {
+        if {$file ne "" && ![file exists $file]} {
             puts "FAIL inputs: $file is missing"
             puts "0 passed, 1 failed"
             exit 1
@@ -85,7 +94,6 @@ if {[info exists ::env(CHECK_DEF)]} {
     odb::read_db $start_db $pnr_dir/1_floorplan.odb
     set start_block [[$start_db getChip] getBlock]
     read_db $pnr_dir/$stage.odb
-    set scan_report $pnr_dir/reports/scan_config.rpt
 }
 
 set block [ord::get_db_block]
@@ -99,7 +107,7 @@ set core  [$block getCoreArea]
 # ----------------------------------------------------------------------------
 set differ {}
 foreach {setting target} [list die_aspect $target_aspect \
-        start_utilization [expr {$target_utilization / 100.0}] keepout_size $target_keepout \
+        start_utilization [expr {$target_utilization / 100.0}] keepout_size $target_keepout core_margin $target_margin \
         channel_min $target_channel scan_chains $target_chains] {
     if {[set $setting] != $target} {
         lappend differ "$setting [set $setting]"
@@ -143,6 +151,47 @@ set placed [expr {100.0 * $placed_area / (double([$core dx]) * [$core dy] - ($ta
 verdict [expr {abs($utilization - $target_utilization) <= 0.5}] utilization \
     [format "synthesized cells and memories fill %.2f %% of the core less the keep-out, %.2f %% as placed" \
         $utilization $placed]
+
+# The outline that the rule gives for the synthesized areas, before the
+# height is rounded up to a whole micron, with the margins in whole sites
+# and rows of the database
+set cell_area [expr {$area / $dbu / $dbu}]
+set memory_area 0.0
+foreach inst [$start_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set memory_area [expr {$memory_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+}
+set cell_area [expr {$cell_area - $memory_area}]
+set area_source "the floorplan's cells"
+if {$synth_summary ne ""} {
+    set summary [open $synth_summary]
+    set summary_text [read $summary]
+    close $summary
+    if {![regexp -line {^standard-cell area \(um2\) +([0-9.]+)$} $summary_text -> cell_area] ||
+        ![regexp -line {^macro area \(um2\) +([0-9.]+)$} $summary_text -> memory_area]} {
+        puts "FAIL inputs: no standard-cell or macro area in $synth_summary"
+        puts "$passed passed, [incr failed] failed"
+        exit 1
+    }
+    set area_source "the synthesis"
+}
+set site [[lindex [$start_block getRows] 0] getSite]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set margin_x [expr {ceil($target_margin / $site_width - 1e-9) * $site_width}]
+set margin_y [expr {ceil($target_margin / $row_height - 1e-9) * $row_height}]
+set core_needed [expr {($cell_area + $memory_area) / ($target_utilization / 100.0) + $target_keepout ** 2}]
+set qb [expr {-2.0 * ($margin_x + $target_aspect * $margin_y)}]
+set qc [expr {4.0 * $margin_x * $margin_y - $core_needed}]
+set rule_height [expr {(-$qb + sqrt($qb * $qb - 4.0 * $target_aspect * $qc)) / (2.0 * $target_aspect)}]
+set rule_area [expr {$target_aspect * $rule_height ** 2}]
+set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+set die_error [expr {100.0 * ($die_area - $rule_area) / $rule_area}]
+verdict [expr {abs($die_error) <= 0.5}] die_rule \
+    [format "die %.0f um2, %+.2f %% from the rule's %.0f um2 (%.2f x %.2f um) for %.1f um2 of cells and %.1f um2 of memories from %s" \
+        $die_area $die_error $rule_area [expr {$target_aspect * $rule_height}] $rule_height $cell_area $memory_area $area_source]
 
 # ----------------------------------------------------------------------------
 #  Keep-out

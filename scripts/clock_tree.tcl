@@ -38,8 +38,11 @@ proc refuse {message} {
 # ----------------------------------------------------------------------------
 # CHECK_STAGE names a stage of the flow from the clock tree on (7_cts,
 # final). A DEF given in CHECK_DEF is read in its place.
+set layout [expr {[info exists ::env(CHECK_LAYOUT)] ? $::env(CHECK_LAYOUT) : "none given"}]
+set sdc [file join [file dirname [info script]] .. constraints wombat_ppe_func.sdc]
 if {[info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne ""} {
     set source $::env(CHECK_DEF)
+    puts "layout $layout, DEF $source, constraints [file tail $sdc]"
     if {![file exists $source]} {
         refuse "$source is missing"
     }
@@ -51,6 +54,7 @@ if {[info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne ""} {
     }
     set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
     set source $pnr_dir/$::env(CHECK_STAGE).odb
+    puts "layout $layout, database $source, constraints [file tail $sdc]"
     if {![file exists $source]} {
         refuse "$source is missing"
     }
@@ -62,7 +66,7 @@ foreach library $corner_libs(slow) {
     read_liberty $library
 }
 set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints wombat_ppe_func.sdc]
+read_sdc $sdc
 source $rc_table
 set_propagated_clock [all_clocks]
 

@@ -245,6 +245,44 @@ def trace_chain(index, cells, pins, driver, inputs):
     return {"flops": flops, "latches": latches, "buffers": buffers, "inverted": inverted}
 
 
+# The stitch stage of the layout writes each chain from scan_in to scan_out
+# as "chain N" followed by its "flop NAME" and "latch NAME" lines, with the
+# names escaped as in the database.
+def read_order(path):
+    chains = {}
+    chain = None
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split()
+            if not words:
+                continue
+            if len(words) == 2 and words[0] == "chain" and words[1].isdigit():
+                chain = int(words[1])
+                chains[chain] = {"flops": [], "latches": 0}
+            elif len(words) == 2 and words[0] in ("flop", "latch") and chain is not None:
+                if words[0] == "flop":
+                    chains[chain]["flops"].append(words[1].replace("\\", ""))
+                else:
+                    chains[chain]["latches"] += 1
+            else:
+                raise CheckError(f"{path} line {number} not understood: {line.strip()[:80]!r}")
+    if not chains:
+        raise CheckError(f"{path} holds no chain")
+    return chains
+
+
+def order_differs(chain, ordered):
+    if chain["flops"] == ordered["flops"] and chain["latches"] == ordered["latches"]:
+        return None
+    if len(chain["flops"]) != len(ordered["flops"]) or chain["latches"] != ordered["latches"]:
+        return (f"{len(chain['flops'])} flops and {chain['latches']} latches, the stitch order "
+                f"{len(ordered['flops'])} and {ordered['latches']}")
+    for position, (flop, expected) in enumerate(zip(chain["flops"], ordered["flops"])):
+        if flop != expected:
+            return f"flop {position} is {flop}, the stitch order has {expected}"
+    return "differs from the stitch order"
+
+
 # ----------------------------------------------------------------------------
 #  Simulation
 # ----------------------------------------------------------------------------
@@ -306,11 +344,24 @@ def main():
     parser.add_argument("--work", default="build/checks/scan")
     parser.add_argument("--top", default="wombat_ppe")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--layout", default="none given")
+    parser.add_argument("--order", help="chain order written by the layout's stitch stage")
     arguments = parser.parse_args()
+
+    order_text = f", stitch order {arguments.order}" if arguments.order else ", no stitch order"
+    print(f"layout {arguments.layout}, netlist {arguments.netlist}{order_text}", flush=True)
 
     try:
         if not os.path.isfile(arguments.netlist):
             raise CheckError(f"netlist missing: {arguments.netlist}")
+        order = None
+        if arguments.order:
+            if not os.path.isfile(arguments.order):
+                raise CheckError(f"stitch order missing: {arguments.order}")
+            order = read_order(arguments.order)
+            if sorted(order) != list(range(CHAINS)):
+                raise CheckError(f"{arguments.order} holds chains {sorted(order)}, "
+                                 f"the {CHAINS} scan ports expected")
         for tool in ("yosys", "verilator"):
             if shutil.which(tool) is None:
                 raise CheckError(f"{tool} not found")
@@ -355,20 +406,26 @@ def main():
     failed = 0
     print(f"netlist {arguments.netlist}, {len(scan_flops)} scan flops, {cycles} shift cycles, "
           f"at least {PATTERN_BITS} bits judged on each chain")
-    print(f"{'chain':<5} {'flops':>6} {'latches':>7} {'buffers':>7} {'delay':>9}  result")
+    print(f"{'chain':<5} {'flops':>6} {'latches':>7} {'buffers':>7} {'delay':>9} {'order':>6}  result")
     for index, chain in enumerate(chains):
+        ordered = order.get(index) if order is not None else None
+        stitched = str(len(ordered["flops"])) if ordered is not None else "-"
         if "error" in chain:
             failed += 1
-            print(f"{index:<5} {'-':>6} {'-':>7} {'-':>7} {'-':>9}  FAIL {chain['error']}")
+            print(f"{index:<5} {'-':>6} {'-':>7} {'-':>7} {'-':>9} {stitched:>6}  FAIL {chain['error']}")
             continue
         length = len(chain["flops"])
         seen = [(value >> index) & 1 for value in response]
         delays = matching_delays(sent[index], seen, chain["inverted"], PATTERN_BITS)
         passed = delays == [length]
+        # A chain that shifts but is not the one this layout stitched belongs
+        # to another netlist
+        differs = order_differs(chain, ordered) if order is not None else None
+        passed = passed and differs is None
         failed += not passed
         shown = ",".join(str(delay) for delay in delays) or "none"
-        print(f"{index:<5} {length:>6} {chain['latches']:>7} {chain['buffers']:>7} {shown:>9}  "
-              f"{'PASS' if passed else 'FAIL'}")
+        print(f"{index:<5} {length:>6} {chain['latches']:>7} {chain['buffers']:>7} {shown:>9} {stitched:>6}  "
+              f"{'PASS' if passed else 'FAIL'}{', ' + differs if differs else ''}")
 
     if unchained:
         failed += 1

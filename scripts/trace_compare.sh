@@ -1,6 +1,6 @@
 #!/bin/sh
 # ============================================================================
-#  trace_compare.sh    Descriptor traces of both netlists, cycle for cycle
+#  trace_compare.sh    Descriptor traces of a netlist and its reference
 # ============================================================================
 set -u
 
@@ -43,6 +43,7 @@ compare() {
 
 # Two traces given on the command line are only compared
 if [ "${1:-}" = "--compare" ]; then
+    echo "layout ${TRACE_LAYOUT:-wombat_ppe}, traces $2 and $3"
     compare "$2" "$3"
     exit $?
 fi
@@ -50,11 +51,12 @@ fi
 # ----------------------------------------------------------------------------
 #  Inputs
 # ----------------------------------------------------------------------------
-for tool in yosys verilator timeout; do
-    command -v $tool > /dev/null || { echo "trace_compare: FAIL, $tool not found"; exit 1; }
-done
-: ${PDK_ROOT:?PDK_ROOT is not set}
-
+# The tile's IHP netlist is held to its sky130 reference. A layout of
+# another thread count is held to its own RTL, built with the defines of its
+# design file, since the sky130 reference has three threads.
+layout=${TRACE_LAYOUT:-wombat_ppe}
+reference=${TRACE_REFERENCE:-sky130}
+design=${TRACE_DESIGN:-designs/$layout.json}
 sky130_netlist=${SKY130_NETLIST:-build/synth/sky130/wombat_ppe.v}
 if [ -f build/pnr/final.v ]; then
     ihp_netlist=${IHP_NETLIST:-build/pnr/final.v}
@@ -63,12 +65,33 @@ else
 fi
 firmware=${TRACE_FIRMWARE:-build/fw/classify.hex}
 
-for file in $sky130_netlist $ihp_netlist $firmware; do
+case $reference in
+    sky130) reference_files=$sky130_netlist
+            defines= ;;
+    rtl)    reference_files=$(ls rtl/*.sv rtl/ihp/*.sv)
+            defines=$(${PYTHON:-python3} scripts/design_defines.py $design) || {
+                echo "trace_compare: FAIL, no defines from $design"; exit 1; } ;;
+    *)      echo "trace_compare: FAIL, reference '$reference' is neither sky130 nor rtl"; exit 1 ;;
+esac
+if [ $reference = rtl ]; then
+    echo "layout $layout, IHP netlist $ihp_netlist, reference RTL rtl with defines" ${defines:-none} "of $design, firmware $firmware"
+else
+    echo "layout $layout, IHP netlist $ihp_netlist, reference sky130 netlist $sky130_netlist, firmware $firmware"
+fi
+
+for tool in yosys verilator timeout; do
+    command -v $tool > /dev/null || { echo "trace_compare: FAIL, $tool not found"; exit 1; }
+done
+: ${PDK_ROOT:?PDK_ROOT is not set}
+
+for file in $reference_files $ihp_netlist $firmware; do
     [ -s $file ] || { echo "trace_compare: FAIL, $file is missing"; exit 1; }
 done
-echo "sky130 netlist $sky130_netlist"
-echo "IHP netlist    $ihp_netlist"
-echo "firmware       $firmware"
+
+# Both sides must run at the layout's thread count, which the bench reads
+# from the THREADS register
+threads=$(echo "$defines" | sed -n 's/^WOMBAT_THREADS=//p')
+threads=${TRACE_THREADS:-${threads:-3}}
 
 sky130_sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
 ihp_sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -98,6 +121,7 @@ run_kit() {
     liberty=$3
     models=$4
     period_ns=$5
+    options=${6:-}
     mkdir -p $out/$kit
     rm -f $out/trace_$kit.txt
 
@@ -109,7 +133,7 @@ run_kit() {
 
     start=$(date +%s)
     verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-        -DFUNCTIONAL --timescale 1ns/1ps --x-assign 0 --x-initial 0 \
+        -DFUNCTIONAL $options --timescale 1ns/1ps --x-assign 0 --x-initial 0 \
         --top-module trace_tb --Mdir $out/$kit/obj -o trace_tb \
         tb/ppe_model.sv tb/ppe_stimulus.sv tb/trace_tb.sv \
         $netlist $out/$kit/cells.v $models \
@@ -129,25 +153,34 @@ run_kit() {
         echo "$kit: the run did not finish, status $status, see $out/$kit/run.log"
         return 1
     fi
+    if ! grep -q "^TRACE setup done at cycle [0-9]*, $threads threads," $out/$kit/run.log; then
+        echo "$kit: the bench did not read $threads threads, see $out/$kit/run.log"
+        return 1
+    fi
     sed -n 's/^DESC //p' $out/$kit/run.log > $out/trace_$kit.txt
 }
 
 # ----------------------------------------------------------------------------
-#  Both kits side by side, two build threads each
+#  Reference and IHP netlist side by side, two build threads each
 # ----------------------------------------------------------------------------
-run_kit sky130 $sky130_netlist $sky130_liberty "$sky130_models" 11.765 > $out/sky130.log 2>&1 &
-sky130_pid=$!
+if [ $reference = rtl ]; then
+    run_kit rtl "$reference_files" $ihp_liberty "$ihp_models" 8.695 \
+        "$(for define in $defines; do echo +define+$define; done)" > $out/rtl.log 2>&1 &
+else
+    run_kit sky130 $sky130_netlist $sky130_liberty "$sky130_models" 11.765 > $out/sky130.log 2>&1 &
+fi
+reference_pid=$!
 run_kit ihp $ihp_netlist $ihp_liberty "$ihp_models" 8.695 > $out/ihp.log 2>&1 &
 ihp_pid=$!
 
-wait $sky130_pid
-sky130_status=$?
+wait $reference_pid
+reference_status=$?
 wait $ihp_pid
 ihp_status=$?
-cat $out/sky130.log $out/ihp.log
-if [ $sky130_status -ne 0 ] || [ $ihp_status -ne 0 ]; then
+cat $out/$reference.log $out/ihp.log
+if [ $reference_status -ne 0 ] || [ $ihp_status -ne 0 ]; then
     echo "trace_compare: FAIL, a netlist did not run"
     exit 1
 fi
 
-compare $out/trace_sky130.txt $out/trace_ihp.txt
+compare $out/trace_$reference.txt $out/trace_ihp.txt

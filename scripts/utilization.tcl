@@ -34,9 +34,11 @@ proc refuse {message} {
     exit 1
 }
 
+set layout [expr {[info exists ::env(CHECK_LAYOUT)] ? $::env(CHECK_LAYOUT) : "none given"}]
 if {[info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne ""} {
     set stage  $floorplan_stage
     set source $::env(CHECK_DEF)
+    puts "layout $layout, DEF $source"
     if {![file exists $source]} {
         refuse "$source is missing"
     }
@@ -49,6 +51,7 @@ if {[info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne ""} {
     set stage  $::env(CHECK_STAGE)
     set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
     set source $pnr_dir/$stage.odb
+    puts "layout $layout, database $source"
     if {![file exists $source]} {
         refuse "$source is missing"
     }

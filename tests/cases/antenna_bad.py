@@ -68,4 +68,7 @@ box("Metal2", 300.5, 2.0, 320.5, 27.0)
 diode(303, 3)
 box("Metal1", 301.0, 2.05, 303.5, 3.5)
 
+# Die on the layer of the platform's DEF map, 360 x 50 um
+top.shapes(layout.layer(189, 4)).insert(db.DBox(-10.0, -10.0, 350.0, 40.0))
+
 layout.write(gds_file)
