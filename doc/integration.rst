@@ -457,6 +457,15 @@ releases 1.3, 1.2, 1.1 and 1.0 ``runs/manifest_1.3.csv``,
 The two netlists are required to produce the same descriptor trace, cycle for
 cycle, on the sustained workload, and ``make check-trace`` compares them.
 
+The four-thread derivative has the same views under its own cell name,
+``wombat_ppe_t4``, built by ``make LAYOUT=wombat_ppe_t4 views`` into
+``build/wombat_ppe_t4/views``. The name is the GDS top cell, the LEF macro, the
+netlist module, the Liberty cell and the SPEF design, so that the two layouts
+cannot be mistaken for each other in a chip. Its constraints are those of
+115 MHz (``wombat_ppe_t4_{func,shift,bist}.sdc``), and the sky130 reference
+views belong to the tile alone. The flow's database and the sign-off keep the
+RTL's design name, ``wombat_ppe``, for both layouts.
+
 9.1 Dates and Rebuilds
 ----------------------
 
@@ -480,6 +489,15 @@ byte.
    ``make signoff``). No date is set by hand.
 2. Run ``make check-manifest MANIFEST=runs/manifest_1.4.csv``.
 
+From release 1.5 each row of a manifest names its layout in a first column,
+``layout``. ``make manifest`` writes the rows of the views of ``LAYOUT``, and
+``make manifest-release`` writes ``build/manifest.csv`` with the views of both
+layouts, each read from its own folder. ``make check-manifest`` judges the views
+of ``LAYOUT`` against that layout's rows alone and notes the rows of the other
+layout without judging them. The rows of a manifest without the column, such as
+that of release 1.4, are taken as the rows of the layout judged.
+``make check-manifest-release`` judges both layouts against every row.
+
 Release 1.1 took the date of the commit itself, so its views match
 ``runs/manifest_1.1.csv`` only when they are built with
 ``SOURCE_DATE_EPOCH`` set to the manifest's ``source_date_epoch``.
@@ -502,6 +520,9 @@ line of its own, as the following table shows.
 +----------------------+-------------------------------------------------------+
 | ``FAIL date``        | the view was built with another date, which the line  |
 |                      | gives for the rebuild                                 |
++----------------------+-------------------------------------------------------+
+| ``FAIL layout``      | a row or a built view is named for another cell than  |
+|                      | the layout that it is listed or built under           |
 +----------------------+-------------------------------------------------------+
 
 The manifest of release 1.0 was written before the views took the commit date

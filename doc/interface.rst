@@ -134,24 +134,48 @@ is tied to 0, and both are connected when scan is inserted after synthesis.
 ---------------
 
 Every signal pin touches the die edge inside the window of its group, as placed
-by the floorplan. Coordinates are in um from the die's south-west corner, on the
-1810.0 x 1448.0 um die. The supply pins ``VDD`` and ``VSS`` are the TopMetal1
+by the floorplan. Each window lies between the macros or the keep-out that bound
+it (Wombat-PPE specification, section 12.2) and ends 20 um short of them.
+Coordinates are in um from the die's south-west corner. The supply pins ``VDD`` and ``VSS`` are the TopMetal1
 straps, and the abstract obstructs Metal1 to TopMetal1 over the rest of the tile.
 The keep-out is the 200 x 200 um square at the north-east corner of the core,
 extended to the die edges, and holds no pin, wire or obstruction of the tile.
-Nothing of the tile is on TopMetal2. The regions are listed below.
+Nothing of the tile is on TopMetal2. The regions of the three-thread tile
+(``wombat_ppe``, 1810.0 x 1448.0 um die) are listed below.
 
-+----------+--------+----------------------+----------------------+----------------------------+
-| Region   | Layer  | x (um)               | y (um)               | Ports                      |
-+==========+========+======================+======================+============================+
-| west     | Metal3 | 0.00                 | 714.08 to 1196.63    | ``hdr_*``                  |
-+----------+--------+----------------------+----------------------+----------------------------+
-| east     | Metal3 | 1810.00              | 491.06 to 1216.40    | ``desc_*``                 |
-+----------+--------+----------------------+----------------------+----------------------------+
-| south    | Metal2 | 814.56 to 994.72     | 0.00                 | every other signal port    |
-+----------+--------+----------------------+----------------------+----------------------------+
-| keep-out |        | 1599.52 to 1810.00   | 1236.40 to 1448.00   |                            |
-+----------+--------+----------------------+----------------------+----------------------------+
+.. table:: Pin windows of ``wombat_ppe``
+
+   +----------+--------+----------------------+----------------------+----------------------------+
+   | Region   | Layer  | x (um)               | y (um)               | Ports                      |
+   +==========+========+======================+======================+============================+
+   | west     | Metal3 | 0.00                 | 714.08 to 1196.63    | ``hdr_*``                  |
+   +----------+--------+----------------------+----------------------+----------------------------+
+   | east     | Metal3 | 1810.00              | 491.06 to 1216.40    | ``desc_*``                 |
+   +----------+--------+----------------------+----------------------+----------------------------+
+   | south    | Metal2 | 814.56 to 994.72     | 0.00                 | every other signal port    |
+   +----------+--------+----------------------+----------------------+----------------------------+
+   | keep-out |        | 1599.52 to 1810.00   | 1236.40 to 1448.00   |                            |
+   +----------+--------+----------------------+----------------------+----------------------------+
+
+The four-thread derivative (``wombat_ppe_t4``, 1855.0 x 1484.0 um die) keeps the
+edges, layers and order of the pins. Its macros keep their distances from the
+west and south edges, so each window starts where the tile's does and ends where
+the larger outline moves the header banks, table bank 1 and the keep-out. Its
+regions are listed below.
+
+.. table:: Pin windows of ``wombat_ppe_t4``
+
+   +----------+--------+----------------------+----------------------+----------------------------+
+   | Region   | Layer  | x (um)               | y (um)               | Ports                      |
+   +==========+========+======================+======================+============================+
+   | west     | Metal3 | 0.00                 | 714.08 to 1230.65    | ``hdr_*``                  |
+   +----------+--------+----------------------+----------------------+----------------------------+
+   | east     | Metal3 | 1855.00              | 491.06 to 1250.42    | ``desc_*``                 |
+   +----------+--------+----------------------+----------------------+----------------------------+
+   | south    | Metal2 | 814.56 to 1039.84    | 0.00                 | every other signal port    |
+   +----------+--------+----------------------+----------------------+----------------------------+
+   | keep-out |        | 1644.64 to 1855.00   | 1270.42 to 1484.00   |                            |
+   +----------+--------+----------------------+----------------------+----------------------------+
 
 3 Header Stream
 ===============

@@ -3,8 +3,9 @@
 # ============================================================================
 source [file join [file dirname [info script]] common.tcl]
 
-set view_dir $::env(VIEW_DIR)
-set view     $::env(VIEW)
+set view_dir  $::env(VIEW_DIR)
+set view      $::env(VIEW)
+set view_cell [expr {[info exists ::env(VIEW_CELL)] ? $::env(VIEW_CELL) : $design}]
 file mkdir $view_dir
 
 # A view of the 125 MHz grade carries the grade in its name (sdc_125_func),
@@ -12,7 +13,47 @@ file mkdir $view_dir
 set parts  [split $view _]
 set kind   [lindex $parts 0]
 set name   [lindex $parts end]
-set prefix [join [list $design {*}[lrange $parts 1 end-1]] _]
+set entry  [join [list $design {*}[lrange $parts 1 end-1]] _]
+set prefix [join [list $view_cell {*}[lrange $parts 1 end-1]] _]
+
+# ----------------------------------------------------------------------------
+#  Cell name
+# ----------------------------------------------------------------------------
+# OpenDB cannot rename a block, so the database keeps the flow's design name
+# and a derivative's view is written under it. The name is then replaced
+# where the file names its cell, and any other whole-word use of it stops
+# the session, since it would point at a cell that the views do not hold.
+proc rename_cell {path {pattern ""} {expected 0}} {
+    if {$::view_cell eq $::design} {
+        return
+    }
+    set stream [open $path]
+    fconfigure $stream -translation binary
+    set text [read $stream]
+    close $stream
+
+    set count 0
+    if {$pattern ne ""} {
+        set count [regsub -all -line -- [format $pattern $::design] $text "\\1$::view_cell\\2" text]
+    }
+    if {$count != $expected} {
+        file delete $path
+        utl::error FLW 150 "[file tail $path] names the cell $count times, expected $expected"
+    }
+    set token [format {(?:^|[^\w$/.\\\[])%s(?:[^\w$/.\[]|$)} $::design]
+    if {[regexp -line -indices -- $token $text where]} {
+        set start [expr {[string last "\n" $text [lindex $where 0]] + 1}]
+        set end   [string first "\n" $text [lindex $where 1]]
+        set stray [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
+        file delete $path
+        utl::error FLW 151 "[file tail $path] holds $::design outside its cell name: [string trim $stray]"
+    }
+
+    set stream [open $path w]
+    fconfigure $stream -translation binary
+    puts -nonewline $stream $text
+    close $stream
+}
 
 # ----------------------------------------------------------------------------
 #  sky130 reference constraints
@@ -94,7 +135,7 @@ if {$kind eq "physical"} {
     set south [format "RECT %.3f %.3f %.3f %.3f ;" [lindex $whole 0] [lindex $whole 1] $kx1 $ky0]
     set west  [format "RECT %.3f %.3f %.3f %.3f ;" [lindex $whole 0] $ky0 $kx0 $ky1]
     set input  [open $draft]
-    set output [open $view_dir/$design.lef w]
+    set output [open $view_dir/$view_cell.lef w]
     set obstruction 0
     set split 0
     while {[gets $input line] >= 0} {
@@ -120,8 +161,12 @@ if {$kind eq "physical"} {
         utl::error FLW 121 "the abstract has no obstruction over the whole die to split"
     }
 
-    write_verilog $view_dir/$design.v
-    write_verilog -include_pwr_gnd $view_dir/${design}_pg.v
+    rename_cell $view_dir/$view_cell.lef {^([ \t]*(?:MACRO|FOREIGN|END) )%s( |$)} 3
+
+    write_verilog $view_dir/$view_cell.v
+    write_verilog -include_pwr_gnd $view_dir/${view_cell}_pg.v
+    rename_cell $view_dir/$view_cell.v {^(module )%s( )} 1
+    rename_cell $view_dir/${view_cell}_pg.v {^(module )%s( )} 1
     exit
 }
 
@@ -169,7 +214,7 @@ if {$kind eq "parasitics"} {
     foreach corner {typ slow fast} {
         adjust_rc -res_factor 1.0 -cc_factor $rc_scale($corner) -gndc_factor $rc_scale($corner)
 
-        set spef $view_dir/${design}_$corner.spef
+        set spef $view_dir/${view_cell}_$corner.spef
         write_spef $spef.draft
         set input  [open $spef.draft]
         set output [open $spef w]
@@ -191,6 +236,7 @@ if {$kind eq "parasitics"} {
             file delete $spef
             utl::error FLW 123 "$spef has no *DATE line to rewrite"
         }
+        rename_cell $spef {^(\*DESIGN ")%s(")$} 1
     }
     exit
 }
@@ -213,7 +259,7 @@ foreach lib $libs($corner) {
     read_liberty -corner $corner $lib
 }
 # VIEW_SPEF names other parasitics, for the model check's refusal test
-set spef $view_dir/${design}_$corner.spef
+set spef $view_dir/${view_cell}_$corner.spef
 if {[info exists ::env(VIEW_SPEF)]} {
     set spef $::env(VIEW_SPEF)
 }
@@ -229,12 +275,18 @@ if {$kind eq "lib"} {
 # constraints have asked for an arrival, a load that they set later is
 # reached only by reading the parasitics again.
 set ::clock_tree_built 1
-read_sdc constraints/${prefix}_$mode.sdc
+read_sdc constraints/${entry}_$mode.sdc
 read_spef $spef
 
 if {$kind eq "sdc"} {
     write_sdc -no_timestamp $view_dir/${prefix}_$mode.sdc
+    rename_cell $view_dir/${prefix}_$mode.sdc {^(current_design )%s()$} 1
     exit
 }
 
-write_timing_model -scene $corner -library_name ${prefix}_$corner $view_dir/${prefix}_$corner.lib
+set model [list -scene $corner -library_name ${prefix}_$corner]
+if {$view_cell ne $design} {
+    lappend model -cell_name $view_cell
+}
+write_timing_model {*}$model $view_dir/${prefix}_$corner.lib
+rename_cell $view_dir/${prefix}_$corner.lib

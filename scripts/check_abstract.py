@@ -2,6 +2,7 @@
 # ============================================================================
 #  check_abstract.py   LEF abstract against the interface's pin regions
 # ============================================================================
+import argparse
 import fnmatch
 import re
 import sys
@@ -39,7 +40,8 @@ def span(text):
     raise Refused(f"unreadable coordinate '{text.strip()}' in section {SECTION}")
 
 
-def read_regions(path):
+# Section 2.1 holds one table for each layout, titled with its cell name
+def read_regions(path, cell):
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -49,19 +51,32 @@ def read_regions(path):
     except ValueError:
         raise Refused(f"{path} has no section {SECTION}")
 
-    rows = []
-    in_body = False
     body = lines[start + 2:]
     for index, line in enumerate(body):
-        underline = body[index + 1] if index + 1 < len(body) else ""
-        if re.match(r"^[=-]{3,}$", underline):
+        if re.match(r"^[=-]{3,}$", line):
+            raise Refused(f"section {SECTION} of {path} has no table of {cell}")
+        if re.match(r"^\.\. table::.*``" + re.escape(cell) + "``", line):
+            body = body[index + 1:]
             break
-        if line.startswith("+="):
+    else:
+        raise Refused(f"section {SECTION} of {path} has no table of {cell}")
+
+    rows = []
+    started = False
+    in_body = False
+    for line in body:
+        text = line.strip()
+        if not text.startswith(("+", "|")):
+            if started or text:
+                break
+            continue
+        started = True
+        if text.startswith("+="):
             in_body = True
-        elif in_body and line.startswith("|"):
-            rows.append([cell.strip() for cell in line.strip().strip("|").split("|")])
-        elif in_body and not line.startswith("+"):
-            break
+        elif in_body and text.startswith("|"):
+            rows.append([cell_text.strip() for cell_text in text.strip("|").split("|")])
+    if not rows:
+        raise Refused(f"the table of {cell} in section {SECTION} of {path} has no rows")
 
     regions = {}
     for cells in rows:
@@ -72,7 +87,7 @@ def read_regions(path):
         regions[name] = dict(layer=layer, x=span(x_text), y=span(y_text), patterns=patterns)
     for name in ("west", "east", "south", "keep-out"):
         if name not in regions:
-            raise Refused(f"section {SECTION} of {path} gives no {name} region")
+            raise Refused(f"the table of {cell} in section {SECTION} of {path} gives no {name} region")
     return regions
 
 
@@ -187,7 +202,7 @@ def uncovered_area(rects, die, keepout):
 # ----------------------------------------------------------------------------
 #  Checks
 # ----------------------------------------------------------------------------
-def check(lef, regions):
+def check(lef, regions, cell):
     faults = []
 
     def fail(item, text):
@@ -195,6 +210,8 @@ def check(lef, regions):
 
     for line in lef["unparsed"]:
         fail("unparsed", line)
+    if lef["name"] != cell:
+        fail("cell", f"the abstract is of {lef['name']}, not {cell}")
 
     width, height = lef["size"]
     die = (0.0, 0.0, width, height)
@@ -202,7 +219,8 @@ def check(lef, regions):
     keepout = (keepout_region["x"][0], keepout_region["y"][0], keepout_region["x"][1], keepout_region["y"][1])
     if abs(regions["east"]["x"][0] - width) > EPSILON or abs(keepout[2] - width) > EPSILON \
             or abs(keepout[3] - height) > EPSILON:
-        fail("outline", f"die {width} x {height} um does not match the interface's regions")
+        fail("outline", f"die {width} x {height} um does not match the regions of {cell}, east edge at "
+                        f"x = {regions['east']['x'][0]:.2f} um and keep-out to ({keepout[2]:.2f}, {keepout[3]:.2f}) um")
 
     # Signal pins
     signal_count = 0
@@ -264,20 +282,25 @@ def check(lef, regions):
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("usage: check_abstract.py ABSTRACT.lef interface.rst", file=sys.stderr)
-        return 2
+    parser = argparse.ArgumentParser(description="Hold a LEF abstract to the pin windows of its layout.")
+    parser.add_argument("--cell", required=True, help="cell whose pin-window table the abstract is held to")
+    parser.add_argument("abstract", help="LEF abstract")
+    parser.add_argument("interface", help="interface document (.rst)")
+    arguments = parser.parse_args()
+
+    print(f"check_abstract: {arguments.abstract} against the pin windows of {arguments.cell} "
+          f"in section {SECTION} of {arguments.interface}")
     try:
-        regions = read_regions(sys.argv[2])
-        lef = read_lef(sys.argv[1])
-        faults, signal_count = check(lef, regions)
+        regions = read_regions(arguments.interface, arguments.cell)
+        lef = read_lef(arguments.abstract)
+        faults, signal_count = check(lef, regions, arguments.cell)
     except Refused as error:
         print(f"FAIL check_abstract: {error}")
         return 1
     for line in faults:
         print(line)
     if faults:
-        print(f"FAIL check_abstract: {sys.argv[1]}, {len(faults)} faults")
+        print(f"FAIL check_abstract: {arguments.abstract}, {len(faults)} faults")
         return 1
     print(f"PASS check_abstract: {lef['name']}, {signal_count} signal pins in their windows, "
           f"supply on {SUPPLY_LAYER}, keep-out open")

@@ -1,5 +1,5 @@
 # ============================================================================
-#  check_models.tcl    Timing model against flat timing of the tile
+#  check_models.tcl    Timing model against flat timing of its layout
 # ============================================================================
 source [file join [file dirname [info script]] .. flow common.tcl]
 
@@ -8,8 +8,18 @@ set model_file $::env(MODEL_LIB)
 set spef       $::env(MODEL_SPEF)
 set sdc        $::env(MODEL_SDC)
 set netlist    $::env(MODEL_NETLIST)
+set cell       $::env(MODEL_CELL)
 set tolerance  [expr {$::env(MODEL_TOLERANCE_PS) * 1e-3}]
 set share      [expr {$::env(MODEL_TOLERANCE_PCT) / 100.0}]
+
+set libs(slow) $corner_libs(slow)
+set libs(fast) $corner_libs(fast)
+set libs(typ)  [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+foreach macro $macro_cells {
+    lappend libs(typ) $sram_dir/lib/${macro}_typ_1p20V_25C.lib
+}
+puts "check_models: $corner model $model_file of $cell against netlist $netlist, parasitics $spef,\
+      constraints $sdc and kit libraries [join $libs($corner) { }]"
 
 proc refuse {reason text} {
     puts "FAIL $reason: $text"
@@ -29,6 +39,7 @@ foreach file [list $model_file $spef $sdc $netlist] {
 # Every line must be a group, a simple or complex attribute, or a group's
 # end, so that a damaged model cannot lose an arc unnoticed.
 set arcs [dict create]
+set model_cells {}
 set stack {}
 set number 0
 set input [open $model_file]
@@ -40,7 +51,9 @@ while {[gets $input line] >= 0} {
     }
     if {[regexp {^(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{$} $text -> group argument]} {
         lappend stack [list $group $argument]
-        if {$group eq "pin"} {
+        if {$group eq "cell"} {
+            lappend model_cells $argument
+        } elseif {$group eq "pin"} {
             set pin $argument
         } elseif {$group eq "timing"} {
             set arc [dict create related "" type "" tables {}]
@@ -84,21 +97,18 @@ close $input
 if {[llength $stack]} {
     refuse unparsed "$model_file ends inside [lindex $stack end 0]"
 }
+if {$model_cells ne [list $cell]} {
+    refuse cell "$model_file models [join $model_cells {, }], not $cell alone"
+}
 
 # ----------------------------------------------------------------------------
 #  Flat tile at the same corner
 # ----------------------------------------------------------------------------
-set libs(slow) $corner_libs(slow)
-set libs(fast) $corner_libs(fast)
-set libs(typ)  [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
-foreach cell $macro_cells {
-    lappend libs(typ) $sram_dir/lib/${cell}_typ_1p20V_25C.lib
-}
 foreach lib $libs($corner) {
     read_liberty $lib
 }
 read_verilog $netlist
-link_design $design
+link_design $cell
 read_spef $spef
 
 # The model carries no port budget, driver or derate, so the functional

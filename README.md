@@ -152,8 +152,8 @@ document check. `.ci/run` installs the last two.
 | `make fw`            | test firmware from `tests/cases/*.S` into `build/fw/`                  |
 | `make synth`         | IHP and sky130 netlists with reports in `build/synth/`                 |
 | `make place`, `make route`, `make eco`, `make gds` | the IHP flow into `build/pnr/`           |
-| `make views`         | the hand-off views in `build/views/` (`doc/integration.rst`, section 9) |
-| `make manifest`      | `build/views/manifest.csv`: each view with its size and SHA-256        |
+| `make views`         | the hand-off views of `LAYOUT` in `build/views/`, or of `LAYOUT=wombat_ppe_t4` in `build/wombat_ppe_t4/views/` (`doc/integration.rst`, section 9) |
+| `make manifest`      | `manifest.csv` beside the views of `LAYOUT`: each view with its layout, size and SHA-256; `make manifest-release` writes `build/manifest.csv` from both layouts |
 | `make signoff-checks` | the project's own checks, each with the bad input it must refuse      |
 | `make rc-table RC_TABLE_SOURCE=...` | `flow/rc_table.tcl`, the wire parasitics fitted to a routed build's extraction (specification 13.7) |
 | `make route-load-ratio` | the flow's estimates against the extraction, bounded at global route; `route-load-ratio-bad` sees the stock table fail |
@@ -164,7 +164,7 @@ document check. `.ci/run` installs the last two.
 | `make em-grid`, `make em-signal` | current density of the supply grid (after `em-windows`, eight sign-off power runs over the workload) and of the clock and busiest signal nets, against the technology LEF's DC limits, on the 125 MHz run unless `GRADE=115` |
 | `make fill-timing`   | the final database filled at the kit's density in a scratch copy, with slack per mode and corner with and without fill; `fill-guard` writes the no-fill list that the GDS draws |
 | `make spare-picture` | `build/pnr/spares.png`, the routed tile with its spare cells marked     |
-| `make check-manifest MANIFEST=...` | the built views against a release manifest (`doc/integration.rst`, section 9.1) |
+| `make check-manifest MANIFEST=...` | the built views of `LAYOUT` against that layout's rows of a release manifest; `check-manifest-release` judges both layouts (`doc/integration.rst`, section 9.1) |
 | `make check-rst`     | every document of `doc/` and `runs/` parsed by docutils               |
 | `make cell-kinds`, `make timing-excerpt` | cells by kind and the worst sign-off paths of each grade |
 | `make repair-origin`, `make power-excerpt` | repair cells by stage and cause, power by group and slack per mode and corner |
