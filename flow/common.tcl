@@ -132,6 +132,18 @@ set macro_clock_guess     0.15
 set macro_clock_wire      0.0003
 set macro_clock_tolerance 0.05
 set macro_tap_reach       700.0
+set macro_repeater_sizes  {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+
+# The derivative hangs each memory on a repeater at its tap and splits tree
+# nets instead of stepping them to buf_4 (flow/cts.tcl). The tile keeps the
+# tree of release 1.4.
+set macro_tap_repeater 0
+set clock_split        0
+foreach {name variable} {MACRO_TAP_REPEATER macro_tap_repeater CLOCK_SPLIT clock_split} {
+    if {[info exists ::env($name)]} {
+        set $variable $::env($name)
+    }
+}
 
 # Buffers at the root of the shorter tree. Delay cells would balance the
 # slow corner only, since they speed up less than the tree's buffers at the
@@ -284,6 +296,86 @@ proc keepout_box {} {
     set die [[ord::get_db_block] getDieArea]
     set size [ord::microns_to_dbu $::keepout_size]
     return [list [expr {[$core xMax] - $size}] [expr {[$core yMax] - $size}] [$die xMax] [$die yMax]]
+}
+
+# ----------------------------------------------------------------------------
+#  Pin windows
+# ----------------------------------------------------------------------------
+# Each window lies between the macros that bound its edge, or between the
+# scratch bank and the keep-out, less the gap at both ends.
+proc pin_windows {} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach wrapper {prog1 hdr0 scr tbl0 tbl1} {
+        set box [[macro_instance u_$wrapper] getBBox]
+        foreach side {xMin yMin xMax yMax} {
+            set edge($wrapper,$side) [expr {double([$box $side]) / $dbu}]
+        }
+    }
+    set keepout_y [expr {double([lindex [keepout_box] 1]) / $dbu}]
+    return [dict create \
+        west  [list [expr {$edge(prog1,yMax) + $::pin_window_gap}] [expr {$edge(hdr0,yMin) - $::pin_window_gap}]] \
+        east  [list [expr {$edge(scr,yMax) + $::pin_window_gap}] [expr {$keepout_y - $::pin_window_gap}]] \
+        south [list [expr {$edge(tbl0,xMax) + $::pin_window_gap}] [expr {$edge(tbl1,xMin) - $::pin_window_gap}]]]
+}
+
+proc constrain_pins {windows {inset {}}} {
+    set edges {west left east right south bottom}
+    foreach {side patterns} $::pin_groups {
+        lassign [dict get $windows $side] lo hi
+        if {[dict exists $inset $side]} {
+            set lo [expr {$lo + [dict get $inset $side]}]
+            set hi [expr {$hi - [dict get $inset $side]}]
+        }
+        set_io_pin_constraint -pin_names [get_ports $patterns] \
+            -region [format "%s:%.2f-%.2f" [dict get $edges $side] $lo $hi]
+    }
+}
+
+# Widest distance by which a pin's shape passes its window, and half the
+# widest pin along the edge
+proc pin_overhang {side lo hi} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set worst 0.0
+    set half 0.0
+    foreach port [get_ports [dict get $::pin_groups $side]] {
+        set box [[[ord::get_db_block] findBTerm [get_full_name $port]] getBBox]
+        if {$side eq "south"} {
+            lassign [list [$box xMin] [$box xMax]] low high
+        } else {
+            lassign [list [$box yMin] [$box yMax]] low high
+        }
+        set worst [expr {max($worst, $lo - double($low) / $dbu, double($high) / $dbu - $hi)}]
+        set half  [expr {max($half, double($high - $low) / $dbu / 2)}]
+    }
+    return [list $worst $half]
+}
+
+# The placer keeps each pin's centre inside its window, so a pin's shape can
+# pass the window's end by up to half its width. Such a window is narrowed
+# at both ends by half the pin width and the pins are placed again.
+proc place_pins_in_windows {} {
+    place_pins -hor_layers $::pin_layer_hor -ver_layers $::pin_layer_ver -min_distance 2 -min_distance_in_tracks
+    set windows [pin_windows]
+    set inset {}
+    dict for {side window} $windows {
+        lassign [pin_overhang $side {*}$window] overhang half
+        if {$overhang > 1e-6} {
+            dict set inset $side $half
+            utl::info FLW 106 [format "%s pins pass their window by %.2f um and are placed again %.2f um inside it" \
+                $side $overhang $half]
+        }
+    }
+    if {[dict size $inset] == 0} {
+        return
+    }
+    clear_io_pin_constraints
+    constrain_pins $windows $inset
+    place_pins -hor_layers $::pin_layer_hor -ver_layers $::pin_layer_ver -min_distance 2 -min_distance_in_tracks
+    dict for {side window} $windows {
+        if {[lindex [pin_overhang $side {*}$window] 0] > 1e-6} {
+            utl::error FLW 107 "$side pins still pass their window"
+        }
+    }
 }
 
 proc plan_utilization {} {

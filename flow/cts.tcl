@@ -167,6 +167,89 @@ proc location {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The derivative splits a net that would step to the slowest cell, or that
+# stays over the share at the last step that its registers allow: its driver
+# returns one size up from the slowest and a copy of it takes the farther
+# half of the sinks. A buf_4 on an upper tree net slowed every register below it by
+# 0.2 ns and took them past the 2.7 ns insertion limit.
+proc split_tree_net {net} {
+    set inst [[$net getFirstOutput] getInst]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks [concat [location $iterm] [list $iterm]]
+        }
+    }
+    if {[llength $sinks] < 2} {
+        return {}
+    }
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set moved [lrange $sinks [expr {[llength $sinks] / 2}] end]
+
+    set clone [odb::dbInst_create $::block [$inst getMaster] [$inst getName]_split]
+    set clone_net [odb::dbNet_create $::block [$net getName]_split]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$inst findITerm A] getNet]
+    [$clone findITerm X] connect $clone_net
+    set x 0
+    set y 0
+    foreach sink $moved {
+        lassign $sink sx sy iterm
+        $iterm disconnect
+        $iterm connect $clone_net
+        incr x $sx
+        incr y $sy
+    }
+    lassign [location [$inst findITerm X]] dx dy
+    set count [llength $moved]
+    $clone setLocation [expr {($dx + $x / $count) / 2}] [expr {($dy + $y / $count) / 2}]
+    $clone setPlacementStatus PLACED
+    return $clone_net
+}
+
+set splits {}
+if {$clock_split} {
+    set slowest [lindex $clock_step_cells end]
+    foreach item $stepped {
+        lassign $item name before after
+        set net [$block findNet $name]
+        set over [expr {[clock_rms_current $net] > $clock_current_share * $clock_current_limit}]
+        if {$after ne $slowest && !$over} {
+            continue
+        }
+        if {$after eq $slowest} {
+            replace_cell [[[$net getFirstOutput] getInst] getName] [lindex $clock_step_cells end-1]
+        }
+        set clone_net [split_tree_net $net]
+        if {$clone_net eq ""} {
+            replace_cell [[[$net getFirstOutput] getInst] getName] $after
+            continue
+        }
+        estimate_parasitics -placement
+        lappend splits [list $name [$clone_net getName]]
+    }
+    set kept {}
+    foreach item $stepped {
+        if {[lsearch -exact -index 0 $splits [lindex $item 0]] < 0} {
+            lappend kept $item
+        }
+    }
+    set stepped $kept
+    foreach split $splits {
+        foreach name $split {
+            set step [step_tree_driver [$block findNet $name]]
+            if {$step ne ""} {
+                lappend stepped $step
+            }
+        }
+    }
+    estimate_parasitics -placement
+}
+
 # ----------------------------------------------------------------------------
 #  Memory clock advance
 # ----------------------------------------------------------------------------
@@ -273,6 +356,17 @@ proc tree_taps {} {
     return $taps
 }
 
+# A repeater takes the largest size whose wire stays under the current share
+proc fit_repeater {repeater net} {
+    foreach cell $::macro_repeater_sizes {
+        replace_cell [$repeater getName] $cell
+        estimate_parasitics -placement
+        if {[clock_rms_current $net] <= $::clock_current_share * $::clock_current_limit} {
+            return
+        }
+    }
+}
+
 set advance_report {}
 set overloaded_taps {}
 set memory_taps {}
@@ -313,6 +407,20 @@ foreach wrapper [dict keys $macro_pins] {
     }
     set input [$buffer findITerm A]
 
+    # The derivative hangs the wire to the memory on a repeater at the tap,
+    # so that the tap net carries one input and is not stepped; a stepped
+    # upper tree net slowed a quarter of its registers by 0.2 ns and took
+    # them past the 2.7 ns insertion limit.
+    if {$macro_tap_repeater} {
+        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $macro_repeater_sizes 0]] clock_tap_$wrapper]
+        $repeater setPlacementStatus PLACED
+        set repeater_net [odb::dbNet_create $block clock_tap_${wrapper}_net]
+        $repeater_net setSigType CLOCK
+        [$repeater findITerm X] connect $repeater_net
+        $input connect $repeater_net
+        set input [$repeater findITerm A]
+    }
+
     set taps [tree_taps]
     set guess $macro_clock_guess
     set chosen ""
@@ -347,9 +455,15 @@ foreach wrapper [dict keys $macro_pins] {
                 replace_cell [[[$chosen getFirstOutput] getInst] getName] $before
             }
         }
+        if {$macro_tap_repeater} {
+            $repeater setLocation {*}[location [$best getFirstOutput]]
+        }
         $input connect $best
         set chosen $best
         estimate_parasitics -placement
+        if {$macro_tap_repeater} {
+            fit_repeater $repeater $repeater_net
+        }
 
         # A tap that the memory's buffer takes over the current share has
         # its driver stepped before the arrival is measured, so the fit
@@ -420,6 +534,26 @@ foreach iterm $spare_gates {
 }
 estimate_parasitics -placement
 
+# A spare gate's wire can take its tap over the share, so the derivative
+# splits such a net as well
+if {$clock_split} {
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {![string match clknet_* [$net getName]] || $driver eq "NULL" ||
+            [[[$driver getInst] getMaster] getName] ni $clock_step_cells ||
+            [lsearch -exact $memory_taps [$net getName]] >= 0} {
+            continue
+        }
+        if {[clock_rms_current $net] > $clock_current_share * $clock_current_limit} {
+            set clone_net [split_tree_net $net]
+            if {$clone_net ne ""} {
+                estimate_parasitics -placement
+                lappend splits [list [$net getName] [$clone_net getName]]
+            }
+        }
+    }
+}
+
 # ----------------------------------------------------------------------------
 #  Clock current report
 # ----------------------------------------------------------------------------
@@ -430,6 +564,13 @@ puts $file [format "%-40s %-14s %-14s %9s" "stepped clock net" before after ma]
 foreach item $stepped {
     lassign $item name before after
     puts $file [format "%-40s %-14s %-14s %9.3f" $name $before $after [clock_rms_current [$block findNet $name]]]
+}
+puts $file ""
+puts $file [format "%-40s %-40s %9s %9s" "split clock net" copy ma "copy ma"]
+foreach split $splits {
+    lassign $split name copy
+    puts $file [format "%-40s %-40s %9.3f %9.3f" $name $copy \
+        [clock_rms_current [$block findNet $name]] [clock_rms_current [$block findNet $copy]]]
 }
 puts $file ""
 puts $file [format "%-40s %-14s %-14s %s" "tap stepped once tapped" before after memory]

@@ -195,30 +195,24 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
 # ----------------------------------------------------------------------------
 #  Pin windows
 # ----------------------------------------------------------------------------
-set window(west)  [list [expr {$y(prog1) + $height(prog1) + $pin_window_gap}] \
-                        [expr {$y(hdr0) - $pin_window_gap}]]
-set window(east)  [list [expr {$y(scr) + $height(scr) + $pin_window_gap}] \
-                        [expr {[lindex $keepout 1] - $pin_window_gap}]]
-set window(south) [list [expr {$x(tbl0) + $width(tbl0) + $pin_window_gap}] \
-                        [expr {$x(tbl1) - $pin_window_gap}]]
-set edge(west)  left
-set edge(east)  right
-set edge(south) bottom
+set windows [pin_windows]
+foreach side {west east south} {
+    set window($side) [dict get $windows $side]
+}
 
 # Pins need two tracks each, so that their vias and first wires do not
 # touch.
 set pin_pitch [expr {2 * max($track_pitch_x, $track_pitch_y)}]
 
 foreach {side patterns} $pin_groups {
-    set ports [get_ports $patterns]
     lassign $window($side) lo hi
-    set pins($side) [llength $ports]
+    set pins($side) [llength [get_ports $patterns]]
     if {$hi - $lo < $pins($side) * $pin_pitch} {
         utl::error FLW 102 [format "%s pin window %.1f-%.1f um is too short for %d pins" \
             $side $lo $hi $pins($side)]
     }
-    set_io_pin_constraint -pin_names $ports -region [format "%s:%.2f-%.2f" $edge($side) $lo $hi]
 }
+constrain_pins $windows
 
 if {$x(hdr1) + $width(hdr1) + $channel_min > [lindex $keepout 0]} {
     utl::error FLW 103 "header banks reach into the keep-out"
@@ -230,7 +224,7 @@ if {$y(prog1) + $height(prog1) + 2 * $pin_window_gap + $pins(west) * $pin_pitch 
     utl::error FLW 105 "no room for the header pins between program and header banks"
 }
 
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -min_distance 2 -min_distance_in_tracks
+place_pins_in_windows
 
 # ----------------------------------------------------------------------------
 #  Rows

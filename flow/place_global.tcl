@@ -12,7 +12,7 @@ load_stage $::env(PNR_DIR)/3_pdn.odb
 # here, against a first placement that ignores them.
 global_placement -skip_io -density $place_density
 
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -min_distance 2 -min_distance_in_tracks
+place_pins_in_windows
 
 global_placement -timing_driven -routability_driven -density $place_density
 

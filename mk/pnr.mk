@@ -14,13 +14,18 @@ PNR_STAGES   = 1_floorplan 2_scan 3_pdn 4_place_global 5_place_detail \
 
 # Margin overrides for trial runs. Left empty, the values of flow/common.tcl
 # hold. A value that is set enters every stamp, so the stages rerun.
-# The derivative's setup margin is its own (Makefile, layouts).
-ROUTE_SLEW_MARGIN ?=
-ROUTE_CAP_MARGIN  ?=
-SETUP_MARGIN      ?= $(LAYOUT_SETUP_MARGIN_$(LAYOUT))
+# The derivative's setup margin and clock tree settings are its own
+# (Makefile, layouts).
+ROUTE_SLEW_MARGIN  ?=
+ROUTE_CAP_MARGIN   ?=
+SETUP_MARGIN       ?= $(LAYOUT_SETUP_MARGIN_$(LAYOUT))
+MACRO_TAP_REPEATER ?= $(LAYOUT_TAP_REPEATER_$(LAYOUT))
+CLOCK_SPLIT        ?= $(LAYOUT_CLOCK_SPLIT_$(LAYOUT))
 PNR_OVERRIDES = $(if $(ROUTE_SLEW_MARGIN),ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN)) \
                 $(if $(ROUTE_CAP_MARGIN),ROUTE_CAP_MARGIN=$(ROUTE_CAP_MARGIN)) \
-                $(if $(SETUP_MARGIN),SETUP_MARGIN=$(SETUP_MARGIN))
+                $(if $(SETUP_MARGIN),SETUP_MARGIN=$(SETUP_MARGIN)) \
+                $(if $(MACRO_TAP_REPEATER),MACRO_TAP_REPEATER=$(MACRO_TAP_REPEATER)) \
+                $(if $(CLOCK_SPLIT),CLOCK_SPLIT=$(CLOCK_SPLIT))
 
 # ----------------------------------------------------------------------------
 #  Stage scripts and inputs

@@ -66,7 +66,7 @@ set causes {
 set other_rules {
     name   {^spare_}                              spares
     name   {^(clkbuf_|clkload|delaybuf_)}         clock_tree
-    name   {^(tree_balance_|clock_advance_)}      clock_balance
+    name   {^(tree_balance_|clock_advance_|clock_tap_)} clock_balance
     name   {^clone\d+$}                           clones
     master {^sg13g2_tie}                          ties
     master {^sg13g2_antenna}                      antenna
