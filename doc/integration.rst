@@ -549,9 +549,11 @@ A metal-only ECO is ordered as a case folder like ``tests/cases/eco_metal``:
 a unified diff of ``rtl/`` and the matching diff of the testbench's reference
 model. ``make eco-metal`` then builds the patched copies, synthesizes them,
 computes and maps the patch onto the spares, routes it, and writes the new
-database, GDS, netlists and views into ``build/eco_metal``. Its reports
+database, GDS, netlists and views into ``build/eco_metal`` (the
+derivative's into ``build/wombat_ppe_t4/eco_metal``). Its reports
 (``build/eco_metal/wombat_ppe_eco_metal.rpt`` at 115 MHz and
-``wombat_ppe_125_eco_metal.rpt`` at 125 MHz) list the spares used, the nets
+``wombat_ppe_125_eco_metal.rpt`` at 125 MHz, and the derivative's
+``wombat_ppe_t4_eco_metal.rpt``) list the spares used, the nets
 rerouted, the layers changed and the slack before and after, and the case's
 sign-off run at each grade judges it against the base (specification,
 section 13.9). The base layers, pins and outline stay as released, so the

@@ -1534,9 +1534,18 @@ rule gives 18 groups, three of them for control. Their 252 gates and flops are
 378 spare cells take 4,964 um2, 0.3% of the standard-cell area. Release 1.3
 removed most hold multiplexers, and the same 252 gates and flops are 1.11% of
 its 22,610 logic cells. The rule and the contents of a group are unchanged,
-and the 1.3 base places its groups by the same rule. A fix that needs more than one
-group's cells takes them from neighbouring groups, which lie at most about
-400 um apart.
+and the 1.3 base places its groups by the same rule.
+
+A fix takes its spares from the group nearest to the cells that it serves,
+and from another group only when that group's centre lies within 400 um of
+them. The reach follows from the grid. On release 1.4's layout the groups of
+adjacent tiles lie 200 to 413 um apart and every group has another within
+353 um (217 to 422 um and 367 um on the four-thread derivative's first
+routed layout), so the reach takes in the nearest group's neighbours and no
+group beyond them. The wire to a spare runs there and back, so its distance
+costs setup twice. Both steps of the metal-only ECO keep to the rule: the
+patch measures from its centre, and the hold repair from the endpoint's
+cell.
 
 13.9 Metal-only ECO
 -------------------
@@ -1556,7 +1565,8 @@ state changed. For each changed register's fan-in cone it looks for base nets
 that a patched net can replace at loads that lead only to changed registers,
 so that only the logic that is really new is built from spares. The remaining
 gates are mapped by ABC onto the spare masters alone, each is given the
-nearest free spare of its master, and a second simulation checks the edited
+nearest free spare of its master within the reach of section 13.8, and a
+second simulation checks the edited
 netlist against the patched one. A gate that the change leaves without loads
 stays in place with its inputs moved to its group's tie-low net. A new
 register takes a spare flop, whose group's clock gate is opened by moving its
@@ -1572,20 +1582,18 @@ It destroys the wires of every touched net, routes them incrementally, and
 reads the antenna check. A net that breaks an antenna rule takes a free spare
 diode of its group and is routed again. The stage then times hold at both
 corners at the sign-off's parasitics, because a spare flop hangs on the free
-tree while most registers capture behind a clock gate, up to 0.4 ns later. An
-endpoint that the change feeds and that misses by more than the 0.01 ns
-margin takes a free spare buffer of the nearest group, or two spare
-inverters, ahead of its pin, wired by metal, and is routed again. The stage
-<<<<<<< Updated upstream
-stops if hold still misses, if slow-corner setup falls below the grade's
-target (or below the routed patch's own slack, where that is lower), or if
-=======
-stops if hold still misses, if slow-corner setup falls below the setup
-target of the grade whose SDC it reads (or below the routed patch's own
-slack, where that is lower), or if
->>>>>>> Stashed changes
-the spares run out. The stage stops if any cell was added,
-moved or removed. The patch is refused, with no edit written, when a new
+tree while most registers capture behind a clock gate, up to 0.4 ns later.
+The timer's path search leaves out the paths of ``set_min_delay`` and
+``set_max_delay``, so every endpoint whose own hold slack is under the
+0.01 ns margin is also searched on its own. An endpoint that the change
+feeds and that misses by more than the margin takes the nearest group's
+free spare buffer, or else two of its spare inverters, ahead of its pin,
+wired by metal, and is routed again. Another group serves only within the
+reach of section 13.8, and the worst miss is served first. The stage
+stops if hold at either corner still misses, if slow-corner setup falls
+below the setup target of the grade whose SDC it reads (or below the routed
+patch's own slack, where that is lower), or if the spares run out. The
+stage stops if any cell was added, moved or removed. The patch is refused, with no edit written, when a new
 register has no spare flop of its master and clock (a register on
 ``axi_clk``, since the spare flops hang on the ``clk`` tree), when an output
 port changes, when a net would pass the fanout limit of 8, and when the spares
@@ -1594,8 +1602,10 @@ run out. ``make eco-metal-bad`` holds the stage to the first of these.
 ``make eco-metal-hold`` drives the hold repair into each of its branches on
 the base alone. Every case reroutes the wire from ``stage3_reg`` to
 ``stage4_reg`` of the core's reset synchronizer, so that the endpoint counts
-as fed by the change, and plants a hold uncertainty at ``stage4_reg`` that
-its D and SCD inputs miss by about 0.02 ns. The table below lists the cases.
+as fed by the change, and plants a hold miss at ``stage4_reg``: a hold
+uncertainty that its D and SCD inputs miss by about 0.02 ns, or a minimum
+delay that its D input misses by about 0.03 ns. The table below lists the
+cases.
 
 +------------------------------+--------------------------------------------+-------------------------------+
 | Case                         | Planted                                    | Expected end                  |
@@ -1609,10 +1619,16 @@ its D and SCD inputs miss by about 0.02 ns. The table below lists the cases.
 | ``eco-metal-hold-spent``     | 125 MHz grade, every spare buffer and one  | stop, no spare left           |
 |                              | inverter of each group taken               |                               |
 +------------------------------+--------------------------------------------+-------------------------------+
+| ``eco-metal-hold-min-delay`` | 125 MHz grade, ``set_min_delay`` of        | mended by a spare buffer      |
+|                              | 0.26 ns from ``stage3_reg``'s clock pin to |                               |
+|                              | ``stage4_reg/D``, no hold uncertainty      |                               |
++------------------------------+--------------------------------------------+-------------------------------+
 
-The case is judged by a sign-off run at each speed grade, since one layout
-serves both, and the runs follow one another. Each configuration is made
-from the grade's own, with its design file. It names the patched copies and
+The tile's case is judged by a sign-off run at each speed grade, since one
+layout serves both, and the runs follow one another. The derivative's case
+is judged at 115 MHz, its only grade, on its own spares and in its own
+folder, so that the two layouts' cases share no file. Each configuration is
+made from the grade's own, with its design file. It names the patched copies and
 holds ``[frozen]`` base layers, pins and outline against the base,
 ``equiv`` against the patched RTL's netlist, ``rtl`` and the bench on the
 patched copy, and every other check but mutants. One mutant of the draw

@@ -20,7 +20,7 @@ foreach wrapper {prog0 prog1 tbl0 tbl1 hdr0 hdr1 scr} {
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL"} {
             if {[[$iterm getNet] getName] ne "clk"} {
-                utl::error FLW 130 "[$inst getName]/[[$iterm getMTerm] getName] is not on clk"
+                utl::error FLW 165 "[$inst getName]/[[$iterm getMTerm] getName] is not on clk"
             }
             dict lappend macro_pins $wrapper $iterm
             $iterm disconnect
@@ -318,7 +318,7 @@ proc memory_flop_mean {pins} {
         }
     }
     if {[llength $times] == 0} {
-        utl::error FLW 136 "no clocked flop around a memory"
+        utl::error FLW 167 "no clocked flop around a memory"
     }
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
@@ -443,7 +443,7 @@ foreach wrapper [dict keys $macro_pins] {
             }
         }
         if {$best eq ""} {
-            utl::error FLW 131 "no tree net within $macro_tap_reach um of the clock pins of $wrapper"
+            utl::error FLW 166 "no tree net within $macro_tap_reach um of the clock pins of $wrapper"
         }
         if {$best eq $chosen} {
             break

@@ -209,7 +209,7 @@ proc finish_stage {table} {
     puts $handle [format "%-24s %.3f\n" "setup target (ns)" $::eco_setup_target]
     puts -nonewline $handle $text
     close $handle
-    utl::info FLW 121 "ECO took [expr {[clock seconds] - $::started}] s"
+    utl::info FLW 161 "ECO took [expr {[clock seconds] - $::started}] s"
 }
 
 proc marker_count {file} {
@@ -303,12 +303,12 @@ set eco_setup_target [eco_setup_target]
 set setup_short [expr {[dict get $before slow setup_wns] < $eco_setup_target}]
 
 if {$design_violations + $setup_violations + $hold_violations + $hold_short + $setup_short == 0} {
-    utl::info FLW 120 "no violation at the sign-off parasitics, the routed database is kept as it is"
+    utl::info FLW 160 "no violation at the sign-off parasitics, the routed database is kept as it is"
     save_stage 10_eco
     finish_stage "[table_text [list before $before]]\n\nnothing to repair, no reroute"
     exit
 }
-utl::info FLW 122 "to repair: $design_violations slew, capacitance and fanout pins, $setup_violations setup and $hold_violations hold endpoints[expr {$hold_short ? ", hold under the margin" : ""}][expr {$setup_short ? ", setup under the target" : ""}]"
+utl::info FLW 162 "to repair: $design_violations slew, capacitance and fanout pins, $setup_violations setup and $hold_violations hold endpoints[expr {$hold_short ? ", hold under the margin" : ""}][expr {$setup_short ? ", setup under the target" : ""}]"
 
 # ----------------------------------------------------------------------------
 #  Repair
@@ -457,7 +457,7 @@ foreach net [$block getNets] {
         }
     }
 }
-utl::info FLW 123 "[dict size $changed_insts] cells new, resized or moved, $changed_nets nets to reroute"
+utl::info FLW 163 "[dict size $changed_insts] cells new, resized or moved, $changed_nets nets to reroute"
 
 global_route -end_incremental -congestion_report_file $reports/10_eco_congestion_markers.rpt
 

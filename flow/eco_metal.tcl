@@ -132,14 +132,14 @@ foreach edit $edits {
     switch -- $action {
         net {
             if {[$block findNet $first] ne "NULL"} {
-                utl::error FLW 130 "net $first exists in the base"
+                utl::error FLW 146 "net $first exists in the base"
             }
             odb::dbNet_create $block $first
         }
         disconnect {
             set iterm [$block findITerm "$first/$second"]
             if {$iterm eq "NULL"} {
-                utl::error FLW 131 "no pin $first/$second in the base"
+                utl::error FLW 147 "no pin $first/$second in the base"
             }
             $iterm disconnect
         }
@@ -147,13 +147,13 @@ foreach edit $edits {
             set iterm [$block findITerm "$first/$second"]
             set net [$block findNet $third]
             if {$iterm eq "NULL" || $net eq "NULL"} {
-                utl::error FLW 132 "cannot connect $first/$second to $third"
+                utl::error FLW 148 "cannot connect $first/$second to $third"
             }
             $iterm connect $net
         }
         reroute - group {}
         default {
-            utl::error FLW 133 "unknown edit: $edit"
+            utl::error FLW 149 "unknown edit: $edit"
         }
     }
 }
@@ -181,8 +181,8 @@ foreach name $reroute_nets {
     }
 }
 set reroute_nets $kept
-utl::info FLW 140 "nets removed, without pins after the edits: [llength $emptied] $emptied"
-utl::info FLW 134 "[llength $edits] edits, [llength $reroute_nets] nets to reroute"
+utl::info FLW 153 "nets removed, without pins after the edits: [llength $emptied] $emptied"
+utl::info FLW 150 "[llength $edits] edits, [llength $reroute_nets] nets to reroute"
 
 # ----------------------------------------------------------------------------
 #  Route
@@ -227,12 +227,12 @@ proc route_changes {names tag} {
         global_route -start_incremental
         foreach name $violations {
             if {![dict exists $::net_group $name]} {
-                utl::error FLW 135 "antenna violation on $name, which belongs to no spare group"
+                utl::error FLW 151 "antenna violation on $name, which belongs to no spare group"
             }
             set group [dict get $::net_group $name]
             set iterm [free_diode $group]
             if {$iterm eq "NULL"} {
-                utl::error FLW 136 "antenna violation on $name and no free diode in group $group"
+                utl::error FLW 152 "antenna violation on $name and no free diode in group $group"
             }
             set diode [$iterm getInst]
             set held [$diode isDoNotTouch]
@@ -314,12 +314,33 @@ proc net_of {pin} {
     return [[$iterm getNet] getName]
 }
 
-# Worst hold path of each endpoint under the margin, at either corner
+# Worst hold path of each endpoint under the margin, at either corner.
+# find_timing_paths leaves out the path group of set_min_delay and
+# set_max_delay, so every endpoint whose own slack is under the margin is
+# also searched on its own.
 proc hold_ends {margin} {
+    set low {}
+    foreach pin [sta::endpoints] {
+        if {[get_property $pin slack_min] < $margin} {
+            lappend low $pin
+        }
+    }
     set ends {}
+    set extra 0
     foreach corner $::corners {
-        foreach end [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
-                         -group_path_count 10000 -endpoint_path_count 1] {
+        set paths [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
+                       -group_path_count 10000 -endpoint_path_count 1]
+        set found [lmap end $paths {get_full_name [get_property $end endpoint]}]
+        foreach pin $low {
+            if {[get_full_name $pin] ni $found} {
+                set end [find_timing_paths -path_delay min -scenes $corner -to $pin]
+                if {[llength $end] == 1 && [get_property $end slack] < $margin} {
+                    lappend paths $end
+                    incr extra
+                }
+            }
+        }
+        foreach end $paths {
             set pin [get_full_name [get_property $end endpoint]]
             set slack [get_property $end slack]
             if {[dict exists $ends $pin] && [dict get $ends $pin slack] <= $slack} {
@@ -336,6 +357,7 @@ proc hold_ends {margin} {
                 start [get_full_name [get_property $end startpoint]] nets [lsort -unique $nets]]
         }
     }
+    utl::info FLW 155 "[dict size $ends] endpoints under the hold margin, $extra paths outside the search's groups"
     return $ends
 }
 
@@ -375,22 +397,26 @@ proc free_spares {group kind output} {
     return [lsort -command {apply {{first second} {string compare [$first getName] [$second getName]}}} $found]
 }
 
-# A buffer from the nearest group that still has one, else two inverters
-# from the nearest group that has two
+# The nearest group's buffer, else two of its inverters, since the wire to a
+# spare and back costs setup. A farther group serves only within
+# spare_reach of the pin, which holds the neighbouring groups of the grid.
 proc take_spares {x y} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set ranked [lsort -real -index 1 [lmap {group place} $::spare_places {
-        list $group [expr {hypot([lindex $place 0] - $x, [lindex $place 1] - $y)}]
+        list $group [expr {hypot([lindex $place 0] - $x, [lindex $place 1] - $y) / $dbu}]
     }]]
     foreach entry $ranked {
-        set buffers [free_spares [lindex $entry 0] buf X]
-        if {[llength $buffers] > 0 && [[[lindex $buffers 0] getMaster] getName] eq $::hold_buffer} {
-            return [list [lindex $entry 0] [lrange $buffers 0 0] X]
+        lassign $entry group distance
+        if {$group ne [lindex $ranked 0 0] && $distance > $::spare_reach} {
+            break
         }
-    }
-    foreach entry $ranked {
-        set inverters [free_spares [lindex $entry 0] inv Y]
+        set buffers [free_spares $group buf X]
+        if {[llength $buffers] > 0 && [[[lindex $buffers 0] getMaster] getName] eq $::hold_buffer} {
+            return [list $group [lrange $buffers 0 0] X $distance]
+        }
+        set inverters [free_spares $group inv Y]
         if {[llength $inverters] >= 2} {
-            return [list [lindex $entry 0] [lrange $inverters 0 1] Y]
+            return [list $group [lrange $inverters 0 1] Y $distance]
         }
     }
     return {}
@@ -425,6 +451,7 @@ set hold_dir $eco_dir/hold
 file mkdir $hold_dir
 set hold_buffer sg13g2_buf_2
 set hold_rounds 3
+set spare_reach 400.0
 
 # The SDC propagates the clocks only when this is set. Read with ideal
 # clocks, the stage saw 108 hold misses that sign-off does not.
@@ -444,7 +471,7 @@ foreach corner $corners {
     dict set hold_before $corner [sta::worst_slack -min -scene $corner]
 }
 set setup_floor [expr {min($setup_target, $setup_before)}]
-utl::info FLW 141 [format "before hold repair: setup %.3f ns at slow, hold %.3f ns at fast" \
+utl::info FLW 154 [format "before hold repair: setup %.3f ns at slow, hold %.3f ns at fast" \
     $setup_before [dict get $hold_before fast]]
 
 set repairs {}
@@ -470,15 +497,20 @@ while 1 {
 
     global_route -start_incremental
     set touched {}
-    dict for {pin end} $fed {
+    # The worst miss takes the nearest spare
+    set order [lsort -real -index 1 [lmap {pin end} $fed {list $pin [dict get $end slack]}]]
+    foreach entry $order {
+        set pin [lindex $entry 0]
+        set end [dict get $fed $pin]
         set iterm [sta::sta_to_db_pin [dict get $end object]]
         set net [$iterm getNet]
         lassign [[$iterm getInst] getLocation] x y
         set taken [take_spares $x $y]
         if {$taken eq {}} {
-            utl::error FLW 142 "$pin misses hold by [format %.3f [dict get $end slack]] ns and no free spare buffer or pair of inverters is left"
+            utl::error FLW 142 [format "%s misses hold by %.3f ns and no free spare buffer or pair of inverters is left in the nearest group or within %.0f um" \
+                $pin [dict get $end slack] $spare_reach]
         }
-        lassign $taken group spares output
+        lassign $taken group spares output distance
 
         # Each spare's input leaves its tie-low net for the endpoint's net,
         # and the last spare drives the endpoint.
@@ -501,8 +533,9 @@ while 1 {
         }
         rewire $iterm $source
         set names [lmap spare $spares {$spare getName}]
-        lappend repairs [list $pin [dict get $end corner] [dict get $end slack] $names [dict get $end start] [dict get $end object]]
-        utl::info FLW 143 [format "%s: %.3f ns at %s, takes %s" $pin [dict get $end slack] [dict get $end corner] [join $names " and "]]
+        lappend repairs [list $pin [dict get $end corner] [dict get $end slack] $names [dict get $end start] [dict get $end object] $distance]
+        utl::info FLW 143 [format "%s: %.3f ns at %s, %.0f um from group %s, takes %s" \
+            $pin [dict get $end slack] [dict get $end corner] $distance $group [join $names " and "]]
     }
     set touched [lsort -unique $touched]
     set fresh {}
@@ -546,10 +579,10 @@ foreach corner $corners {
     puts $handle [format "%-26s %+10.3f %+10.3f" "hold $corner" [dict get $hold_before $corner] [dict get $hold_after $corner]]
 }
 puts $handle ""
-puts $handle [format "%-48s %-6s %9s %9s  %s" "endpoint" "corner" "before" "after" "spares"]
+puts $handle [format "%-48s %-6s %9s %9s %9s  %s" "endpoint" "corner" "before" "after" "group_um" "spares"]
 foreach repair $repairs {
-    lassign $repair pin corner before spares start object
-    puts $handle [format "%-48s %-6s %+9.3f %+9.3f  %s" $pin $corner $before [end_slack $object $corner] [join $spares ,]]
+    lassign $repair pin corner before spares start object distance
+    puts $handle [format "%-48s %-6s %+9.3f %+9.3f %9.0f  %s" $pin $corner $before [end_slack $object $corner] $distance [join $spares ,]]
 }
 puts $handle ""
 foreach repair $repairs {
@@ -565,6 +598,12 @@ if {[dict size $missed] > 0} {
     set pin [lindex [dict keys $missed] 0]
     utl::error FLW 144 [format "hold still fails at %d endpoints after %d rounds, %s by %.3f ns" \
         [dict size $missed] $hold_round $pin [dict get $missed $pin slack]]
+}
+dict for {corner slack} $hold_after {
+    if {$slack < 0} {
+        utl::error FLW 156 [format "hold at %s is %.3f ns after %d rounds, at an endpoint that the search did not list" \
+            $corner $slack $hold_round]
+    }
 }
 if {$setup_after < $setup_floor} {
     utl::error FLW 145 [format "setup at slow is %.3f ns after hold repair, under %.3f ns" $setup_after $setup_floor]

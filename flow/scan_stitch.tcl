@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
     }
     set root [clock_root [[$inst findITerm CLK] getNet]]
     if {$root ni $scan_clock_roots} {
-        utl::error FLW 120 "[$inst getName] is clocked from '$root', which is no scan clock tree"
+        utl::error FLW 118 "[$inst getName] is clocked from '$root', which is no scan clock tree"
     }
     dict set flops [$inst getName] $root
 }
@@ -63,7 +63,7 @@ foreach sync {u_rst_core u_rst_axi} {
         }
     }
     if {[lrange $stages 0 1] ne [list $sync.u_sync.u_stage1 $sync.u_sync.u_stage2]} {
-        utl::error FLW 121 "synchronizer $sync has no scan flops u_sync.u_stage1 and u_stage2"
+        utl::error FLW 119 "synchronizer $sync has no scan flops u_sync.u_stage1 and u_stage2"
     }
     lassign [center [$block findInst [lindex $stages 0]]] x y
     lappend units [list $stages $x $y [dict get $flops [lindex $stages 0]]]

@@ -38,7 +38,7 @@ proc rename_cell {path {pattern ""} {expected 0}} {
     }
     if {$count != $expected} {
         file delete $path
-        utl::error FLW 150 "[file tail $path] names the cell $count times, expected $expected"
+        utl::error FLW 170 "[file tail $path] names the cell $count times, expected $expected"
     }
     set token [format {(?:^|[^\w$/.\\\[])%s(?:[^\w$/.\[]|$)} $::design]
     if {[regexp -line -indices -- $token $text where]} {
@@ -46,7 +46,7 @@ proc rename_cell {path {pattern ""} {expected 0}} {
         set end   [string first "\n" $text [lindex $where 1]]
         set stray [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
         file delete $path
-        utl::error FLW 151 "[file tail $path] holds $::design outside its cell name: [string trim $stray]"
+        utl::error FLW 171 "[file tail $path] holds $::design outside its cell name: [string trim $stray]"
     }
 
     set stream [open $path w]

@@ -2,7 +2,7 @@
 #  eco_cases.mk        ECO stage on planted setup and guard inputs
 # ============================================================================
 
-ECO_CASE_DIR    ?= build/eco_cases
+ECO_CASE_DIR    ?= $(LAYOUT_BUILD)/eco_cases
 ECO_CASE_SCRIPT ?= flow/eco.tcl
 # The clock is cut by the base's own setup slack at the slow corner, as the
 # flow's ECO stage read it, plus ECO_SETUP_MISS, so that the case misses by

@@ -2,10 +2,11 @@
 #  eco_metal.mk        Metal-only ECO on the spare cells, planted change
 # ============================================================================
 
-ECO_METAL_DIR     ?= build/eco_metal
+ECO_METAL_DIR     ?= $(LAYOUT_BUILD)/eco_metal
 ECO_METAL_BASE    ?= $(PNR_DIR)
 ECO_METAL_CASE     = tests/cases/eco_metal
 ECO_METAL_THREADS ?= 4
+ECO_METAL_SCRIPT  ?= flow/eco_metal.tcl
 # Every check but mutants: one mutant's bench (test=axi_traffic with the
 # scratch region stuck) grows past 30 GB until the machine runs out of
 # memory, and the draw judges the RTL and bench, not the change. The tile's
@@ -68,7 +69,7 @@ $(ECO_METAL_DIR)/eco.sha1: $(ECO_METAL_DIR)/synth/wombat_ppe.v eco-metal-inputs
 	@test -f $(ECO_METAL_BASE)/final.odb || { echo "eco-metal: no base $(ECO_METAL_BASE)/final.odb"; exit 1; }
 	@{ $(OPENROAD) -version; \
 	   sha1sum $(ECO_METAL_BASE)/final.odb $(ECO_METAL_DIR)/synth/wombat_ppe.v scripts/eco_netlist.tcl scripts/eco_patch.py \
-	           flow/eco_metal.tcl flow/common.tcl flow/rc_table.tcl $(PNR_SDC); \
+	           $(ECO_METAL_SCRIPT) flow/common.tcl flow/rc_table.tcl $(PNR_SDC); \
 	 } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -86,7 +87,7 @@ $(ECO_METAL_DIR)/final.odb $(ECO_METAL_DIR)/final.def $(ECO_METAL_DIR)/final.v &
 	    --edits $(ECO_METAL_DIR)/patch/edits.tsv --report $(ECO_METAL_DIR)/patch/patch.rpt --work $(ECO_METAL_DIR)/patch
 	@start=$$(date +%s); \
 	ECO_BASE=$(ECO_METAL_BASE)/final.odb ECO_DIR=$(ECO_METAL_DIR) ECO_EDITS=$(ECO_METAL_DIR)/patch/edits.tsv PNR_SDC=$(PNR_SDC) \
-	$(OPENROAD) -no_init -exit -threads $(ECO_METAL_THREADS) -log $(ECO_METAL_DIR)/logs/eco_metal.log flow/eco_metal.tcl \
+	$(OPENROAD) -no_init -exit -threads $(ECO_METAL_THREADS) -log $(ECO_METAL_DIR)/logs/eco_metal.log $(ECO_METAL_SCRIPT) \
 	    > $(ECO_METAL_DIR)/logs/eco_metal.out 2>&1 || { tail -20 $(ECO_METAL_DIR)/logs/eco_metal.out; exit 1; }; \
 	echo "eco_metal $$(( $$(date +%s) - start )) s"
 	@cat $(ECO_METAL_DIR)/reports/eco_route.rpt $(ECO_METAL_DIR)/reports/eco_hold.rpt
@@ -118,41 +119,60 @@ $(ECO_METAL_DIR)/views/done: $(ECO_METAL_DIR)/final.gds
 # ----------------------------------------------------------------------------
 #  Sign-off of the case
 # ----------------------------------------------------------------------------
-# One layout serves both speed grades, so the case is judged at each, with
-# the grade's own configuration and design file (wombat_ppe for 115 MHz,
-# wombat_ppe_125 for 125 MHz), on the patched copy, with [frozen] against
-# the base. The grades' runs follow one another. The base's own slack is
-# read by a timing run of its own beside each, so that both columns of the
-# report come from the sign-off. ECO_METAL_ONLY narrows the case's runs,
-# and each report lists what it left out.
-ECO_METAL_TILES ?= wombat_ppe wombat_ppe_125
+# The case is judged at every sign-off configuration of its layout, with the
+# configuration's own design file: the tile at 115 and 125 MHz (wombat_ppe,
+# wombat_ppe_125), the derivative at 115 MHz (wombat_ppe_t4). Each runs on
+# the patched copy, with [frozen] against the base, and the runs follow one
+# another. The base's own slack is read by a timing run of its own beside
+# each, so that both columns of the report come from the sign-off.
+# ECO_METAL_ONLY narrows the case's runs, and each report lists what it
+# left out. eco-metal-CONFIG judges one configuration alone.
+ECO_METAL_TILES ?= $(LAYOUT_CONFIGS)
+ECO_METAL_RUNS   = $(addprefix eco-metal-,$(ECO_METAL_TILES))
 
-eco-metal: $(ECO_METAL_DIR)/views/done
+.PHONY: $(ECO_METAL_RUNS)
+
+eco-metal: $(ECO_METAL_DIR)/views/done $(ECO_METAL_DIR)/antenna/done
 	@status=0; \
-	$(MAKE) --no-print-directory antenna-strict ANTENNA_DIR=$(ECO_METAL_DIR)/antenna \
-	    ANTENNA_GDS=$(ECO_METAL_DIR)/final.gds ANTENNA_DEF=$(ECO_METAL_DIR)/final.def \
-	    > $(ECO_METAL_DIR)/logs/antenna.log 2>&1 || status=1; \
 	for tile in $(ECO_METAL_TILES); do \
-	    case=$(ECO_METAL_DIR)/$${tile}_eco_metal; \
-	    base=$(ECO_METAL_DIR)/$${tile}_eco_base; \
-	    echo "eco-metal: $$case.toml and $$base.toml"; \
-	    $(PYTHON) scripts/eco_metal_config.py --design designs/$$tile.json --config signoff/$$tile.toml \
-	        --sources $(ECO_METAL_DIR)/src --synth $(ECO_METAL_DIR)/synth/wombat_ppe.v --layout $(ECO_METAL_DIR) \
-	        --start $(ECO_METAL_BASE)/final.odb --design-out $$case.json --config-out $$case.toml || { status=1; continue; }; \
-	    $(PYTHON) scripts/eco_metal_config.py --design designs/$$tile.json --config signoff/$$tile.toml \
-	        --sources . --synth build/synth/ihp/wombat_ppe.v --layout $(ECO_METAL_BASE) --start $(ECO_METAL_BASE)/final.odb \
-	        --base-only --design-out $$base.json --config-out $$base.toml || { status=1; continue; }; \
-	    ( $(SIGNOFF) run $$base.toml --only slack --out $(ECO_METAL_DIR)/signoff_base/$$tile \
-	        > $(ECO_METAL_DIR)/logs/signoff_base_$$tile.log 2>&1 ) & base_run=$$!; \
-	    $(SIGNOFF) run $$case.toml $(if $(ECO_METAL_ONLY),--only $(ECO_METAL_ONLY)) $(SIGNOFF_FLAGS) \
-	        --out $(ECO_METAL_DIR)/signoff/$$tile > $(ECO_METAL_DIR)/logs/signoff_$$tile.log 2>&1 || status=1; \
-	    tail -3 $(ECO_METAL_DIR)/logs/signoff_$$tile.log; \
-	    wait $$base_run || { tail -20 $(ECO_METAL_DIR)/logs/signoff_base_$$tile.log; status=1; }; \
-	    $(PYTHON) scripts/eco_metal_report.py --dir $(ECO_METAL_DIR) \
-	        --base-signoff $(ECO_METAL_DIR)/signoff_base/$$tile/report.json \
-	        --signoff $(ECO_METAL_DIR)/signoff/$$tile/report.json --only "$(ECO_METAL_ONLY)" > $$case.rpt || status=1; \
-	    cat $$case.rpt; \
+	    $(MAKE) --no-print-directory eco-metal-$$tile || status=1; \
 	done; \
+	exit $$status
+
+# The strict deck's verdict is read by the case's report, so a failed run
+# stops the case there rather than here.
+$(ECO_METAL_DIR)/antenna/done: $(ECO_METAL_DIR)/final.gds $(ECO_METAL_DIR)/final.def mk/antenna.mk scripts/antenna_summary.py
+	@rm -rf $(@D)
+	@mkdir -p $(@D) $(ECO_METAL_DIR)/logs
+	@$(MAKE) --no-print-directory antenna-strict ANTENNA_DIR=$(@D) \
+	    ANTENNA_GDS=$(ECO_METAL_DIR)/final.gds ANTENNA_DEF=$(ECO_METAL_DIR)/final.def \
+	    > $(ECO_METAL_DIR)/logs/antenna.log 2>&1 || tail -5 $(ECO_METAL_DIR)/logs/antenna.log
+	@touch $@
+
+$(ECO_METAL_RUNS): eco-metal-%: $(ECO_METAL_DIR)/views/done $(ECO_METAL_DIR)/antenna/done
+	@case=$(ECO_METAL_DIR)/$*_eco_metal; \
+	base=$(ECO_METAL_DIR)/$*_eco_base; \
+	echo "eco-metal: $$case.toml and $$base.toml"; \
+	$(PYTHON) scripts/eco_metal_config.py --design designs/$*.json --config signoff/$*.toml \
+	    --sources $(ECO_METAL_DIR)/src --synth $(ECO_METAL_DIR)/synth/wombat_ppe.v --layout $(ECO_METAL_DIR) \
+	    --start $(ECO_METAL_BASE)/final.odb --design-out $$case.json --config-out $$case.toml || exit 1; \
+	$(PYTHON) scripts/eco_metal_config.py --design designs/$*.json --config signoff/$*.toml \
+	    --sources . --synth $(SYNTH_DIR)/ihp/wombat_ppe.v --layout $(ECO_METAL_BASE) --start $(ECO_METAL_BASE)/final.odb \
+	    --base-only --design-out $$base.json --config-out $$base.toml || exit 1; \
+	rm -rf $(ECO_METAL_DIR)/signoff/$* $(ECO_METAL_DIR)/signoff_base/$*; \
+	status=0; \
+	start=$$(date +%s); \
+	( $(SIGNOFF) run $$base.toml --only slack --out $(ECO_METAL_DIR)/signoff_base/$* \
+	    > $(ECO_METAL_DIR)/logs/signoff_base_$*.log 2>&1 ) & base_run=$$!; \
+	$(SIGNOFF) run $$case.toml $(if $(ECO_METAL_ONLY),--only $(ECO_METAL_ONLY)) $(SIGNOFF_FLAGS) \
+	    --out $(ECO_METAL_DIR)/signoff/$* > $(ECO_METAL_DIR)/logs/signoff_$*.log 2>&1 || status=1; \
+	tail -3 $(ECO_METAL_DIR)/logs/signoff_$*.log; \
+	wait $$base_run || { tail -20 $(ECO_METAL_DIR)/logs/signoff_base_$*.log; status=1; }; \
+	echo "eco-metal-$*: sign-off $$(( $$(date +%s) - start )) s"; \
+	$(PYTHON) scripts/eco_metal_report.py --dir $(ECO_METAL_DIR) \
+	    --base-signoff $(ECO_METAL_DIR)/signoff_base/$*/report.json \
+	    --signoff $(ECO_METAL_DIR)/signoff/$*/report.json --only "$(ECO_METAL_ONLY)" > $$case.rpt || status=1; \
+	cat $$case.rpt; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -198,13 +218,13 @@ eco-metal-bad:
 # minutes, or 12 where the repair is routed.
 ECO_HOLD_DIR   = $(ECO_METAL_DIR)/hold_cases
 ECO_HOLD_NET   = u_rst_core.stage3
-ECO_HOLD_CASES = eco-metal-hold-setup eco-metal-hold-inverters eco-metal-hold-spent
+ECO_HOLD_CASES = eco-metal-hold-setup eco-metal-hold-inverters eco-metal-hold-spent eco-metal-hold-min-delay
 
 .PHONY: eco-metal-hold $(ECO_HOLD_CASES)
 
 eco-metal-hold: $(ECO_HOLD_CASES)
 
-# $(call eco_hold_case,name,sdc,spares taken,exit status,log line)
+# $(call eco_hold_case,name,sdc,spares taken,exit status,log line[,second log line])
 define eco_hold_case
 	@test -f $(ECO_METAL_BASE)/final.odb -a -f $(ECO_METAL_BASE)/final.def || \
 	    { echo "$(1): no base $(ECO_METAL_BASE)/final.odb and final.def"; exit 1; }
@@ -217,12 +237,13 @@ define eco_hold_case
 	    $(ECO_METAL_BASE)/final.def >> $(ECO_HOLD_DIR)/$(1)/edits.tsv
 	@start=$$(date +%s); \
 	ECO_BASE=$(ECO_METAL_BASE)/final.odb ECO_DIR=$(ECO_HOLD_DIR)/$(1) ECO_EDITS=$(ECO_HOLD_DIR)/$(1)/edits.tsv PNR_SDC=$(2) \
-	$(OPENROAD) -no_init -exit -threads $(ECO_METAL_THREADS) -log $(ECO_HOLD_DIR)/$(1)/logs/eco_metal.log flow/eco_metal.tcl \
+	$(OPENROAD) -no_init -exit -threads $(ECO_METAL_THREADS) -log $(ECO_HOLD_DIR)/$(1)/logs/eco_metal.log $(ECO_METAL_SCRIPT) \
 	    > $(ECO_HOLD_DIR)/$(1)/logs/eco_metal.out 2>&1; \
 	status=$$?; \
 	echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s"; \
-	grep -E 'FLW-01(17|41|43)' $(ECO_HOLD_DIR)/$(1)/logs/eco_metal.out; \
-	test $$status -eq $(4) && grep -E '$(5)' $(ECO_HOLD_DIR)/$(1)/logs/eco_metal.out || \
+	grep -E 'FLW-01(17|43|54|55)' $(ECO_HOLD_DIR)/$(1)/logs/eco_metal.out; \
+	test $$status -eq $(4) && grep -E '$(5)' $(ECO_HOLD_DIR)/$(1)/logs/eco_metal.out \
+	    $(if $(6),&& grep -qE '$(6)' $(ECO_HOLD_DIR)/$(1)/logs/eco_metal.out) || \
 	    { tail -5 $(ECO_HOLD_DIR)/$(1)/logs/eco_metal.out; echo "FAIL $(1): the stage did not end as planted"; exit 1; }
 endef
 
@@ -236,4 +257,10 @@ eco-metal-hold-inverters:
 
 # A single free inverter in each group makes no pair, so the spares are spent
 eco-metal-hold-spent:
-	$(call eco_hold_case,$@,$(ECO_METAL_CASE)/hold_miss.sdc,spare_[0-9]+_buf_[0-9]+|spare_[0-9]+_inv_0,1,^\[ERROR FLW-0142\] .* no free spare buffer or pair of inverters is left$$)
+	$(call eco_hold_case,$@,$(ECO_METAL_CASE)/hold_miss.sdc,spare_[0-9]+_buf_[0-9]+|spare_[0-9]+_inv_0,1,^\[ERROR FLW-0142\] .* no free spare buffer or pair of inverters is left in the nearest group or within [0-9]+ um$$)
+
+# A miss planted by set_min_delay lies outside the search's path groups. It
+# must be found and mended by a buffer, where release 1.4's stage ended
+# with neither repair nor stop.
+eco-metal-hold-min-delay:
+	$(call eco_hold_case,$@,$(ECO_METAL_CASE)/hold_min_delay.sdc,,0,FLW-0143\] u_rst_core.stage4_reg/D: .* takes spare_[0-9]+_buf_[0-9]+$$,FLW-0155\] [0-9]+ endpoints under the hold margin, [1-9][0-9]* paths outside)

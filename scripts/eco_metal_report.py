@@ -76,7 +76,7 @@ print()
 #  Hold repair
 # ----------------------------------------------------------------------------
 summary = re.search(r"(?ms)^worst slack \(ns\) +before +after$.*?(?=^\s*$)", hold)
-repairs = re.search(r"(?ms)^endpoint +corner +before +after +spares$.*?(?=^\s*$)", hold)
+repairs = re.search(r"(?ms)^endpoint +corner +before +after +group_um +spares$.*?(?=^\s*$)", hold)
 if summary is None or repairs is None:
     failures.append("the hold report has no table of slack or of repairs")
 else:

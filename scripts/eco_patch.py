@@ -27,6 +27,7 @@ parser.add_argument("--words", type=int, default=64)
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--max-cost", type=int, default=24)
 parser.add_argument("--max-fanout", type=int, default=8)
+parser.add_argument("--spare-reach", type=float, default=400.0, help="um from the patch centre to a group past the nearest")
 parser.add_argument("--yosys", default="yosys")
 args = parser.parse_args()
 
@@ -799,14 +800,19 @@ say(f"patch centre at ({target[0] / 1000:.1f}, {target[1] / 1000:.1f}) um, neare
 used = set()
 
 
+# The first group of the ranking serves at any distance, the others only
+# within the reach of the spare grid's neighbouring groups.
 def take_spare(masters, kind):
     for group in ranked:
+        if group != ranked[0] and distance(group_place[group], target) > args.spare_reach * 1000:
+            continue
         for name in sorted(groups[group]):
             inst = groups[group][name]
             if inst.master in masters and SPARE_NAME.match(name).group(2) == kind and name not in used and is_free(inst):
                 used.add(name)
                 return group, name
-    refuse(f"no free spare {kind} ({' or '.join(sorted(masters))}) is left in any group")
+    refuse(f"no free spare {kind} ({' or '.join(sorted(masters))}) is left in group {ranked[0]} "
+           f"or within {args.spare_reach:.0f} um of the patch centre")
 
 
 # ----------------------------------------------------------------------------

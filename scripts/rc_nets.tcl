@@ -31,7 +31,7 @@ if {$source eq "extracted"} {
         global_route
     }
 } else {
-    utl::error FLW 130 "unknown source $source"
+    utl::error FLW 175 "unknown source $source"
 }
 shift_paths_timed
 

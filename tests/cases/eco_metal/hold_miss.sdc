@@ -9,7 +9,5 @@ source constraints/wombat_ppe_125_func.sdc
 # fast corner under the usual 0.05 ns of uncertainty. A hold uncertainty of
 # 0.25 ns at stage4_reg's clock pin leaves its D and SCD inputs short by
 # about 0.02 ns, which one spare buffer or one pair of spare inverters
-# mends. A set_min_delay would not serve, because find_timing_paths with
-# -slack_max, which the stage searches with, returns no path of that
-# exception in this OpenROAD build.
+# mends.
 set_clock_uncertainty -hold 0.25 [get_pins u_rst_core.stage4_reg/CLK]

@@ -159,8 +159,8 @@ document check. `.ci/run` installs the last two.
 | `make route-load-ratio` | the flow's estimates against the extraction, bounded at global route; `route-load-ratio-bad` sees the stock table fail |
 | `make eco-cases`     | the ECO stage on a planted setup miss and on an input that its guard must refuse |
 | `make antenna-strict` | the kit's stricter antenna deck on the final GDS (about 7 minutes)    |
-| `make eco-metal`     | the metal-only ECO of `tests/cases/eco_metal` on the spares of `build/pnr`, with a sign-off run at each grade, one after the other (about 70 minutes); `eco-metal-bad` must refuse a register on `axi_clk` |
-| `make eco-metal-hold` | the metal-only stage's hold repair on planted misses: a stop for setup, a pair of inverters, a stop for spent spares (6 to 12 minutes each) |
+| `make eco-metal`     | the metal-only ECO of `tests/cases/eco_metal` on the spares of the layout's routed build, in `eco_metal/` of its build folder, with a sign-off run at each configuration of the layout, one after the other (the tile at both grades, about 70 minutes; `LAYOUT=wombat_ppe_t4` at 115 MHz only); `eco-metal-CONFIG` judges one configuration; `eco-metal-bad` must refuse a register on `axi_clk` |
+| `make eco-metal-hold` | the metal-only stage's hold repair on planted misses: a stop for setup, a pair of inverters, a stop for spent spares, a `set_min_delay` miss mended by a buffer (6 to 12 minutes each) |
 | `make em-grid`, `make em-signal` | current density of the supply grid (after `em-windows`, eight sign-off power runs over the workload) and of the clock and busiest signal nets, against the technology LEF's DC limits, on the 125 MHz run unless `GRADE=115` |
 | `make fill-timing`   | the final database filled at the kit's density in a scratch copy, with slack per mode and corner with and without fill; `fill-guard` writes the no-fill list that the GDS draws |
 | `make spare-picture` | `build/pnr/spares.png`, the routed tile with its spare cells marked     |
