@@ -2,30 +2,39 @@
 #  em.mk               Electromigration of the supply grid and busy nets
 # ============================================================================
 
+# The tile's 125 MHz configuration draws its higher currents, so it is the
+# one judged; the derivative is judged at its own 115 MHz. CONFIG names one
+# configuration of the layout, whose outputs go to a folder of its own.
+EM_CONFIG_wombat_ppe    = wombat_ppe_125
+EM_CONFIG_wombat_ppe_t4 = wombat_ppe_t4
+
 EM_DIR       ?= build/em
-EM_GRADE_DIR  = $(EM_DIR)/$(strip $(GRADE))
-EM_SIGNOFF   ?= $(call grade_run,$(GRADE))
-EM_CONFIG    ?= $(call grade_config,$(GRADE))
+EM_NAME       = $(call configs,$(EM_CONFIG_$(LAYOUT)))
+EM_WORK       = $(EM_DIR)/$(EM_NAME)
+EM_SIGNOFF    = $(call config_run,$(EM_NAME))
+EM_CONFIG     = $(call config_file,$(EM_NAME))
 EM_DB        ?= $(PNR_DIR)/final.odb
 EM_DEF       ?= $(PNR_DIR)/final.def
 EM_CORNER    ?= fast
 EM_WINDOWS   ?= 8
 EM_BUSIEST   ?= 100
 EM_PARALLEL  ?= 2
+EM_CLOCK_TARGET ?= 0.9
 EM_LEF        = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 .PHONY: em-grid em-grid-bad em-signal em-signal-bad em-windows clock-current-ratio
 
-# The 125 MHz grade draws the higher currents, so it is the one judged
-# unless GRADE names the other
-em-windows em-grid em-signal clock-current-ratio: GRADE ?= 125
-
 # The sign-off's folder and the database are no prerequisites, so that a
-# check never starts the flow. A missing file fails the check.
+# check never starts the flow. A missing file fails the check, and so does
+# a run of another configuration or of another database.
 define em_inputs
+	@test $(words $(EM_NAME)) = 1 || { echo "FAIL $(2): CONFIG must name one configuration, not '$(EM_NAME)'"; exit 1; }
 	@for file in $(1); do \
 	    test -f $$file || { echo "FAIL $(2): no $$file"; exit 1; }; \
 	done
+	@mkdir -p $(EM_WORK)
+	@$(PYTHON) scripts/signoff_run.py --run $(EM_SIGNOFF) --config $(EM_CONFIG) --database $(EM_DB) \
+	    > $(EM_WORK)/$(2).run || { sed 's/^FAIL signoff_run:/FAIL $(2):/' $(EM_WORK)/$(2).run; exit 1; }
 endef
 
 # ----------------------------------------------------------------------------
@@ -35,13 +44,13 @@ endef
 # at a time, each at one thread and in a folder of its own
 em-windows:
 	$(call em_inputs,$(EM_SIGNOFF)/report.json $(EM_CONFIG),em_windows)
-	@rm -rf $(EM_GRADE_DIR)/windows
-	@mkdir -p $(EM_GRADE_DIR)
-	@$(PYTHON) scripts/em_windows.py $(EM_CONFIG) --grade $(GRADE) --run $(EM_SIGNOFF) \
-	    --work $(EM_GRADE_DIR)/windows --windows $(EM_WINDOWS) --parallel $(EM_PARALLEL) --signoff $(SIGNOFF) \
-	    > $(EM_GRADE_DIR)/windows.log 2>&1; \
+	@rm -rf $(EM_WORK)/windows
+	@mkdir -p $(EM_WORK)
+	@$(PYTHON) scripts/em_windows.py $(EM_CONFIG) --run $(EM_SIGNOFF) \
+	    --work $(EM_WORK)/windows --windows $(EM_WINDOWS) --parallel $(EM_PARALLEL) --signoff $(SIGNOFF) \
+	    > $(EM_WORK)/windows.log 2>&1; \
 	status=$$?; \
-	cat $(EM_GRADE_DIR)/windows.log; \
+	cat $(EM_WORK)/windows.log; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -50,31 +59,29 @@ em-windows:
 # The sign-off's currents are at the typical corner. They are scaled by the
 # power at EM_CORNER, or of the busiest window if that is higher, over the
 # typical power, both from the sign-off's activity on the final database.
-EM_POWER = EM_DB=$(EM_DB) EM_WORK=$(EM_GRADE_DIR) EM_PORTS=$(EM_SIGNOFF)/power/ports.sdc \
+EM_POWER = EM_DB=$(EM_DB) EM_WORK=$(EM_WORK) EM_PORTS=$(EM_SIGNOFF)/power/ports.sdc \
            EM_ACTIVITY=$(EM_SIGNOFF)/activity/activity.tcl
 
 em-grid: em-windows
 	$(call em_inputs,$(EM_DB) $(EM_SIGNOFF)/report.json $(EM_SIGNOFF)/ir/VDD.current.csv \
 	    $(EM_SIGNOFF)/ir/VSS.current.csv $(EM_SIGNOFF)/power/ports.sdc $(EM_SIGNOFF)/activity/activity.tcl,em_grid)
-	@! test -f $(EM_SIGNOFF)/layout/final.odb || cmp -s $(EM_DB) $(EM_SIGNOFF)/layout/final.odb || \
-	    { echo "FAIL em_grid: $(EM_DB) is not the database that $(EM_SIGNOFF) judged"; exit 1; }
-	@rm -f $(EM_GRADE_DIR)/power_typ.log $(EM_GRADE_DIR)/power_$(EM_CORNER).log $(EM_GRADE_DIR)/shapes.txt
+	@rm -f $(EM_WORK)/power_typ.log $(EM_WORK)/power_$(EM_CORNER).log $(EM_WORK)/shapes.txt
 	@$(EM_POWER) EM_CORNER=typ EM_SPEF=$$(ls $(EM_SIGNOFF)/parasitics/typ_*.spef) \
-	    $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/em_power.tcl > $(EM_GRADE_DIR)/power_typ.log 2>&1 & \
+	    $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/em_power.tcl > $(EM_WORK)/power_typ.log 2>&1 & \
 	$(EM_POWER) EM_CORNER=$(EM_CORNER) EM_SPEF=$$(ls $(EM_SIGNOFF)/parasitics/$(EM_CORNER)_*.spef) \
-	    $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/em_power.tcl > $(EM_GRADE_DIR)/power_$(EM_CORNER).log 2>&1; \
+	    $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/em_power.tcl > $(EM_WORK)/power_$(EM_CORNER).log 2>&1; \
 	wait
-	@EM_DB=$(EM_DB) EM_SHAPES=$(EM_GRADE_DIR)/shapes.txt $(OPENROAD) -no_splash -no_init -threads 1 -exit \
-	    scripts/em_grid_shapes.tcl > $(EM_GRADE_DIR)/shapes.log 2>&1 || { cat $(EM_GRADE_DIR)/shapes.log; exit 1; }
-	@$(PYTHON) scripts/em_grid.py $(EM_SIGNOFF)/ir --run $(EM_SIGNOFF) $(call grade_args,$(GRADE)) \
-	    --shapes $(EM_GRADE_DIR)/shapes.txt --lef $(EM_LEF) \
-	    --power-typ $(EM_GRADE_DIR)/power_typ.log --power-worst $(EM_GRADE_DIR)/power_$(EM_CORNER).log \
+	@EM_DB=$(EM_DB) EM_SHAPES=$(EM_WORK)/shapes.txt $(OPENROAD) -no_splash -no_init -threads 1 -exit \
+	    scripts/em_grid_shapes.tcl > $(EM_WORK)/shapes.log 2>&1 || { cat $(EM_WORK)/shapes.log; exit 1; }
+	@$(PYTHON) scripts/em_grid.py $(EM_SIGNOFF)/ir --run $(EM_SIGNOFF) --config $(EM_CONFIG) \
+	    --shapes $(EM_WORK)/shapes.txt --lef $(EM_LEF) \
+	    --power-typ $(EM_WORK)/power_typ.log --power-worst $(EM_WORK)/power_$(EM_CORNER).log \
 	    --report $(EM_SIGNOFF)/report.json --windows $(EM_WINDOWS) \
-	    $$(for report in $(EM_GRADE_DIR)/windows/window*/report.json; do echo --window $$report; done) \
-	    --json $(EM_GRADE_DIR)/grid.json > $(EM_GRADE_DIR)/grid.rpt 2>&1; \
+	    $$(for report in $(EM_WORK)/windows/window*/report.json; do echo --window $$report; done) \
+	    --json $(EM_WORK)/grid.json > $(EM_WORK)/grid.rpt 2>&1; \
 	status=$$?; \
-	cat $(EM_GRADE_DIR)/grid.rpt; \
-	grep -q '^PASS em_grid:' $(EM_GRADE_DIR)/grid.rpt && exit $$status; \
+	cat $(EM_WORK)/grid.rpt; \
+	grep -q '^PASS em_grid:' $(EM_WORK)/grid.rpt && exit $$status; \
 	exit 1
 
 # A Metal5 strap that holds at the fast corner's factor but not at the
@@ -109,21 +116,19 @@ em-grid-bad:
 # ----------------------------------------------------------------------------
 em-signal:
 	$(call em_inputs,$(EM_DB) $(EM_DEF) $(EM_SIGNOFF)/power/mode.sdc $(EM_SIGNOFF)/activity/activity.tcl,em_signal)
-	@! test -f $(EM_SIGNOFF)/layout/final.odb || cmp -s $(EM_DB) $(EM_SIGNOFF)/layout/final.odb || \
-	    { echo "FAIL em_signal: $(EM_DB) is not the database that $(EM_SIGNOFF) judged"; exit 1; }
-	@mkdir -p $(EM_GRADE_DIR)
-	@rm -f $(EM_GRADE_DIR)/nets.tsv
-	@EM_DB=$(EM_DB) EM_CORNER=$(EM_CORNER) EM_BUSIEST=$(EM_BUSIEST) EM_NETS=$(EM_GRADE_DIR)/nets.tsv \
+	@mkdir -p $(EM_WORK)
+	@rm -f $(EM_WORK)/nets.tsv
+	@EM_DB=$(EM_DB) EM_CORNER=$(EM_CORNER) EM_BUSIEST=$(EM_BUSIEST) EM_NETS=$(EM_WORK)/nets.tsv \
 	    EM_SPEF=$$(ls $(EM_SIGNOFF)/parasitics/$(EM_CORNER)_*.spef) EM_SDC=$(EM_SIGNOFF)/power/mode.sdc \
 	    EM_ACTIVITY=$(EM_SIGNOFF)/activity/activity.tcl \
-	    $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/em_signal_nets.tcl > $(EM_GRADE_DIR)/nets.log 2>&1 || \
-	    { grep -v WARNING $(EM_GRADE_DIR)/nets.log; exit 1; }
-	@$(PYTHON) scripts/em_signal.py $(EM_GRADE_DIR)/nets.tsv --run $(EM_SIGNOFF) $(call grade_args,$(GRADE)) \
+	    $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/em_signal_nets.tcl > $(EM_WORK)/nets.log 2>&1 || \
+	    { grep -v WARNING $(EM_WORK)/nets.log; exit 1; }
+	@$(PYTHON) scripts/em_signal.py $(EM_WORK)/nets.tsv --run $(EM_SIGNOFF) --config $(EM_CONFIG) \
 	    --def $(EM_DEF) --lef $(EM_LEF) \
-	    --signal-nets $(EM_BUSIEST) --json $(EM_GRADE_DIR)/signal.json > $(EM_GRADE_DIR)/signal.rpt 2>&1; \
+	    --signal-nets $(EM_BUSIEST) --clock-target $(EM_CLOCK_TARGET) --json $(EM_WORK)/signal.json > $(EM_WORK)/signal.rpt 2>&1; \
 	status=$$?; \
-	cat $(EM_GRADE_DIR)/signal.rpt; \
-	grep -q '^PASS em_signal:' $(EM_GRADE_DIR)/signal.rpt && exit $$status; \
+	cat $(EM_WORK)/signal.rpt; \
+	grep -q '^PASS em_signal:' $(EM_WORK)/signal.rpt && exit $$status; \
 	exit 1
 
 # A clock net whose RMS current overloads its Metal1 wire and a signal net
@@ -151,5 +156,5 @@ em-signal-bad:
 # The ratio of each clock net's routed current to the estimate that the
 # tree stage steps its drivers by, for the threshold of flow/cts.tcl
 clock-current-ratio:
-	$(call em_inputs,$(PNR_DIR)/reports/7_clock_current.tsv $(EM_GRADE_DIR)/signal.json,clock_current_ratio)
-	@$(PYTHON) scripts/clock_current_ratio.py $(PNR_DIR)/reports/7_clock_current.tsv $(EM_GRADE_DIR)/signal.json
+	$(call em_inputs,$(PNR_DIR)/reports/7_clock_current.tsv $(EM_WORK)/signal.json,clock_current_ratio)
+	@$(PYTHON) scripts/clock_current_ratio.py $(PNR_DIR)/reports/7_clock_current.tsv $(EM_WORK)/signal.json

@@ -2,22 +2,30 @@
 #  fill_timing.mk      Tile timing under the chip's metal fill
 # ============================================================================
 
-FILL_DIR       ?= build/fill
+FILL_DIR       ?= $(LAYOUT_BUILD)/fill
 FILL_DB        ?= $(PNR_DIR)/final.odb
 FILL_GDS       ?= $(PNR_DIR)/final.gds
 FILL_SOURCE    ?= $(FILL_DB) at commit $(shell git rev-parse --short HEAD 2>/dev/null)
 FILL_THREADS   ?= 4
 FILL_HOLD_MIN  ?= 0.0
 
-# Speed grades. One layout serves both, so the tile is filled and extracted
-# once and each grade's constraints are timed on the same parasitics.
-FILL_GRADES         = 115 125
+# Speed grades of each layout, each timed under the SDCs of its sign-off
+# configuration. The tile serves both grades from one layout, so it is
+# filled and extracted once and each grade's constraints are timed on the
+# same parasitics. The derivative is signed off at 115 MHz only.
+FILL_GRADES_wombat_ppe        = 115 125
+FILL_GRADES_wombat_ppe_t4     = 115
+FILL_CONFIG_wombat_ppe_115    = wombat_ppe
+FILL_CONFIG_wombat_ppe_125    = wombat_ppe_125
+FILL_CONFIG_wombat_ppe_t4_115 = wombat_ppe_t4
+FILL_GRADES   ?= $(FILL_GRADES_$(LAYOUT))
 FILL_GRADE_NAME_115 = 115 MHz
 FILL_GRADE_NAME_125 = 125 MHz
-FILL_SDC_115        = constraints/wombat_ppe_{mode}.sdc
-FILL_SDC_125        = constraints/wombat_ppe_125_{mode}.sdc
 FILL_SETUP_115     ?= --setup-min 0.35
 FILL_SETUP_125     ?= --setup-above 0.0
+
+fill_config    = $(or $(FILL_CONFIG_$(LAYOUT)_$(strip $(1))),$(error FILL_GRADES holds '$(1)', not a grade of $(LAYOUT): $(FILL_GRADES_$(LAYOUT))))
+fill_sdc       = $(CONFIG_SDC_$(call fill_config,$(1))){mode}.sdc
 
 # The filler's own spacing leaves Metal2 to Metal5 under the kit's density
 # minimum of 25% in a window and 35% over the die. Fill is therefore placed
@@ -32,19 +40,19 @@ FILL_GUARD     ?= $(PNR_DIR)/fill_guard.txt
 FILL_MODES     = func shift bist
 FILL_CORNERS   = slow fast
 FILL_SESSIONS  = $(foreach grade,$(FILL_GRADES),$(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS),\
-                 $(foreach variant,plain filled,$(grade) $(subst {mode},$(mode),$(FILL_SDC_$(grade))) $(mode) $(corner) $(variant)))))
+                 $(foreach variant,plain filled,$(grade) $(subst {mode},$(mode),$(call fill_sdc,$(grade))) $(mode) $(corner) $(variant)))))
 FILL_KIT_STOCK = $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
 FILL_KIT_MACROS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/macros
 
 # $(call fill_report,grade,slack table)
 fill_report = $(PYTHON) scripts/fill_report.py --work $(FILL_DIR) --source "$(FILL_SOURCE)" \
-              --grade "$(FILL_GRADE_NAME_$(1))" --constraints "$(FILL_SDC_$(1))" --timing $(FILL_DIR)/timing/$(1) \
+              --grade "$(FILL_GRADE_NAME_$(1))" --constraints "$(call fill_sdc,$(1))" --timing $(FILL_DIR)/timing/$(1) \
               $(FILL_SETUP_$(1)) --hold-min $(FILL_HOLD_MIN) $(if $(FILL_GUARD),--guard $(FILL_GUARD)) --slacks $(2)
 
 .PHONY: fill-timing fill-timing-bad fill-guard fill-guard-bad
 
 # The database, GDS and guard are no prerequisites, so the check never
-# starts the flow. Every step reruns from them, and build/pnr is only read.
+# starts the flow. Every step reruns from them, and PNR_DIR is only read.
 # A guard made from another database is refused.
 fill-timing:
 	@for input in $(FILL_DB) $(FILL_GDS) $(FILL_GUARD); do test -f $$input || { echo "FAIL fill_timing: no $$input"; exit 1; }; done
@@ -126,6 +134,84 @@ fill-timing-bad: fill-timing
 	test "$$(grep -c '^FAIL' $(FILL_DIR)/fill_timing_bad_$(grade).rpt)" = 5 || \
 	    { echo "fill_report refused $(FILL_BAD_$(grade)) for another reason as well"; exit 1; }; \
 	echo "fill_report refused $(FILL_BAD_$(grade)) at $(FILL_GRADE_NAME_$(grade)), as it must";)
+
+# A Metal2 window under the kit's minimum beside a memory, with no guard in
+# it, must be refused, and one that the guard holds under the minimum must be
+# named with the guard as its reason
+FILL_BAD_DIR ?= build/fill_bad
+
+.PHONY: fill-density-bad
+fill-density-bad:
+	@rm -rf $(FILL_BAD_DIR)/density
+	@$(PYTHON) tests/cases/fill_density_bad.py $(FILL_BAD_DIR)/density
+	@if $(PYTHON) scripts/fill_density.py --gds $(FILL_BAD_DIR)/density/layout.gds \
+	        --shapes $(FILL_BAD_DIR)/density/fill_shapes.txt --guard $(FILL_BAD_DIR)/density/guard.txt \
+	        --source tests/cases/fill_density_bad.py > $(FILL_BAD_DIR)/density.rpt 2> $(FILL_BAD_DIR)/density.log; then \
+	    cat $(FILL_BAD_DIR)/density.rpt; echo "fill_density passed tests/cases/fill_density_bad.py"; exit 1; \
+	fi
+	@cat $(FILL_BAD_DIR)/density.rpt
+	@grep -q '^FAIL fill_density: Metal2 window (0, 0) to (800, 800) at 10.0%, under the window minimum of 25%, .* macros and keep-out 80.8%' \
+	    $(FILL_BAD_DIR)/density.rpt || { echo "fill_density did not refuse the window beside the memory"; exit 1; }
+	@grep -q '^window under the minimum, reason Metal2 window (1600, 0) to (2400, 800) at 19.4%: the fill guard' \
+	    $(FILL_BAD_DIR)/density.rpt || { echo "fill_density did not name the guard as the reason of the east window"; exit 1; }
+	@test "$$(grep -c '^FAIL' $(FILL_BAD_DIR)/density.rpt)" = 1 || \
+	    { echo "fill_density refused tests/cases/fill_density_bad.py for another reason as well"; exit 1; }
+	@echo "fill_density refused tests/cases/fill_density_bad.py, as it must"
+
+# ----------------------------------------------------------------------------
+#  Largest loss under fill, for the guard's bound
+# ----------------------------------------------------------------------------
+# The layout filled without a guard, in a folder of its own, at the grade
+# whose SDCs build the guard. Each endpoint's setup slack at the slow corner
+# is then read with and without the fill, and the largest loss plus the
+# grade's bar must not exceed the guard's FILL_GUARD_SLACK. The fill-timing
+# run's own verdict is left aside, since without a guard it is expected to
+# fail; only its fill and parasitics are read.
+FILL_LOSS_DIR      ?= $(LAYOUT_BUILD)/fill_unguarded
+FILL_LOSS_WINDOW   ?= 2.5
+FILL_LOSS_GRADE_wombat_ppe    = 125
+FILL_LOSS_GRADE_wombat_ppe_t4 = 115
+FILL_LOSS_BAR_wombat_ppe      = 0.0
+FILL_LOSS_BAR_wombat_ppe_t4   = 0.35
+
+.PHONY: fill-loss fill-loss-bad
+fill-loss:
+	@-$(MAKE) --no-print-directory fill-timing FILL_GUARD= FILL_DIR=$(FILL_LOSS_DIR) \
+	    FILL_GRADES=$(FILL_LOSS_GRADE_$(LAYOUT)) > $(FILL_LOSS_DIR).log 2>&1
+	@for variant in plain filled; do \
+	    test -f $(FILL_LOSS_DIR)/$${variant}_slow.spef || \
+	        { tail -20 $(FILL_LOSS_DIR).log; echo "FAIL fill_loss: no $(FILL_LOSS_DIR)/$${variant}_slow.spef"; exit 1; }; \
+	done
+	@rm -rf $(FILL_LOSS_DIR)/loss
+	@mkdir -p $(FILL_LOSS_DIR)/loss
+	@echo "$(foreach mode,$(FILL_MODES),$(foreach variant,plain filled,$(mode) $(variant)))" | \
+	xargs -n 2 -P $(FILL_THREADS) sh -c \
+	    'FILL_DB=$(FILL_LOSS_DIR)/$$1.odb FILL_SPEF=$(FILL_LOSS_DIR)/$$1_slow.spef FILL_SDC=$(FILL_GUARD_SDC)$$0.sdc \
+	     FILL_OUTPUT=$(FILL_LOSS_DIR)/loss/$$0_$$1.slack FILL_LOSS_SLACK=$(FILL_LOSS_WINDOW) \
+	     $(OPENROAD) -no_init -exit -threads 1 -log $(FILL_LOSS_DIR)/loss/$$0_$$1.log scripts/fill_loss.tcl \
+	         > $(FILL_LOSS_DIR)/loss/$$0_$$1.out 2>&1 || { echo "FAIL fill_loss: session $$0 $$1 stopped"; exit 1; }'
+	@$(PYTHON) scripts/fill_loss.py --work $(FILL_LOSS_DIR) --modes $(FILL_MODES) \
+	    --constraints "$(FILL_GUARD_SDC){mode}.sdc" --bar $(FILL_LOSS_BAR_$(LAYOUT)) --bound $(FILL_GUARD_SLACK) \
+	    --window $(FILL_LOSS_WINDOW) > $(FILL_LOSS_DIR)/fill_loss.rpt; \
+	status=$$?; \
+	cat $(FILL_LOSS_DIR)/fill_loss.rpt; \
+	exit $$status
+
+# An endpoint that loses more under fill than the guard's bound allows over
+# the bar must be refused
+fill-loss-bad:
+	@rm -rf $(FILL_BAD_DIR)/loss
+	@$(PYTHON) tests/cases/fill_loss_bad.py $(FILL_BAD_DIR)/loss
+	@if $(PYTHON) scripts/fill_loss.py --work $(FILL_BAD_DIR)/loss --constraints "constraints/wombat_ppe_{mode}.sdc" \
+	        --bar 0.35 --bound 1.15 --window 2.5 > $(FILL_BAD_DIR)/loss.rpt 2>&1; then \
+	    cat $(FILL_BAD_DIR)/loss.rpt; echo "fill_loss passed tests/cases/fill_loss_bad.py"; exit 1; \
+	fi
+	@cat $(FILL_BAD_DIR)/loss.rpt
+	@grep -q '^FAIL fill_loss: the guard.s bound 1.15 ns is under the bar +0.35 ns plus the largest loss 1.1000 ns$$' \
+	    $(FILL_BAD_DIR)/loss.rpt || { echo "fill_loss refused tests/cases/fill_loss_bad.py for another reason"; exit 1; }
+	@test "$$(grep -c '^FAIL' $(FILL_BAD_DIR)/loss.rpt)" = 1 || \
+	    { echo "fill_loss refused tests/cases/fill_loss_bad.py for another reason as well"; exit 1; }
+	@echo "fill_loss refused tests/cases/fill_loss_bad.py, as it must"
 
 # ----------------------------------------------------------------------------
 #  Fill guard of the stream

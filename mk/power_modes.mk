@@ -3,11 +3,11 @@
 # ============================================================================
 
 POWER_MODES_DIR ?= build/power_modes
-SHIFT_DIR       ?= $(POWER_MODES_DIR)/shift
+SHIFT_DIR       ?= $(LAYOUT_BUILD)/power_modes/shift
 
 # mode, bench run, corner and bench period, one sign-off power run each beside
-# the grade's own (func, workload, typical). A period of "grade" keeps the
-# grade's own clock. The test_mode run is timed at the tester's 40 ns, since
+# the configuration's own (func, workload, typical). A period of "grade" keeps
+# the configuration's own clock. The test_mode run is timed at the tester's 40 ns, since
 # the shift mode signs off scan_clk at that period.
 POWER_RUNS = func:workload:slow_1p08V_125C:grade \
              func:workload:fast_1p32V_m40C:grade \
@@ -15,8 +15,6 @@ POWER_RUNS = func:workload:slow_1p08V_125C:grade \
              shift:test_mode:typ_1p20V_25C:40
 
 .PHONY: power-modes power-modes-bad shift-activity shift-activity-bad
-
-power-modes: GRADE ?= $(GRADES)
 
 # ----------------------------------------------------------------------------
 #  Activity of a scan shift
@@ -49,23 +47,23 @@ shift-activity-bad:
 	@echo "shift_activity refused tests/cases/shift_activity_bad.py, as it must"
 
 # ----------------------------------------------------------------------------
-#  Power by mode and corner, at each grade
+#  Power by mode and corner, for each configuration
 # ----------------------------------------------------------------------------
-# Each grade's four sign-off power runs go side by side at one thread each.
-# The shift's own figure is then OpenSTA's on the grade's run, with that
-# run's Liberty and typical SPEF, the grade's shift SDC and the simulated
-# activity.
-define power_modes_grade
+# Each configuration's four sign-off power runs go side by side at one thread
+# each, in its own folder. The shift's own figure is then OpenSTA's on the
+# configuration's run, with that run's Liberty and typical SPEF, its shift
+# SDC and the layout's simulated activity.
+define power_modes_config
 	@mkdir -p $(POWER_MODES_DIR)/$(1)
-	@! test -f $(call grade_run,$(1))/layout/final.odb || cmp -s $(PNR_DIR)/final.odb $(call grade_run,$(1))/layout/final.odb || \
-	    { echo "FAIL power_modes: $(PNR_DIR)/final.odb is not the database that $(call grade_run,$(1)) judged"; exit 1; }
+	@$(PYTHON) scripts/signoff_run.py --run $(call config_run,$(1)) $(call config_args,$(1)) --database $(PNR_DIR)/final.odb \
+	    > $(POWER_MODES_DIR)/$(1)/run.txt || { sed 's/^FAIL signoff_run:/FAIL power_modes:/' $(POWER_MODES_DIR)/$(1)/run.txt; exit 1; }
 	@status=0; pids=; \
 	for run in $(POWER_RUNS); do \
 	    mode=$${run%%:*}; rest=$${run#*:}; bench=$${rest%%:*}; rest=$${rest#*:}; \
 	    corner=$${rest%%:*}; period=$${rest#*:}; name=$${mode}_$${corner}; \
 	    workload="test=$$bench"; test $$period = grade || workload="$$workload +period_ns=$$period"; \
-	    { echo 'include = "$(call grade_config,$(1))"'; \
-	      echo "name = \"$(call grade_name,$(1))_power_$$name\""; echo; \
+	    { echo 'include = "$(call config_file,$(1))"'; \
+	      echo "name = \"$(1)_power_$$name\""; echo; \
 	      echo '[power]'; echo "mode = \"$$mode\""; echo "workload = \"$$workload\""; \
 	      echo "corner = \"$$corner\""; } > $(POWER_MODES_DIR)/$(1)/$$name.toml; \
 	    $(SIGNOFF) run $(POWER_MODES_DIR)/$(1)/$$name.toml --only power -j 1 \
@@ -75,13 +73,13 @@ define power_modes_grade
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	test $$status -eq 0 || { tail -n 5 $(POWER_MODES_DIR)/$(1)/*.log; exit 1; }
 	@rm -f $(POWER_MODES_DIR)/$(1)/shift_own.json
-	@SHIFT_RUN=$(call grade_run,$(1)) SHIFT_SDC=constraints/$(call grade_name,$(1))_shift.sdc \
+	@SHIFT_RUN=$(call config_run,$(1)) SHIFT_SDC=$(CONFIG_SDC_$(1))shift.sdc \
 	    SHIFT_ACTIVITY=$(SHIFT_DIR)/activity.saif SHIFT_REPORT=$(POWER_MODES_DIR)/$(1)/shift_own.json \
 	    $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/shift_power.tcl \
 	    > $(POWER_MODES_DIR)/$(1)/shift_own.log 2>&1 || { grep -v WARNING $(POWER_MODES_DIR)/$(1)/shift_own.log; exit 1; }
-	@$(PYTHON) scripts/power_modes.py $(call grade_run,$(1))/report.json \
+	@$(PYTHON) scripts/power_modes.py $(call config_run,$(1))/report.json \
 	    $(foreach run,$(POWER_RUNS),$(POWER_MODES_DIR)/$(1)/$(word 1,$(subst :, ,$(run)))_$(word 3,$(subst :, ,$(run)))/report.json) \
-	    --run $(call grade_run,$(1)) $(call grade_args,$(1)) \
+	    --run $(call config_run,$(1)) $(call config_args,$(1)) \
 	    --shift-activity $(SHIFT_DIR)/activity.rpt --shift-log $(POWER_MODES_DIR)/$(1)/shift_own.log \
 	    --shift-power $(POWER_MODES_DIR)/$(1)/shift_own.json \
 	    > $(POWER_MODES_DIR)/$(1)/power_modes.txt 2>&1; \
@@ -92,7 +90,7 @@ define power_modes_grade
 endef
 
 power-modes: shift-activity
-	$(foreach grade,$(GRADE),$(call power_modes_grade,$(grade)))
+	$(foreach config,$(call configs,$(LAYOUT_CONFIGS)),$(call power_modes_config,$(config)))
 
 # A report whose power check did not pass must be refused
 power-modes-bad:

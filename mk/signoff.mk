@@ -9,11 +9,17 @@ SIGNOFF_OUT   ?= build/signoff
 .PHONY: signoff signoff-checks
 
 # ----------------------------------------------------------------------------
-#  Speed grades
+#  Configurations
 # ----------------------------------------------------------------------------
-# One layout is signed off at two grades, each with its configuration and run
-# folder. A check that reads a sign-off run reads the run of GRADE (115 or
-# 125); the report checks loop over every grade in GRADE.
+# Each sign-off configuration has its own run folder. The tile is signed off
+# at two speed grades from one layout, the derivative at 115 MHz only, so the
+# clk period cannot tell the derivative's run from the tile's. A check that
+# reads a run takes CONFIG, one or more of the layout's configurations, and
+# writes under that name. GRADE=115 or 125 still names the tile's.
+CONFIG_SDC_wombat_ppe     = constraints/wombat_ppe_
+CONFIG_SDC_wombat_ppe_125 = constraints/wombat_ppe_125_
+CONFIG_SDC_wombat_ppe_t4  = constraints/wombat_ppe_
+
 GRADES          = 115 125
 GRADE_NAME_115  = wombat_ppe
 GRADE_NAME_125  = wombat_ppe_125
@@ -21,7 +27,15 @@ GRADE_NAME_125  = wombat_ppe_125
 grade_name      = $(or $(GRADE_NAME_$(strip $(1))),$(error GRADE is '$(1)', expected one of $(GRADES)))
 grade_config    = signoff/$(call grade_name,$(1)).toml
 grade_run       = $(SIGNOFF_OUT)/$(call grade_name,$(1))
-grade_args      = --grade $(strip $(1)) --config $(call grade_config,$(1))
+
+# $(call configs,default) is CONFIG, else the configurations of GRADE, else
+# the default, each checked against LAYOUT
+configs         = $(strip $(foreach config,$(or $(CONFIG),$(foreach grade,$(GRADE),$(call grade_name,$(grade))),$(1)),\
+                  $(if $(filter $(config),$(LAYOUT_CONFIGS)),$(config),\
+                  $(error CONFIG holds '$(config)', not one of $(LAYOUT)'s configurations: $(LAYOUT_CONFIGS)))))
+config_file     = signoff/$(strip $(1)).toml
+config_run      = $(SIGNOFF_OUT)/$(strip $(1))
+config_args     = --config $(call config_file,$(1))
 
 # ----------------------------------------------------------------------------
 #  Whole sign-off
@@ -79,7 +93,7 @@ signoff-checks: check-floorplan check-floorplan-bad \
 #  Report excerpts for the run records
 # ----------------------------------------------------------------------------
 .PHONY: cell-kinds timing-excerpt repair-origin repair-origin-bad power-excerpt power-excerpt-bad spare-picture \
-        power-groups power-groups-bad grade-bad
+        power-groups power-groups-bad power-rise grade-bad run-layout-bad
 cell-kinds:
 	@CELL_DB=$(PNR_DIR)/final.odb $(OPENROAD) -no_splash -no_init -exit scripts/cell_kinds.tcl
 
@@ -87,15 +101,15 @@ cell-kinds:
 spare-picture:
 	@$(PYTHON) scripts/spare_picture.py $(PNR_DIR)/final.def $(PNR_DIR)/spares.png 600 2> /dev/null
 
-# Each report names its grade and run folder on its first line
-timing-excerpt power-excerpt power-groups: GRADE ?= $(GRADES)
-
+# Each report names its run folder and configuration on its first line, and
+# takes every configuration of the layout unless CONFIG names some
 timing-excerpt:
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
-	$(foreach grade,$(GRADE),$(PYTHON) scripts/timing_excerpt.py $(call grade_run,$(grade)) --count 3 \
-	    $(call grade_args,$(grade)) > $(CHECKS_DIR)/timing_excerpt_$(grade).txt 2>&1 || status=1; \
-	    cat $(CHECKS_DIR)/timing_excerpt_$(grade).txt;) \
+	$(foreach config,$(call configs,$(LAYOUT_CONFIGS)),\
+	    $(PYTHON) scripts/timing_excerpt.py $(call config_run,$(config)) --count 3 $(call config_args,$(config)) \
+	        > $(CHECKS_DIR)/timing_excerpt_$(config).txt 2>&1 || status=1; \
+	    cat $(CHECKS_DIR)/timing_excerpt_$(config).txt;) \
 	exit $$status
 
 # Every stage database and log of the run is read, and the netlist that
@@ -123,9 +137,10 @@ repair-origin-bad:
 power-excerpt:
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
-	$(foreach grade,$(GRADE),$(PYTHON) scripts/power_excerpt.py $(call grade_run,$(grade))/report.json \
-	    $(call grade_args,$(grade)) > $(CHECKS_DIR)/power_excerpt_$(grade).txt 2>&1 || status=1; \
-	    cat $(CHECKS_DIR)/power_excerpt_$(grade).txt;) \
+	$(foreach config,$(call configs,$(LAYOUT_CONFIGS)),\
+	    $(PYTHON) scripts/power_excerpt.py $(call config_run,$(config))/report.json $(call config_args,$(config)) \
+	        > $(CHECKS_DIR)/power_excerpt_$(config).txt 2>&1 || status=1; \
+	    cat $(CHECKS_DIR)/power_excerpt_$(config).txt;) \
 	exit $$status
 
 # A report without the clock network's power must be refused
@@ -139,32 +154,62 @@ power-excerpt-bad:
 	    { cat $(CHECKS_DIR)/power_excerpt_bad.log; echo "power_excerpt refused tests/cases/signoff_report_bad.json for another reason"; exit 1; }
 	@echo "power_excerpt refused tests/cases/signoff_report_bad.json, as it must"
 
-# The 115 MHz run read as the 125 MHz grade must be refused
+# The tile's 115 MHz run read as its 125 MHz run, and the tile's 115 MHz run
+# read as the derivative's, which has the same clk period, must be refused.
+# Both read only the tile's run, so they take no LAYOUT.
+GRADE_BAD_RUN = $(SIGNOFF_OUT)/wombat_ppe
+
 grade-bad:
 	@mkdir -p $(CHECKS_DIR)
-	@if $(PYTHON) scripts/power_excerpt.py $(call grade_run,115)/report.json $(call grade_args,125) \
+	@if $(PYTHON) scripts/power_excerpt.py $(GRADE_BAD_RUN)/report.json --config signoff/wombat_ppe_125.toml \
 	        > $(CHECKS_DIR)/grade_bad.log 2>&1; then \
-	    echo "power_excerpt took $(call grade_run,115) for the 125 MHz grade"; exit 1; \
+	    echo "power_excerpt took $(GRADE_BAD_RUN) for wombat_ppe_125's run"; exit 1; \
 	fi
-	@grep -q "^FAIL power_excerpt: $(call grade_run,115) was signed off with clk at 8.695 ns, not the 125 MHz grade's 8 ns" \
+	@grep -q "^FAIL power_excerpt: $(GRADE_BAD_RUN) was signed off with clk at 8.695 ns, not wombat_ppe_125's 8 ns$$" \
 	    $(CHECKS_DIR)/grade_bad.log || \
-	    { cat $(CHECKS_DIR)/grade_bad.log; echo "power_excerpt refused $(call grade_run,115) for another reason"; exit 1; }
-	@echo "power_excerpt refused $(call grade_run,115) as the 125 MHz grade's run, as it must"
+	    { cat $(CHECKS_DIR)/grade_bad.log; echo "power_excerpt refused $(GRADE_BAD_RUN) for another reason"; exit 1; }
+	@echo "power_excerpt refused $(GRADE_BAD_RUN) as wombat_ppe_125's run, as it must"
+
+run-layout-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(PYTHON) scripts/power_excerpt.py $(GRADE_BAD_RUN)/report.json --config signoff/wombat_ppe_t4.toml \
+	        > $(CHECKS_DIR)/run_layout_bad.log 2>&1; then \
+	    echo "power_excerpt took $(GRADE_BAD_RUN) for wombat_ppe_t4's run"; exit 1; \
+	fi
+	@grep -q "^FAIL power_excerpt: $(GRADE_BAD_RUN) judged build/pnr/final.odb, the layout of wombat_ppe and wombat_ppe_125, not wombat_ppe_t4's build/wombat_ppe_t4/pnr/final.odb$$" \
+	    $(CHECKS_DIR)/run_layout_bad.log || \
+	    { cat $(CHECKS_DIR)/run_layout_bad.log; echo "power_excerpt refused $(GRADE_BAD_RUN) for another reason"; exit 1; }
+	@echo "power_excerpt refused $(GRADE_BAD_RUN) as wombat_ppe_t4's run, as it must"
 
 # Sign-off power by register group and by unit, for the run records
 power-groups:
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
-	$(foreach grade,$(GRADE),$(PYTHON) scripts/power_groups.py $(call grade_run,$(grade)) $(call grade_args,$(grade)) \
-	    --tsv $(CHECKS_DIR)/power_groups_$(grade).tsv --rst $(CHECKS_DIR)/power_groups_$(grade).rst \
-	    > $(CHECKS_DIR)/power_groups_$(grade).txt 2>&1 || status=1; \
-	    cat $(CHECKS_DIR)/power_groups_$(grade).txt;) \
+	$(foreach config,$(call configs,$(LAYOUT_CONFIGS)),\
+	    $(PYTHON) scripts/power_groups.py $(call config_run,$(config)) $(call config_args,$(config)) \
+	        --tsv $(CHECKS_DIR)/power_groups_$(config).tsv --rst $(CHECKS_DIR)/power_groups_$(config).rst \
+	        > $(CHECKS_DIR)/power_groups_$(config).txt 2>&1 || status=1; \
+	    cat $(CHECKS_DIR)/power_groups_$(config).txt;) \
+	exit $$status
+
+# The derivative's power less the tile's at 115 MHz, by unit and register
+# group, from the tables that power-groups wrote for each
+POWER_RISE_BASE  ?= wombat_ppe
+POWER_RISE_OTHER ?= wombat_ppe_t4
+
+power-rise:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/power_groups.py --rise $(CHECKS_DIR)/power_groups_$(POWER_RISE_BASE).tsv \
+	    $(CHECKS_DIR)/power_groups_$(POWER_RISE_OTHER).tsv \
+	    > $(CHECKS_DIR)/power_rise_$(POWER_RISE_OTHER).txt 2>&1; \
+	status=$$?; \
+	cat $(CHECKS_DIR)/power_rise_$(POWER_RISE_OTHER).txt; \
 	exit $$status
 
 # A table cut short must be refused
 power-groups-bad:
 	@mkdir -p $(CHECKS_DIR)
-	@if $(PYTHON) scripts/power_groups.py $(call grade_run,115) --instances tests/cases/power_groups_bad.tsv \
+	@if $(PYTHON) scripts/power_groups.py $(call config_run,wombat_ppe) --instances tests/cases/power_groups_bad.tsv \
 	        > $(CHECKS_DIR)/power_groups_bad.log 2>&1; then \
 	    echo "power_groups passed tests/cases/power_groups_bad.tsv"; exit 1; \
 	fi
@@ -173,27 +218,37 @@ power-groups-bad:
 	@echo "power_groups refused tests/cases/power_groups_bad.tsv, as it must"
 
 # ----------------------------------------------------------------------------
-#  Setup path classes at the faster grade
+#  Setup path classes
 # ----------------------------------------------------------------------------
-# Paths under PATHS_BOUND at the slow corner of the 125 MHz sign-off run,
-# one per endpoint, grouped by launching and capturing register.
-PATHS_RUN    ?= $(SIGNOFF_OUT)/wombat_ppe_125
-PATHS_BOUND  ?= 0.3
+# Paths under PATHS_BOUND at the slow corner of a sign-off run, one per
+# endpoint, grouped by launching and capturing register. The tile is read
+# at its faster grade, the derivative at its own 115 MHz, each 0.3 ns over
+# its setup bar.
+PATHS_CONFIG_wombat_ppe    = wombat_ppe_125
+PATHS_CONFIG_wombat_ppe_t4 = wombat_ppe_t4
+PATHS_BOUND_wombat_ppe     = 0.3
+PATHS_BOUND_wombat_ppe_t4  = 0.65
+PATHS_BOUND  ?= $(PATHS_BOUND_$(LAYOUT))
 PATHS_CORNER  = slow_1p08V_125C
 
 .PHONY: path-classes path-classes-bad
 path-classes:
 	@mkdir -p $(CHECKS_DIR)
-	@for mode in func bist; do \
-	    PATHS_RUN=$(PATHS_RUN) PATHS_MODE=$$mode PATHS_CORNER=$(PATHS_CORNER) \
-	    PATHS_SDC=constraints/wombat_ppe_125_$$mode.sdc PATHS_BOUND=$(PATHS_BOUND) \
-	    PATHS_OUTPUT=$(CHECKS_DIR)/path_classes_$$mode.rpt \
-	        $(OPENROAD) -no_splash -no_init -exit scripts/path_classes.tcl > $(CHECKS_DIR)/path_classes_$$mode.log 2>&1; \
-	    grep -q '^end$$' $(CHECKS_DIR)/path_classes_$$mode.log || \
-	        { tail -5 $(CHECKS_DIR)/path_classes_$$mode.log; echo "FAIL path_classes: session $$mode stopped"; exit 1; }; \
-	    $(PYTHON) scripts/path_classes.py $(CHECKS_DIR)/path_classes_$$mode.rpt \
-	        --label "$(PATHS_RUN) $$mode slow, under $(PATHS_BOUND) ns:" || exit 1; \
-	done
+	@$(foreach config,$(call configs,$(PATHS_CONFIG_$(LAYOUT))),\
+	$(PYTHON) scripts/signoff_run.py --run $(call config_run,$(config)) $(call config_args,$(config)) \
+	    > $(CHECKS_DIR)/path_classes_$(config).txt || { cat $(CHECKS_DIR)/path_classes_$(config).txt; exit 1; }; \
+	for mode in func bist; do \
+	    PATHS_RUN=$(call config_run,$(config)) PATHS_MODE=$$mode PATHS_CORNER=$(PATHS_CORNER) \
+	    PATHS_SDC=$(CONFIG_SDC_$(config))$$mode.sdc PATHS_BOUND=$(PATHS_BOUND) \
+	    PATHS_OUTPUT=$(CHECKS_DIR)/path_classes_$(config)_$$mode.rpt \
+	        $(OPENROAD) -no_splash -no_init -exit scripts/path_classes.tcl > $(CHECKS_DIR)/path_classes_$(config)_$$mode.log 2>&1; \
+	    grep -q '^end$$' $(CHECKS_DIR)/path_classes_$(config)_$$mode.log || \
+	        { tail -5 $(CHECKS_DIR)/path_classes_$(config)_$$mode.log; echo "FAIL path_classes: session $(config) $$mode stopped"; exit 1; }; \
+	    $(PYTHON) scripts/path_classes.py $(CHECKS_DIR)/path_classes_$(config)_$$mode.rpt \
+	        --label "$(call config_run,$(config)) $$mode slow, under $(PATHS_BOUND) ns:" \
+	        >> $(CHECKS_DIR)/path_classes_$(config).txt || { cat $(CHECKS_DIR)/path_classes_$(config).txt; exit 1; }; \
+	done; \
+	cat $(CHECKS_DIR)/path_classes_$(config).txt;)
 
 # A report cut inside its last path must be refused
 path-classes-bad:

@@ -10,7 +10,7 @@ import pathlib
 import re
 import sys
 
-import signoff_grade
+import signoff_run
 
 NETS = ("VDD", "VSS")
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
@@ -331,12 +331,12 @@ def main():
     parser.add_argument("--supply", type=float, default=1.2)
     parser.add_argument("--json")
     parser.add_argument("--run", help="the sign-off run folder that the inputs come from")
-    signoff_grade.add_arguments(parser)
+    signoff_run.add_arguments(parser)
     args = parser.parse_args()
 
     try:
-        if args.run or args.grade:
-            print(signoff_grade.heading(args.grade, args.config, args.run))
+        if args.run or args.config:
+            print(signoff_run.heading(args.config, args.run))
         order, kinds, limits, cut_between = read_limits(args.lef)
         metal, drawn, vias, straps = read_shapes(args.shapes)
 
@@ -349,6 +349,9 @@ def main():
         if abs(typ_mw - signoff_mw) > 0.005 * signoff_mw:
             raise Refused(f"the own analysis reads {typ_mw:.3f} mW at {typ_corner}, the sign-off {signoff_mw:.3f} mW")
         windows = read_windows([path for path in args.window if pathlib.Path(path).exists()])
+        if args.config:
+            for _, path in windows:
+                signoff_run.same_database(args.config, path)
         if len(windows) != args.windows:
             raise Refused(f"{len(windows)} windows of the workload read, {args.windows} expected")
         scale = worst_mw / typ_mw
@@ -438,7 +441,7 @@ def main():
         print(f"PASS em_grid: worst {worst['worst_ratio']:.3f} of the limit ({worst['layer']}) at {scale:.3f} "
               f"times the typical workload current")
         return 0
-    except (Refused, OSError, signoff_grade.WrongGrade) as error:
+    except (Refused, OSError, signoff_run.WrongRun) as error:
         print(f"FAIL em_grid: {error}")
         return 1
 

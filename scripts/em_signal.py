@@ -9,7 +9,7 @@ import pathlib
 import re
 import sys
 
-import signoff_grade
+import signoff_run
 
 COLUMNS = ["kind", "net", "driver", "cell", "rate_per_s", "pin_pf", "wire_pf", "slew_ns", "volts"]
 LISTED = 10
@@ -152,14 +152,15 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--clock-nets", type=int, default=1, help="fewest clock nets that must be found")
     parser.add_argument("--signal-nets", type=int, default=100)
+    parser.add_argument("--clock-target", type=float, help="share of the limit that every clock net is to stay under")
     parser.add_argument("--json")
     parser.add_argument("--run", help="the sign-off run folder that the table comes from")
-    signoff_grade.add_arguments(parser)
+    signoff_run.add_arguments(parser)
     args = parser.parse_args()
 
     try:
-        if args.run or args.grade:
-            print(signoff_grade.heading(args.grade, args.config, args.run))
+        if args.run or args.config:
+            print(signoff_run.heading(args.config, args.run))
         widths, limits, kinds, vias = read_lef(args.lef)
         with open(args.nets, newline="") as handle:
             reader = csv.DictReader((line for line in handle if not line.startswith("#")), delimiter="\t")
@@ -237,10 +238,19 @@ def main():
             print(f"FAIL em_signal: {len(over)} nets over the kit's DC limit")
             return 1
         worst = max(results, key=lambda item: item["ratio"])
+        if args.clock_target is not None:
+            above = sorted((item for item in results if item["kind"] == "clock" and item["ratio"] > args.clock_target),
+                           key=lambda item: -item["ratio"])
+            for item in above:
+                print(f"above target: clock net {item['net']} {item['ratio']:.3f} of the limit, "
+                      f"{max(item['average_ma'], item['rms_ma']):.4f} mA {item['binding']} in {item['element']}, "
+                      f"driven by {item['cell']} into {item['load_pf'] * 1e3:.1f} fF at {item['slew_ns'] * 1e3:.0f} ps")
+            print(f"clock target: {len(above) or 'no'} clock net{'' if len(above) == 1 else 's'} above "
+                  f"{args.clock_target:.2f} of the limit")
         print(f"PASS em_signal: worst {worst['ratio']:.3f} of the limit ({worst['binding']} current, "
               f"{worst['kind']} net {worst['net']}) over {len(results)} nets")
         return 0
-    except (Refused, OSError, ValueError, signoff_grade.WrongGrade) as error:
+    except (Refused, OSError, ValueError, signoff_run.WrongRun) as error:
         print(f"FAIL em_signal: {error}")
         return 1
 

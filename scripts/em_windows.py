@@ -8,7 +8,7 @@ import pathlib
 import subprocess
 import sys
 
-import signoff_grade
+import signoff_run
 
 
 def run_window(signoff, config, out, log):
@@ -19,9 +19,8 @@ def run_window(signoff, config, out, log):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("config", help="the tile's sign-off configuration")
-    parser.add_argument("--grade", required=True, help="speed grade in MHz of the configuration")
-    parser.add_argument("--run", required=True, help="folder of the whole sign-off run of that grade")
+    parser.add_argument("config", help="the sign-off configuration")
+    parser.add_argument("--run", required=True, help="folder of the whole sign-off run of that configuration")
     parser.add_argument("--work", required=True)
     parser.add_argument("--windows", type=int, default=8)
     parser.add_argument("--parallel", type=int, default=2)
@@ -29,10 +28,10 @@ def main():
     args = parser.parse_args()
 
     try:
-        print(signoff_grade.heading(args.grade, args.config, args.run))
+        print(signoff_run.heading(args.config, args.run))
         report_path = pathlib.Path(args.run) / "report.json"
         report = json.loads(report_path.read_text())
-    except (signoff_grade.WrongGrade, OSError, ValueError) as error:
+    except (signoff_run.WrongRun, OSError, ValueError) as error:
         print(f"FAIL em_windows: {error}")
         return 1
     length = report.get("figures", {}).get("workload_ns")

@@ -21,11 +21,14 @@ window = 800.0
 step = 400.0
 
 failures = []
+lows = []
+low_windows = 0
 
 # ----------------------------------------------------------------------------
 #  Fill shapes
 # ----------------------------------------------------------------------------
 fill = {name: db.Region() for name in layers}
+macros = db.Region()
 units = None
 die = None
 keepout = None
@@ -43,6 +46,8 @@ with open(args.shapes) as handle:
                     die = box
                 else:
                     keepout = box
+            elif words[0] == "macro" and len(words) == 6:
+                macros.insert(db.Box(*(int(word) for word in words[1:5])))
             elif words[0] in fill and len(words) == 5:
                 x0, y0, x1, y1 = (int(word) for word in words[1:])
                 fill[words[0]].insert(db.Box(x0, y0, x1, y1))
@@ -71,6 +76,8 @@ if args.guard:
 
 if units is None or die is None or keepout is None:
     failures.append(f"{args.shapes}: no units, die or keepout line")
+if macros.is_empty():
+    failures.append(f"{args.shapes}: no macro line")
 if failures:
     for line in failures:
         print(f"FAIL fill_density: {line}")
@@ -139,8 +146,8 @@ for name, number in layers.items():
     for region in (drawn, filled):
         total = region.area() / units ** 2 / die_area
         ratios = [(region & db.Region(box)).area() / box.area() for box in windows]
-        figures.append((total, min(ratios), max(ratios)))
-    (plain_total, plain_min, plain_max), (fill_total, fill_min, fill_max) = figures
+        figures.append((total, min(ratios), max(ratios), ratios))
+    (plain_total, plain_min, plain_max, _), (fill_total, fill_min, fill_max, fill_ratios) = figures
 
     low, high, window_low, window_high = limits[name]
     rule = f"{low:.0%} to {high:.0%}"
@@ -149,6 +156,48 @@ for name, number in layers.items():
           f"{plain_total:>8.1%} {fill_total:>8.1%} {plain_min:>11.1%} {fill_min:>8.1%} "
           f"{plain_max:>11.1%} {fill_max:>8.1%}  {rule}")
     print(f"density {name} {fill_total:.4f} {fill_min:.4f} {fill_max:.4f}", file=sys.stderr)
+
+    # A window under the kit's minimum is named with the area that fill could
+    # not take there. Where the guard holds the shortfall, that is its
+    # reason: the guard's free area in the window, filled as densely as the
+    # filler filled the rest of the window's free area, would have made the
+    # minimum up. Narrow gaps between wires take less fill than the die's
+    # mean, so the window's own figure is used, and the die's only where
+    # the window has almost no free area outside the guard.
+    if window_low is None:
+        continue
+    blocked = (macros + db.Region(keepout_box)).merged()
+    free = db.Region(die_box) - drawn - guard[name] - blocked
+    reach = fill[name].area() / free.area() if free.area() else 0.0
+    for box, ratio in zip(windows, fill_ratios):
+        if ratio >= window_low:
+            continue
+        low_windows += 1
+        area = box.area()
+        window_region = db.Region(box)
+        guarded = ((guard[name] - drawn - blocked) & window_region).area()
+        held = (blocked & window_region).area()
+        drawn_here = (drawn & window_region).area()
+        fill_here = (fill[name] & window_region).area()
+        free_here = (free & window_region).area()
+        reach_here = fill_here / free_here if free_here > 0.05 * area else reach
+        without_guard = ratio + guarded * reach_here / area
+        place = (f"{name} window ({box.left / units:.0f}, {box.bottom / units:.0f}) to "
+                 f"({box.right / units:.0f}, {box.top / units:.0f}) at {ratio:.1%}")
+        shares = (f"drawn {drawn_here / area:.1%}, fill {fill_here / area:.1%}, guard {guarded / area:.1%}, "
+                  f"macros and keep-out {held / area:.1%} of the window; fill took "
+                  f"{fill_here / free_here if free_here else 0.0:.1%} of the free area here, {reach:.1%} over the die")
+        if without_guard >= window_low:
+            lows.append(f"{place}: the fill guard, about {without_guard:.1%} without it ({shares})")
+        else:
+            failures.append(f"{place}, under the window minimum of {window_low:.0%}, "
+                            f"about {without_guard:.1%} without the guard ({shares})")
+
+print()
+for line in lows:
+    print(f"window under the minimum, reason {line}")
+if not low_windows:
+    print("no window under the kit's window minimum with fill")
 
 if fill["Metal1"].is_empty() and fill["Metal5"].is_empty():
     failures.append("no fill shapes")

@@ -107,6 +107,12 @@ puts $handle "# layer x0 y0 x1 y1, database units"
 puts $handle "units [$block getDbUnitsPerMicron]"
 puts $handle "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 puts $handle "keepout $keep_x0 $keep_y0 $keep_x1 $keep_y1"
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        puts $handle "macro [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]"
+    }
+}
 foreach fill [$block getFills] {
     set box [$fill getRect]
     set layer [$fill getTechLayer]

@@ -7,7 +7,7 @@ import pathlib
 import re
 import sys
 
-import signoff_grade
+import signoff_run
 
 GROUPS = (
     ("clock_power_mw", "clock network"),
@@ -85,14 +85,14 @@ def slack_table(report):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", help="report.json of a sign-off run")
-    signoff_grade.add_arguments(parser)
+    signoff_run.add_arguments(parser)
     args = parser.parse_args()
 
     path = pathlib.Path(args.report)
-    if args.grade or args.config:
+    if args.config:
         try:
-            print(signoff_grade.heading(args.grade, args.config, str(path.parent)))
-        except signoff_grade.WrongGrade as error:
+            print(signoff_run.heading(args.config, str(path.parent)))
+        except signoff_run.WrongRun as error:
             print(f"FAIL power_excerpt: {error}")
             return 1
     try:

@@ -10,7 +10,7 @@ import pathlib
 import re
 import sys
 
-import signoff_grade
+import signoff_run
 
 TOLERANCE = 0.01
 SCAN_PINS = {"SCD", "SCE"}
@@ -1035,9 +1035,111 @@ def cost_tables(cost):
     return tables
 
 
+# ----------------------------------------------------------------------------
+#  Rise of one configuration over another
+# ----------------------------------------------------------------------------
+def read_tables(path):
+    tables, title, header, heading = {}, None, None, None
+    for number, line in enumerate(need(path).read_text().splitlines(), 1):
+        if not line:
+            title = header = None
+        elif line.startswith("# "):
+            if heading is None and not tables and title is None and line.startswith("# sign-off run "):
+                heading = line[2:]
+            else:
+                title = line[2:]
+        elif title is None:
+            raise Refused(f"{path}:{number}: unparsed line")
+        elif header is None:
+            header = line.split("\t")
+            tables[title] = (header, [])
+        else:
+            fields = line.split("\t")
+            if len(fields) != len(header):
+                raise Refused(f"{path}:{number}: unparsed line")
+            tables[title][1].append(fields)
+    if heading is None:
+        raise Refused(f"{path}: no sign-off run named on its first line")
+    for title in ("Register groups", "Power by unit and kind", "Reconciliation with the sign-off"):
+        if title not in tables:
+            raise Refused(f"{path}: no table {title}")
+    return heading, tables
+
+
+def number(path, text):
+    try:
+        return float(text)
+    except ValueError:
+        raise Refused(f"{path}: '{text}' is no number") from None
+
+
+def rise(base_path, other_path, top):
+    (base_heading, base), (other_heading, other) = read_tables(base_path), read_tables(other_path)
+    print(f"{other_heading}")
+    print(f"less {base_heading}")
+    print()
+
+    def signed_total(path, tables):
+        for row in tables["Reconciliation with the sign-off"][1]:
+            if row[0] == "total (instances.tsv)":
+                return number(path, row[1])
+        raise Refused(f"{path}: no sign-off total")
+
+    base_total, other_total = signed_total(base_path, base), signed_total(other_path, other)
+    print(f"sign-off power {base_total:.3f} mW to {other_total:.3f} mW, {other_total - base_total:+.3f} mW")
+    print()
+
+    header, _ = base["Power by unit and kind"]
+    if other["Power by unit and kind"][0] != header:
+        raise Refused(f"{base_path} and {other_path} have different unit columns")
+    units = {}
+    for side, (path, tables) in enumerate(((base_path, base), (other_path, other))):
+        for row in tables["Power by unit and kind"][1]:
+            units.setdefault(row[0], [[0.0] * (len(header) - 1), [0.0] * (len(header) - 1)])
+            units[row[0]][side] = [number(path, value) for value in row[1:]]
+    rows = []
+    for unit, (before, after) in units.items():
+        rows.append([unit] + [f"{b - a:+.3f}" for a, b in zip(before, after)] + [f"{before[-1]:.3f}"])
+    rows.sort(key=lambda row: (row[0] == "total", -abs(float(row[-2]))))
+    tables = [("Rise by unit and kind", header + [f"{header[-1]} before"], rows)]
+
+    groups = {}
+    for side, (path, tables_of) in enumerate(((base_path, base), (other_path, other))):
+        columns = tables_of["Register groups"][0]
+        bits, total = columns.index("bits"), columns.index("total uW")
+        for row in tables_of["Register groups"][1]:
+            entry = groups.setdefault((row[0], row[1]), [[0, 0.0], [0, 0.0]])
+            entry[side] = [int(number(path, row[bits])), number(path, row[total])]
+    rows = []
+    for (unit, register), ((bits, power), (bits_after, power_after)) in groups.items():
+        rows.append([unit, register, bits, bits_after, f"{power:.2f}", f"{power_after:.2f}",
+                     f"{power_after - power:+.2f}"])
+    rows.sort(key=lambda row: -abs(float(row[-1])))
+    shown = rows[:top]
+    rest = rows[top:]
+    if rest:
+        shown.append(["others", f"{len(rest)} groups", sum(row[2] for row in rest), sum(row[3] for row in rest),
+                      f"{sum(float(row[4]) for row in rest):.2f}", f"{sum(float(row[5]) for row in rest):.2f}",
+                      f"{sum(float(row[6]) for row in rest):+.2f}"])
+    tables.append((f"Rise by register group, largest {top}",
+                   ["unit", "register", "bits before", "bits after", "uW before", "uW after", "rise uW"], shown))
+
+    unit_rise = sum(float(row[-2]) for row in tables[0][2] if row[0] != "total")
+    if abs(unit_rise - (other_total - base_total)) > TOLERANCE * max(base_total, other_total):
+        raise Refused(f"the units rise by {unit_rise:.3f} mW, the sign-off totals by {other_total - base_total:.3f} mW")
+    for title, header, rows in tables:
+        print(title)
+        print(rst_table(header, rows))
+        print()
+    print(f"power_groups: rise of {other_total - base_total:+.3f} mW reconciled within 1 %")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("run", type=pathlib.Path, help="sign-off run folder of the tile")
+    parser.add_argument("run", type=pathlib.Path, nargs="?", help="sign-off run folder")
+    parser.add_argument("--rise", type=pathlib.Path, nargs=2, metavar=("BASE", "OTHER"),
+                        help="tables of two configurations written by --tsv, to print OTHER less BASE")
     parser.add_argument("--registers", type=pathlib.Path,
                         help="register list of the RTL read (kind width name enable)")
     parser.add_argument("--instances", type=pathlib.Path,
@@ -1045,13 +1147,22 @@ def main():
     parser.add_argument("--tsv", type=pathlib.Path)
     parser.add_argument("--rst", type=pathlib.Path)
     parser.add_argument("--top", type=int, default=20)
-    signoff_grade.add_arguments(parser)
+    signoff_run.add_arguments(parser)
     args = parser.parse_args()
+
+    if args.rise:
+        try:
+            return rise(*args.rise, args.top)
+        except Refused as error:
+            print(f"FAIL power_groups: {error}", file=sys.stderr)
+            return 1
+    if args.run is None:
+        parser.error("a run folder or --rise is needed")
 
     heading = None
     try:
-        if args.grade or args.config:
-            heading = signoff_grade.heading(args.grade, args.config, str(args.run))
+        if args.config:
+            heading = signoff_run.heading(args.config, str(args.run))
             print(heading)
         design = Design(args.run, args.registers, args.instances)
         design.trace_clocks()
@@ -1065,7 +1176,7 @@ def main():
                   ("Power by unit and kind", unit_header, unit_rows),
                   ("Reconciliation with the sign-off", check_header, check_rows)]
         tables += cost_tables(cost)
-    except (Refused, signoff_grade.WrongGrade) as error:
+    except (Refused, signoff_run.WrongRun) as error:
         print(f"FAIL power_groups: {error}", file=sys.stderr)
         return 1
 

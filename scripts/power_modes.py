@@ -7,7 +7,7 @@ import pathlib
 import re
 import sys
 
-import signoff_grade
+import signoff_run
 
 GROUPS = (
     ("power_mw", "total"),
@@ -87,25 +87,28 @@ def shift_row(activity_path, log_path, power_path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("reports", nargs="+", help="report.json of each power run, the grade's own first")
-    parser.add_argument("--run", help="the grade's sign-off run folder")
-    signoff_grade.add_arguments(parser)
+    parser.add_argument("reports", nargs="+", help="report.json of each power run, the configuration's own first")
+    parser.add_argument("--run", help="the configuration's sign-off run folder")
+    signoff_run.add_arguments(parser)
     parser.add_argument("--shift-activity", help="report of shift_activity.py")
     parser.add_argument("--shift-log", help="log of shift_power.tcl")
     parser.add_argument("--shift-power", help="power by group of shift_power.tcl")
     args = parser.parse_args()
     shift = (args.shift_activity, args.shift_log, args.shift_power)
     try:
-        if args.run or args.grade:
-            print(signoff_grade.heading(args.grade, args.config, args.run))
+        if args.run or args.config:
+            print(signoff_run.heading(args.config, args.run))
         rows = [row(path) for path in args.reports]
+        if args.config:
+            for path in args.reports[1:]:
+                signoff_run.same_database(args.config, path)
         notes = []
         if any(shift):
             if not all(shift):
                 raise Missing("the shift's activity, log and power must all be given")
             own, notes = shift_row(*shift)
             rows.append(own)
-    except (Missing, signoff_grade.WrongGrade) as error:
+    except (Missing, signoff_run.WrongRun) as error:
         print(f"FAIL power_modes: {error}")
         return 1
     print(f"{'figure':<9} {'run, mode, corner':<66}" + "".join(f"{title:>14}" for _, title in GROUPS))

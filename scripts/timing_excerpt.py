@@ -6,7 +6,7 @@ import pathlib
 import re
 import sys
 
-import signoff_grade
+import signoff_run
 
 PATH_START = re.compile(r"^Startpoint: (\S+)(?: (\(.*\)))?")
 ENDPOINT = re.compile(r"^Endpoint: (\S+)(?: \((.*)\))?")
@@ -68,12 +68,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run", help="the sign-off run folder")
     parser.add_argument("--count", type=int, default=3)
-    signoff_grade.add_arguments(parser)
+    signoff_run.add_arguments(parser)
     args = parser.parse_args()
 
     try:
-        print(signoff_grade.heading(args.grade, args.config, args.run))
-    except signoff_grade.WrongGrade as error:
+        print(signoff_run.heading(args.config, args.run))
+    except signoff_run.WrongRun as error:
         print(f"FAIL timing_excerpt: {error}")
         return 1
     root = pathlib.Path(args.run) / "timing"
