@@ -144,13 +144,15 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/stream.py $(PNR_DIR)/fill_guard.
 # rounded up.
 #
 # The derivative is closed at 115 MHz, so its guard is built on its own
-# 115 MHz constraints. Its bound is the 0.35 ns bar plus the tile's largest
-# loss until the derivative's own is measured.
+# 115 MHz constraints. Its bound is the 0.35 ns bar plus its own largest loss
+# of one endpoint under fill made without a guard, 0.654 ns in func and bist
+# and 0.582 ns in shift (its first routed database, slow corner), rounded
+# up. make fill-loss holds every layout's bound to that sum.
 FILL_GUARD_WORK   = $(PNR_DIR)/fill_guard
 FILL_GUARD_SDC_wombat_ppe      = constraints/wombat_ppe_125_
 FILL_GUARD_SDC_wombat_ppe_t4   = constraints/wombat_ppe_
 FILL_GUARD_SLACK_wombat_ppe    = 0.80
-FILL_GUARD_SLACK_wombat_ppe_t4 = 1.15
+FILL_GUARD_SLACK_wombat_ppe_t4 = 1.01
 FILL_GUARD_SDC    = $(FILL_GUARD_SDC_$(LAYOUT))
 FILL_GUARD_SLACK ?= $(FILL_GUARD_SLACK_$(LAYOUT))
 FILL_GUARD_LIMIT ?= 0.8
