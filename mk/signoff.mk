@@ -47,31 +47,85 @@ config_args     = --config $(call config_file,$(1))
 # database. Its constraints are judged by the early run.
 SKY130_CHECKS = lock,design,bench,coverage,mutants,size,gatesim,record
 
-# The own checks run side by side, each one's output kept together. The
-# tile's sign-offs, one for each speed grade of the one layout, run alone
-# and one after the other before them, since one of their mutant benches
-# takes most of the memory.
+# The own checks run side by side, each one's output kept together. A
+# layout's sign-offs run alone and one after the other before them, since
+# one of their mutant benches takes most of the memory.
 SIGNOFF_JOBS ?= 4
 
-# Everything is rebuilt from the committed files. The command's verdicts and
-# the project's own checks are all run, so that one failure does not hide
-# another; the target fails if any of them failed.
-signoff: fw synth gds views
-	@mkdir -p build/signoff
+# ----------------------------------------------------------------------------
+#  Parts
+# ----------------------------------------------------------------------------
+# make signoff runs one part for each layout and then the release checks.
+# Each part also runs alone from a clean checkout (make signoff-wombat_ppe,
+# make signoff-wombat_ppe_t4), so that the two can go to two sessions or
+# machines. The two layouts' flows run side by side at their pinned thread
+# counts before the parts. Every verdict of the command and every own check
+# is run, so that one failure does not hide another; a target fails if any of
+# them failed.
+SIGNOFF_PARTS = $(addprefix signoff-,$(LAYOUTS))
+
+.PHONY: $(SIGNOFF_PARTS) signoff-layout signoff-once signoff-release layout-builds
+
+signoff:
 	@status=0; \
-	$(foreach grade,$(GRADES),$(SIGNOFF) run $(call grade_config,$(grade)) $(SIGNOFF_FLAGS) \
-	    --out $(call grade_run,$(grade)) || status=1;) \
-	$(SIGNOFF) run signoff/wombat_ppe_sky130.toml --only $(SKY130_CHECKS) $(SIGNOFF_FLAGS) \
-	    --out build/signoff/wombat_ppe_sky130 || status=1; \
-	$(SIGNOFF) run signoff/wombat_ppe_sky130.toml --early build/synth/sky130/wombat_ppe.v \
-	    --out build/signoff/wombat_ppe_sky130.early || status=1; \
-	$(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target signoff-checks eco-cases eco-metal eco-metal-bad eco-metal-hold || status=1; \
-	$(MAKE) --no-print-directory cell-kinds timing-excerpt repair-origin power-excerpt spare-picture \
-	    power-groups power-modes repair-origin-bad power-excerpt-bad power-groups-bad power-modes-bad \
-	    shift-activity-bad grade-bad path-classes path-classes-bad || status=1; \
+	$(MAKE) --no-print-directory -j2 layout-builds || status=1; \
+	for part in $(SIGNOFF_PARTS); do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$part || status=1; \
+	    echo "$$part: $$(( $$(date +%s) - start )) s"; \
+	done; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
 	exit $$status
 
-# The project's own checks, each with the bad input that it must refuse
+layout-builds: $(addprefix layout-build-,$(LAYOUTS))
+
+layout-build-%:
+	$(MAKE) --no-print-directory LAYOUT=$* fw synth gds views
+
+# The tile's part also runs the sky130 reference and the checks that read no
+# layout
+signoff-wombat_ppe signoff-wombat_ppe_t4: signoff-%:
+	@status=0; \
+	$(MAKE) --no-print-directory LAYOUT=$* fw synth gds views || exit 1; \
+	$(MAKE) --no-print-directory LAYOUT=$* signoff-layout || status=1; \
+	$(if $(filter wombat_ppe,$*),$(MAKE) --no-print-directory signoff-once || status=1;) \
+	exit $$status
+
+# One layout: its sign-offs, its own checks and ECO cases, its reports
+signoff-layout:
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	$(foreach config,$(LAYOUT_CONFIGS),$(SIGNOFF) run $(call config_file,$(config)) $(SIGNOFF_FLAGS) \
+	    --out $(call config_run,$(config)) || status=1;) \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target signoff-checks eco-metal || status=1; \
+	$(MAKE) --no-print-directory cell-kinds timing-excerpt repair-origin power-excerpt spare-picture \
+	    power-groups power-modes path-classes || status=1; \
+	exit $$status
+
+# The checks that read no layout or only the tile's, with the sky130
+# reference
+signoff-once:
+	@status=0; \
+	$(SIGNOFF) run signoff/wombat_ppe_sky130.toml --only $(SKY130_CHECKS) $(SIGNOFF_FLAGS) \
+	    --out $(SIGNOFF_OUT)/wombat_ppe_sky130 || status=1; \
+	$(SIGNOFF) run signoff/wombat_ppe_sky130.toml --early build/synth/sky130/wombat_ppe.v \
+	    --out $(SIGNOFF_OUT)/wombat_ppe_sky130.early || status=1; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target signoff-checks-once eco-cases eco-metal-bad eco-metal-hold || status=1; \
+	$(MAKE) --no-print-directory repair-origin-bad power-excerpt-bad power-groups-bad power-modes-bad \
+	    shift-activity-bad grade-bad run-layout-bad path-classes-bad || status=1; \
+	exit $$status
+
+# After both parts: the checks that read both layouts, and the release
+# manifest of every view of both, written to build/manifest_release.csv
+signoff-release:
+	@status=0; \
+	$(MAKE) --no-print-directory check-abstract-layout-bad || status=1; \
+	$(MAKE) --no-print-directory LAYOUT=wombat_ppe_t4 check-abstract-layout-bad || status=1; \
+	$(MAKE) --no-print-directory power-rise unit-count || status=1; \
+	$(MAKE) --no-print-directory manifest-release || status=1; \
+	exit $$status
+
+# A layout's own checks, each with the bad input that it must refuse
 signoff-checks: check-floorplan check-floorplan-bad \
                 check-scan check-scan-bad \
                 check-clocks check-clocks-bad \
@@ -80,14 +134,18 @@ signoff-checks: check-floorplan check-floorplan-bad \
                 check-enables check-enables-bad \
                 check-trace check-trace-bad \
                 check-models check-models-bad \
-                check-abstract check-abstract-bad \
-                manifest manifest-bad check-manifest-bad \
+                check-abstract \
+                manifest \
                 route-load-ratio route-load-ratio-bad \
-                check-rst check-rst-bad \
                 antenna-strict antenna-strict-bad \
-                em-grid em-grid-bad em-signal em-signal-bad \
-                fill-timing fill-timing-bad fill-guard-bad \
-                port-table
+                em-grid em-signal \
+                fill-timing fill-timing-bad fill-guard-bad fill-loss
+
+# The checks whose inputs are the same for both layouts
+signoff-checks-once: check-abstract-bad manifest-bad check-manifest-bad check-manifest-layout-bad \
+                     check-rst check-rst-bad port-table \
+                     em-grid-bad em-signal-bad fill-density-bad fill-loss-bad \
+                     unit-count-bad
 
 # ----------------------------------------------------------------------------
 #  Report excerpts for the run records
