@@ -220,20 +220,22 @@ fill-guard: $(PNR_DIR)/fill_guard.txt
 
 # A guard with a shape on TopMetal2, a short line and no end line must be
 # refused by the stream for each of them and for nothing else.
+# It writes beside the fill folder, which fill-timing empties when it starts.
+FILL_GUARD_BAD_DIR = $(FILL_DIR)_guard_bad
 FILL_GUARD_BAD_LINES = "unknown line 'TopMetal2 " "unknown line 'Metal4 100000 100000'" "no units or nets line, or no end"
 
 fill-guard-bad:
 	@test -f $(PNR_DIR)/final.def || { echo "FAIL fill_guard: no $(PNR_DIR)/final.def"; exit 1; }
-	@mkdir -p $(FILL_DIR)
-	@if SOURCE_DATE_EPOCH=0 $(PYTHON) flow/stream.py $(PNR_DIR)/final.def $(FILL_DIR)/guard_bad.gds tests/cases/fill_guard_bad.txt \
-	        > $(FILL_DIR)/guard_bad.rpt 2> $(FILL_DIR)/guard_bad.log; then \
+	@mkdir -p $(FILL_GUARD_BAD_DIR)
+	@if SOURCE_DATE_EPOCH=0 $(PYTHON) flow/stream.py $(PNR_DIR)/final.def $(FILL_GUARD_BAD_DIR)/guard_bad.gds tests/cases/fill_guard_bad.txt \
+	        > $(FILL_GUARD_BAD_DIR)/guard_bad.rpt 2> $(FILL_GUARD_BAD_DIR)/guard_bad.log; then \
 	    echo "stream.py passed tests/cases/fill_guard_bad.txt"; exit 1; \
 	fi
-	@grep '^FAIL' $(FILL_DIR)/guard_bad.rpt
+	@grep '^FAIL' $(FILL_GUARD_BAD_DIR)/guard_bad.rpt
 	@for line in $(FILL_GUARD_BAD_LINES); do \
-	    grep '^FAIL' $(FILL_DIR)/guard_bad.rpt | grep -q -F "$$line" || { echo "stream.py did not refuse: $$line"; exit 1; }; \
+	    grep '^FAIL' $(FILL_GUARD_BAD_DIR)/guard_bad.rpt | grep -q -F "$$line" || { echo "stream.py did not refuse: $$line"; exit 1; }; \
 	done
-	@test "$$(grep -c '^FAIL' $(FILL_DIR)/guard_bad.rpt)" = 3 || \
+	@test "$$(grep -c '^FAIL' $(FILL_GUARD_BAD_DIR)/guard_bad.rpt)" = 3 || \
 	    { echo "stream.py refused tests/cases/fill_guard_bad.txt for another reason as well"; exit 1; }
-	@rm -f $(FILL_DIR)/guard_bad.gds
+	@rm -f $(FILL_GUARD_BAD_DIR)/guard_bad.gds
 	@echo "stream.py refused tests/cases/fill_guard_bad.txt, as it must"

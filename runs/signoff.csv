@@ -57,3 +57,17 @@ wombat_ppe_eco_metal,timed_endpoints,38248
 wombat_ppe_eco_metal,wire_length_um,2.45381e+06
 wombat_ppe_sky130,bench_cycles_per_frame,30.73
 wombat_ppe_sky130,synth_cells,24156
+wombat_ppe_t4,bench_cycles_per_frame,26.48
+wombat_ppe_t4,cell_area_um2,778505
+wombat_ppe_t4,core_area_um2,2.67677e+06
+wombat_ppe_t4,die_area_um2,2.75282e+06
+wombat_ppe_t4,excepted_endpoints,2358
+wombat_ppe_t4,exceptions,10
+wombat_ppe_t4,hold_slack_ns,0.015869
+wombat_ppe_t4,max_delays_ns,8.695
+wombat_ppe_t4,period_ns,8.695
+wombat_ppe_t4,power_mw,33.441
+wombat_ppe_t4,setup_slack_ns,0.45972
+wombat_ppe_t4,synth_cells,26737
+wombat_ppe_t4,timed_endpoints,43812
+wombat_ppe_t4,wire_length_um,2.72889e+06
