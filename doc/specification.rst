@@ -12,7 +12,8 @@ Wombat-PPE Specification
 
 Wombat-PPE is a packet-processing engine tile that classifies the frames of two
 gigabit TSN ports. It is a barrel-scheduled RV32E pipeline of six stages with
-``THREADS`` thread contexts (3 to 6 allowed, 3 chosen in 13.6), extended with custom
+``THREADS`` thread contexts (3 to 6 allowed, 3 chosen in 13.6, 4 in the
+derivative of section 15), extended with custom
 instructions of one and two words in the RISC-V custom opcode space. The
 double-word instruction and its backwarding path follow Yazdanbakhsh, Salehi and
 Fakhraie, "Customized pipeline and instruction set architecture for embedded
@@ -61,9 +62,12 @@ sends a 64-bit descriptor out of the east edge with ``DSEND``, which frees the
 slot. The host loads programs, trie nodes and rules and controls the threads over
 the AXI4-Lite slave on the south edge.
 
-The RTL is frozen at commit ``81dd348``, the last change to ``rtl/``. Release
-1.0 froze it at ``d5eb0d3`` after the first full sign-off pass asked for no RTL
-change. Release 1.3 changed it for power: the sign-off's power report of run 15,
+The RTL is frozen at commit ``93c2c80``, the last change to ``rtl/``, which
+takes the thread count from the build's ``WOMBAT_THREADS`` define (default 3)
+so that the four-thread derivative of section 15 is built from its design file
+alone; the three-thread elaboration is unchanged, and the tile's synthesized
+netlist is byte-equal to release 1.4's. Release 1.0 froze the RTL at
+``d5eb0d3`` after the first full sign-off pass asked for no RTL change. Release 1.3 changed it for power: the sign-off's power report of run 15,
 split by register group (14.1), showed four fifths of the power in the clock
 network and the flops, with 3,154 bits clocked on every edge while they held
 under an enable, and ``81dd348`` gates them (14.3). A later RTL change needs a

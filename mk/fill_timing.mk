@@ -91,11 +91,13 @@ fill-timing:
 	     $(OPENROAD) -no_init -exit -threads 1 -log $(FILL_DIR)/timing/$$0/$$2_$$3_$$4.log scripts/fill_timing.tcl \
 	         > $(FILL_DIR)/timing/$$0/$$2_$$3_$$4.out 2>&1 || { echo "FAIL fill_timing: session $$0 $$2 $$3 $$4 stopped"; exit 1; }' \
 	    || status=1; \
-	wait $$density || { cat $(FILL_DIR)/density.rpt; status=1; }; \
+	wait $$density || { cat $(FILL_DIR)/density.rpt; touch $(FILL_DIR)/density.failed; }; \
 	exit $$status
 
-# Report and limits of each grade
+# Report and limits of each grade, also when the density failed, so that
+# one failure does not hide another
 	@status=0; \
+	test ! -f $(FILL_DIR)/density.failed || status=1; \
 	$(foreach grade,$(FILL_GRADES),cat $(FILL_DIR)/timing/$(grade)/*.slack > $(FILL_DIR)/slacks_$(grade).txt; \
 	    $(call fill_report,$(grade),$(FILL_DIR)/slacks_$(grade).txt) > $(FILL_DIR)/fill_timing_$(grade).rpt || status=1; \
 	    cat $(FILL_DIR)/fill_timing_$(grade).rpt; echo;) \
