@@ -440,3 +440,81 @@ below. The status column gives the result of run 22, the release run.
 |         |                          |          |                       |                           | 115 MHz)         |
 +---------+--------------------------+----------+-----------------------+---------------------------+------------------+
 
+
+7 Release 1.5 Review
+====================
+
+The plan of release 1.5 (a four-thread derivative, ``wombat_ppe_t4``, on its
+own outline at 115 MHz, with the tile of release 1.4 unchanged) was reviewed
+in the same way. Each finding is answered in the design as listed below. The
+status column gives the result of runs 24 and 25; the release run of 1.5 has
+not been made. The minor findings were answered as well: the derivative's
+views carry a cell name of their own, the peak memory of the mutant bench at
+four threads is recorded at its first sign-off (runs 23 and 24), one
+``--record`` run rewrites the tile's rows too, so the tile's manifest
+comparison is what shows it held, and CI runs the locked bench at four
+threads.
+
++---------+--------------------------+----------+-----------------------+---------------------------+------------------+
+| Finding | Failing case             | Severity | Fix                   | Test or run               | Status           |
++=========+==========================+==========+=======================+===========================+==================+
+| R34     | The own checks that read | serious  | The checks and their  | run-layout-bad offers the | met, run 24: the |
+|         | a sign-off run pick it   |          | folders are keyed by  | tile's run as the         | tile's run       |
+|         | by its clk period, which |          | configuration, and    | derivative's; the first   | refused, naming  |
+|         | the derivative shares    |          | the guard holds the   | line of each report names | its database;    |
+|         | with the tile's 115 MHz  |          | run's database to the | the run, its              | em-signal and    |
+|         | grade, so its current    |          | configuration's       | configuration and the     | the power        |
+|         | and power reports would  |          | layout (specification | database it judged        | readers name the |
+|         | read the tile's run, and |          | 15).                  |                           | derivative's run |
+|         | their grade-named        |          |                       |                           |                  |
+|         | folders would be         |          |                       |                           |                  |
+|         | overwritten by the other |          |                       |                           |                  |
+|         | layout.                  |          |                       |                           |                  |
++---------+--------------------------+----------+-----------------------+---------------------------+------------------+
+| R35     | The fill guard is built  | serious  | The derivative's      | make fill-timing and make | partly met, run  |
+|         | on the 125 MHz           |          | guard is built on its | fill-loss on the          | 24: bound 1.01   |
+|         | constraints with a 0.80  |          | own 115 MHz           | derivative at 115 MHz,    | ns over a loss   |
+|         | ns bound, which on the   |          | constraints with its  | with their bad inputs     | of 0.601 ns, 810 |
+|         | derivative, closed at    |          | bar plus its own      |                           | nets, setup      |
+|         | 8.695 ns, would mark far |          | measured loss as its  |                           | +0.394 ns with   |
+|         | more nets and thin       |          | bound, and            |                           | fill; one Metal2 |
+|         | Metal2 further, and      |          | fill-timing takes a   |                           | window at 22.4%  |
+|         | fill-timing judges both  |          | grade list and a      |                           | fails            |
+|         | of the tile's grades in  |          | folder per layout     |                           |                  |
+|         | one folder.              |          | (specification 15).   |                           |                  |
++---------+--------------------------+----------+-----------------------+---------------------------+------------------+
+| R36     | Own checks tied to the   | serious  | Each own check takes  | each check's log names    | met, run 24:     |
+|         | tile's files pass while  |          | the layout that it    | the derivative's files;   | every layout     |
+|         | the derivative goes      |          | judges, the interface | check-abstract-layout-bad | check passed on  |
+|         | unchecked: the abstract  |          | gives the             |                           | the derivative;  |
+|         | check holds every LEF to |          | derivative's          |                           | the tile's LEF   |
+|         | the tile's pin windows,  |          | pin-window table, and |                           | against the      |
+|         | and the scan, reset,     |          | make signoff runs     |                           | derivative's     |
+|         | clock, floorplan,        |          | each check once per   |                           | table refused,   |
+|         | utilization and antenna  |          | layout.               |                           | and the reverse  |
+|         | checks read build/pnr.   |          |                       |                           |                  |
++---------+--------------------------+----------+-----------------------+---------------------------+------------------+
+| R37     | An RTL change for the    | serious  | An RTL change for the | the tile's netlist and    | met, run 25: the |
+|         | derivative that moved    |          | derivative must leave | views against release 1.4 | only RTL change  |
+|         | the tile would move its  |          | the three-thread      |                           | is the thread    |
+|         | die, which the 52% rule  |          | elaboration           |                           | count's define,  |
+|         | derives from the         |          | unchanged; otherwise  |                           | the tile's       |
+|         | synthesized area, and    |          | it waits for a        |                           | netlist is       |
+|         | its 125 MHz grade, which |          | release of the tile.  |                           | byte-equal and   |
+|         | has 20 ps over its       |          |                       |                           | its 19 views     |
+|         | target.                  |          |                       |                           | equal manifest   |
+|         |                          |          |                       |                           | 1.4; no other    |
+|         |                          |          |                       |                           | RTL change was   |
+|         |                          |          |                       |                           | needed           |
++---------+--------------------------+----------+-----------------------+---------------------------+------------------+
+| R38     | Build outputs are shared | serious  | Each layout has its   | the tile's views against  | met, run 25: 19  |
+|         | by kit, not by layout:   |          | own synthesis, flow   | manifest 1.4 with the     | views match; the |
+|         | make THREADS=4 synth-ihp |          | and view folders and  | derivative's views built  | derivative's     |
+|         | would write the tile's   |          | rules, a thread count | alongside                 | views are not    |
+|         | netlist, the view rules  |          | given by hand against |                           | judged against   |
+|         | write every SDC from one |          | the layout stops      |                           | manifest 1.4     |
+|         | flow folder, and         |          | make, and             |                           |                  |
+|         | check-manifest would     |          | check-manifest judges |                           |                  |
+|         | report the derivative's  |          | one layout's list     |                           |                  |
+|         | views as unlisted.       |          | against one manifest. |                           |                  |
++---------+--------------------------+----------+-----------------------+---------------------------+------------------+
