@@ -253,12 +253,14 @@ power-groups:
 # The derivative's power less the tile's at 115 MHz, by unit and register
 # group, from the tables that power-groups wrote for each
 POWER_RISE_BASE  ?= wombat_ppe
+# Each configuration's tables lie in the checks folder of its layout
+config_checks = $(LAYOUT_BUILD_$(firstword $(foreach layout,$(LAYOUTS),$(if $(filter $(1),$(LAYOUT_CONFIGS_$(layout))),$(layout)))))/checks
 POWER_RISE_OTHER ?= wombat_ppe_t4
 
 power-rise:
 	@mkdir -p $(CHECKS_DIR)
-	@$(PYTHON) scripts/power_groups.py --rise $(CHECKS_DIR)/power_groups_$(POWER_RISE_BASE).tsv \
-	    $(CHECKS_DIR)/power_groups_$(POWER_RISE_OTHER).tsv \
+	@$(PYTHON) scripts/power_groups.py --rise $(call config_checks,$(POWER_RISE_BASE))/power_groups_$(POWER_RISE_BASE).tsv \
+	    $(call config_checks,$(POWER_RISE_OTHER))/power_groups_$(POWER_RISE_OTHER).tsv \
 	    > $(CHECKS_DIR)/power_rise_$(POWER_RISE_OTHER).txt 2>&1; \
 	status=$$?; \
 	cat $(CHECKS_DIR)/power_rise_$(POWER_RISE_OTHER).txt; \

@@ -43,6 +43,9 @@ DRC by the kit's KLayout deck).
    20   f147e57       3        GDS      +0.126   0.00    +0.015   0         --   1810.00 x 1448.00      32,350
    21   62ed0ea [2]_  3        GR       +0.25    0.00    +0.03    0         --   1810.00 x 1448.00      --
    22   85d6767       3        GDS      +0.120   0.00    +0.014   0         0    1810.00 x 1448.00      32,410
+   23   ee9f53e       4        GDS      +0.326   0.00    +0.011   0         0    1855.00 x 1484.00      35,463
+   24   ea8f827 [3]_  4        GDS      +0.460   0.00    +0.016   0         0    1855.00 x 1484.00      35,270
+   25   ea8f827 [4]_  3        views    @@R25
    ===  ============  =======  =======  =======  ======  =======  ========  ===  =====================  ======
 
 Run 1 ran the tile at the plan's four threads and run 2 at the chosen three
@@ -108,9 +111,24 @@ and the release 1.4 run: SIGNOFF PASS at both grades, +0.815 ns at 115 MHz.
 Its sign-off figures are recorded in ``runs/signoff.csv`` and the manifest of
 its views in ``runs/manifest_1.4.csv``.
 
+Runs 23 to 25 lay out the four-thread derivative ``wombat_ppe_t4`` on its
+own outline at 115 MHz and show that the tile did not move (record: A
+four-thread derivative). Their WNS is at 8.695 ns. Run 23 is the
+derivative's first flow with the tile's settings and its sign-off, whose
+only failure was the missing row of ``runs/signoff.csv``. Run 24 is its
+closure flow and its sign-off with ``--record``: SIGNOFF PASS. Run 25
+rebuilt the tile with the flow of run 24 and the release 1.4 manifest's date
+set by hand; its views equal ``runs/manifest_1.4.csv``. Cells are those of
+the sign-off's ``placed_cells``, spares included.
+
 .. [1] Run 19 ran from the working tree on top of ``bf0b62b``, with the setup
    margin at 0.15 ns; ``2d4bb11`` holds its flow with the margin that run 19
    measured.
 .. [2] Run 21's tree stage gave up memory taps over the clock-current share;
    ``62ed0ea`` steps them instead.
-
+.. [3] Run 24's flow stages ran at ``52f4c76``; ``ea8f827`` changes only the
+   make files and the derivative's fill-guard bound, with which its guard and
+   stream were made again before its sign-off.
+.. [4] Run 25 kept stages 1 to 6 of a first attempt at ``52f4c76``, whose
+   scripts those stages share with ``ea8f827``, and ran stages 7 to 11 and the
+   views at ``ea8f827``.

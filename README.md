@@ -2,84 +2,93 @@
 
 Wombat-PPE is a packet-processing tile that classifies the frames of two
 gigabit TSN ports. It is a barrel-scheduled RV32E pipeline with `THREADS`
-thread contexts (3 in this build), double-word custom instructions for CRC-32
-digests, trie walks and masked rule matches, a header writer with 32 slots, a
-descriptor queue and an AXI4-Lite slave for loads and control. One
-SystemVerilog RTL serves two kits: the IHP SG13G2 tile, closed flat at 8.0 ns
-and sold in two speed grades from the one layout, 115 MHz and 125 MHz, is the
-one that ships, and a sky130hd netlist at 85 MHz is kept as the reference. The design is specified in `doc/specification.rst` and
+thread contexts, double-word custom instructions for CRC-32 digests, trie
+walks and masked rule matches, a header writer with 32 slots, a descriptor
+queue and an AXI4-Lite slave for loads and control. One SystemVerilog RTL
+serves two kits and two layouts. The IHP SG13G2 tile (`wombat_ppe`, three
+threads), closed flat at 8.0 ns and sold in two speed grades from the one
+layout, 115 MHz and 125 MHz, is the one that ships. Its four-thread
+derivative (`wombat_ppe_t4`) is laid out on an outline of its own and closed
+at 115 MHz. A sky130hd netlist of the tile at 85 MHz is kept as the
+reference. The design is specified in `doc/specification.rst` and
 `doc/interface.rst`, and chip integration takes it from `doc/integration.rst`
-and the views of `make views`.
+and the views of `make views` (`LAYOUT=wombat_ppe_t4` for the derivative).
 
 ![Routed tile with its spare groups, run 22](runs/img/spares_run22.png)
 
 The picture shows run 22's routed tile with every spare cell marked in red:
 header banks along the north edge, the program-bank pair on the west, scratch
 on the east, table banks at the south corners with the pin window between
-them, and the keep-out at the north-east corner.
+them, and the keep-out at the north-east corner. The derivative keeps the
+same placement on a die 45 um wider and 36 um taller
+(`runs/img/routed_run24.png`).
 
 ## Status
 
-This commit is release 1.4 (`doc/release_notes.rst`, section A). Its design,
-flow and checks are those of commit `d38323f`, which adds to `85d6767` only
-the ECO case's reading of the new memory-slew row, and this commit adds only
-the records of its run and the documents. Run 22 built `85d6767` by `make
-signoff SIGNOFF_FLAGS=--record` on a clean checkout and gave SIGNOFF PASS for
-the IHP tile at both grades, `wombat_ppe` (115 MHz) and `wombat_ppe_125`
-(125 MHz), in the `func`, `shift` and `bist` modes. Every own check passed
-with its bad input refused except the ECO setup case, which stopped on the
-stage table's new row; after the fix of `d38323f` the ECO cases were run again
-on run 22's build and passed, and the views were made again at `d38323f`'s
-date. `make signoff` took 144 minutes on this machine (15 cores, 47 GB), with the flow's stages 1 to 6 kept from the run's first attempt, which was stopped after the tree stage. The figures below come from run 22 (table in
-`runs/runs.rst`, record in `runs/07_release_1_4.rst`, recorded figures in
-`runs/signoff.csv`, manifest of the views in `runs/manifest_1.4.csv`, which a
-clone of `d38323f` in a fresh folder built by `make views` matched view for
-view, with no date set by hand).
-Release 1.3 is held in commit `3c76158` (design of `7fe593b`, run 18), release
-1.2 in `257c1ba` (design of `f214224`, run 15), release 1.1 in `b7643bc` (flow
-of `4c3113a`, run 10) and release 1.0 in `414060e` (flow of `be41d06`, run 7);
-all stay buildable from those commits.
+This commit is not a release. Release 1.4 (commit `7d2aca1`, design, flow
+and checks of `d38323f`, figures of run 22) is the tile that ships, at both
+grades, and its views are listed in `runs/manifest_1.4.csv`. Releases 1.0 to
+1.4 stay buildable from their commits: 1.3 in `3c76158`, 1.2 in `257c1ba`,
+1.1 in `b7643bc` and 1.0 in `414060e`.
 
-The RTL is frozen at commit `81dd348`, the last change to `rtl/`. The 125 MHz
-grade needed no RTL change: every path class at 8.0 ns closed by the flow's
-repair (`runs/07_release_1_4.rst`, section 3). The testbench is locked as
-released.
+The work toward release 1.5 adds the four-thread derivative `wombat_ppe_t4`
+and leaves the tile's layout as release 1.4 built it. The RTL takes its
+thread count from the design file's `WOMBAT_THREADS` define (commit
+`93c2c80`, where the RTL freeze now stands), each layout has its own folders
+from synthesis on, and every own check and report judges the layout or
+sign-off configuration that it is given (`LAYOUT`, `CONFIG`). The figures
+below come from these runs on this machine (15 cores, 47 GB), recorded in
+`runs/08_derivative.rst`:
 
-| Target                                   | Release 1.3, run 18 (115 MHz)   | Release 1.4, run 22, 115 MHz    | Release 1.4, run 22, 125 MHz    | Source                              |
+- Run 24 is the derivative's closure flow (stages of `52f4c76`, views and
+  checks of `ea8f827`) and its sign-off with `--record`: SIGNOFF PASS for
+  `wombat_ppe_t4` in `func`, `shift` and `bist` (29 checks, mutants
+  included), in 19 minutes.
+- Run 25 rebuilt the tile from `ea8f827` with the release 1.4 manifest's date
+  set by hand (`SOURCE_DATE_EPOCH=1797902635`), since the flow's commit date
+  moves with every commit: its 19 views equal `runs/manifest_1.4.csv` view
+  for view, so the shared scripts' changes left the tile where it was. @@TILE25
+
+Release 1.5 itself is not made: no `make signoff` has run from a clean
+checkout with both layouts, `runs/manifest_1.5.csv` does not exist, and the
+derivative's own checks leave the misses listed under open items.
+
+The targets are listed below, with release 1.4's tile and run 24's
+derivative.
+
+| Target                                   | Tile, run 22, 115 MHz           | Tile, run 22, 125 MHz           | Derivative, run 24, 115 MHz     | Source                              |
 |------------------------------------------|---------------------------------|---------------------------------|---------------------------------|-------------------------------------|
-| Setup at the slow corner, 5% OCV         | +0.457 ns (target +0.35)        | +0.815 ns (target +0.35)        | +0.120 ns (target +0.10)        | sign-off `slack`                    |
-| AXI4-Lite at half the core clock         | met                             | met (57.5 MHz)                  | met (62.5 MHz)                  | sign-off `slack`                    |
-| Hold positive, every mode and corner     | +0.017 ns                       | +0.014 ns                       | +0.014 ns                       | sign-off `slack`                    |
-| Scan shift 25 MHz, memory BIST           | `shift` +1.891 ns, `bist` met   | `shift` +2.415 ns, `bist` met   | `shift` +1.720 ns, `bist` met   | sign-off `slack`                    |
-| Timing under the chip's fill             | setup +0.383 ns, hold +0.019 ns, one slew miss | setup +0.772 ns, hold +0.018 ns | setup +0.077 ns, hold +0.018 ns | `make fill-timing`   |
-| 38 cycles per minimum-size frame at most | 30.73                           | 30.73                           | 30.73                           | bench `+test=workload`              |
-| Power on the workload                    | 29.32 mW (limit 42.0)           | 29.16 mW (limit 42.0, aim 30.8) | 31.70 mW (limit 42.0)           | sign-off `power`                    |
-| Static IR drop 2% per rail               | 0.086%                          | 0.092%                          | 0.100%                          | sign-off `ir`                       |
-| Clock insertion delay under 2.7 ns       | at most 2.551 ns                | at most 2.686 ns                | the same layout                 | `make check-clocks`                 |
-| Clock-gate enable paths                  | +1.097 ns                       | +1.200 ns                       | +0.505 ns                       | sign-off `slack` (GATE endpoints)   |
-| Die within the locked outline, 1.25:1 at 52% | 2,620,880 um2 (1810.0 x 1448.0 um) | the same                | the same                        | sign-off `goals`                    |
-| Standard cells as placed, about 31,000   | 31,773 routed, spares aside     | 32,032 routed, spares aside (`THREADS` = 3) | the same            | `make cell-kinds`                   |
-| Spare cells, about 1% of the logic       | 252 gates and flops (1.11%)     | 252 gates and flops (1.11%)     | the same                        | `flow/spares.tcl`                   |
-| Metal-only ECO on the spares             | passes, no cell added           | passes, 5 gates and 2 flops of one group, setup +0.815 ns, no cell added                      | passes, the same patch, setup +0.120 ns, no cell added                      | `make eco-metal`                    |
-| Supply grid within the DC current limits | worst 0.249 of the limit        | judged at 125 MHz               | worst 0.326 of the limit        | `make em-grid`                      |
-| Clock and busiest nets within the limits | worst 0.872 of the limit        | judged at 125 MHz               | worst 0.790 of the limit (RMS)  | `make em-signal`                    |
+| Setup at the slow corner, 5% OCV         | +0.815 ns (target +0.35)        | +0.120 ns (target +0.10)        | +0.460 ns (target +0.35)        | sign-off `slack`                    |
+| AXI4-Lite at half the core clock         | met (57.5 MHz)                  | met (62.5 MHz)                  | met (57.5 MHz)                  | sign-off `slack`                    |
+| Hold positive, every mode and corner     | +0.014 ns                       | +0.014 ns                       | +0.016 ns                       | sign-off `slack`                    |
+| Scan shift 25 MHz, memory BIST           | `shift` +2.415 ns, `bist` met   | `shift` +1.720 ns, `bist` met   | `shift` +2.141 ns, `bist` met   | sign-off `slack`                    |
+| Timing under the chip's fill             | setup +0.772 ns, hold +0.018 ns | setup +0.077 ns, hold +0.018 ns | @@FILLT                         | `make fill-timing`                  |
+| 38 cycles per minimum-size frame at most | 30.73                           | 30.73                           | 26.48                           | bench `+test=workload`              |
+| Power on the workload                    | 29.16 mW (limit 42.0)           | 31.70 mW (limit 42.0)           | 33.44 mW (limit 42.0)           | sign-off `power`                    |
+| Static IR drop 2% per rail               | 0.092%                          | 0.100%                          | 0.094%                          | sign-off `ir`                       |
+| Clock insertion delay under 2.7 ns       | at most 2.686 ns                | the same layout                 | at most 2.379 ns                | `make check-clocks`                 |
+| Clock-gate enable paths                  | +1.200 ns                       | +0.505 ns                       | @@GATE                          | sign-off `slack` (GATE endpoints)   |
+| Die by the 52% rule, 1.25:1              | 2,620,880 um2 (1810.0 x 1448.0 um) | the same                     | 2,752,820 um2 (1855.0 x 1484.0 um), +0.01% from the rule, limit 2,825,000 | sign-off `goals`, `make check-floorplan` |
+| Standard cells as placed                 | 32,032 routed, spares aside     | the same                        | @@CELLS                         | `make cell-kinds`                   |
+| Spare cells, about 1% of the logic       | 252 gates and flops (1.11%)     | the same                        | 252 gates and flops (1.03%)     | `flow/spares.tcl`                   |
+| Metal-only ECO on the spares             | passes, 5 gates and 2 flops of one group, no cell added | passes, the same patch, no cell added | @@ECOM                | `make eco-metal`                    |
+| Supply grid within the DC current limits | judged at 125 MHz               | worst 0.326 of the limit        | @@EMG                           | `make em-grid`                      |
+| Clock and busiest nets within the limits | judged at 125 MHz               | worst 0.790 of the limit (RMS)  | worst 0.860 of the limit (RMS, `delaynet_41_clk`), no clock net above 0.9 | `make em-signal` |
 | DRC and LVS, no waiver                   | 0, clean                        | 0, clean                        | 0, clean                        | sign-off `drc`, `lvs`               |
-| Stricter antenna deck                    | nothing flagged                 | nothing flagged                 | the same GDS                    | `make antenna-strict`               |
-| Gate enables equal to release 1.2's loads | 4,433 bits in 245 groups equal | the same                        | the same                        | `make check-enables`                |
-| Descriptor traces of both kits match     | 400 descriptors equal           | 400 descriptors equal           | the same netlists               | `make check-trace`                  |
-| Scan chains, eight                       | all shift exactly               | all shift exactly               | the same                        | `make check-scan`                   |
+| Stricter antenna deck                    | nothing flagged                 | the same GDS                    | 2 gates at 200.7, within the allowed 220 | `make antenna-strict`      |
+| Gate enables equal to release 1.2's loads | 4,433 bits in 245 groups equal | the same                        | 5,301 bits in 278 groups, equal or listed | `make check-enables`      |
+| Descriptor traces match                  | 400 descriptors, against sky130 | the same netlists               | 400 descriptors, against its RTL at four threads | `make check-trace` |
+| Scan chains, eight                       | all shift exactly               | the same                        | all shift exactly (799 to 800 flops each) | `make check-scan`         |
 | Timing models true to the layout         | within 20 ps or 3%              | within 20 ps or 3%              | within 20 ps or 3%              | `make check-models`                 |
-| Coverage, mutants                        | 99.4% lines, 99.6% branches; 28 of 30, 18 of 20 | the same        | the same                        | sign-off `coverage`, `mutants`      |
+| Coverage, mutants                        | 99.4% lines, 99.6% branches; 28 of 30, 18 of 20 | the same        | 99.4% lines, 99.6% branches; 28 of 30, 17 of 20 | sign-off `coverage`, `mutants` |
 
-The placed count is 32,032 standard cells without the spares (16,965 logic,
-5,501 flops, 144 clock gates, 1,947 clock buffers, 5,653 repair buffers, 1,506
-ties, 313 antenna diodes and 3 lockup latches), 3.3% over the requirements'
-31,000 at `THREADS` = 3; the faster grade bought 259 of them, all repair
-buffers. The bench passes all twelve runs on the RTL and on both IHP netlists
-at both grades, covers 99.4% of the RTL's lines and 99.6% of its branches,
-and catches 28 of 30 mutants over all modules and 18 of 20 in control logic.
-The sky130 reference passes design, bench, coverage, mutants, size, the bench
-on its synthesized netlist, and the early constraint checks at 85 MHz.
+The derivative's cost is where the plan put it. Against the tile, its RTL
+maps to 892 more registers, 28 more clock gates and 1,669 more gates, of
+which the register file takes 480, 15 and 1,130 and the walker's per-thread
+contexts 351, 10 and 187 (`make unit-count`, a hierarchical mapping). Its
+worst setup paths are the named risks: the write-back into the register
+file's write ports (+0.460 ns) and the read ports into the bypass
+multiplexers. @@PATHS
 
 ## Open items
 
