@@ -116,7 +116,7 @@ signoff-once:
 	exit $$status
 
 # After both parts: the checks that read both layouts, and the release
-# manifest of every view of both, written to build/manifest_release.csv
+# manifest of every view of both, written to build/manifest.csv
 signoff-release:
 	@status=0; \
 	$(MAKE) --no-print-directory check-abstract-layout-bad || status=1; \

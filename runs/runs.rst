@@ -45,7 +45,7 @@ DRC by the kit's KLayout deck).
    22   85d6767       3        GDS      +0.120   0.00    +0.014   0         0    1810.00 x 1448.00      32,410
    23   ee9f53e       4        GDS      +0.326   0.00    +0.011   0         0    1855.00 x 1484.00      35,463
    24   ea8f827 [3]_  4        GDS      +0.460   0.00    +0.016   0         0    1855.00 x 1484.00      35,270
-   25   ea8f827 [4]_  3        views    @@R25
+   25   ea8f827 [4]_  3        GDS      +0.120   0.00    +0.014   0         0    1810.00 x 1448.00      32,410
    ===  ============  =======  =======  =======  ======  =======  ========  ===  =====================  ======
 
 Run 1 ran the tile at the plan's four threads and run 2 at the chosen three

@@ -71,3 +71,17 @@ wombat_ppe_t4,setup_slack_ns,0.45972
 wombat_ppe_t4,synth_cells,26737
 wombat_ppe_t4,timed_endpoints,43812
 wombat_ppe_t4,wire_length_um,2.72889e+06
+wombat_ppe_t4_eco_metal,bench_cycles_per_frame,26.48
+wombat_ppe_t4_eco_metal,cell_area_um2,778505
+wombat_ppe_t4_eco_metal,core_area_um2,2.67677e+06
+wombat_ppe_t4_eco_metal,die_area_um2,2.75282e+06
+wombat_ppe_t4_eco_metal,excepted_endpoints,2362
+wombat_ppe_t4_eco_metal,exceptions,10
+wombat_ppe_t4_eco_metal,hold_slack_ns,0.015869
+wombat_ppe_t4_eco_metal,max_delays_ns,8.695
+wombat_ppe_t4_eco_metal,period_ns,8.695
+wombat_ppe_t4_eco_metal,power_mw,33.4566
+wombat_ppe_t4_eco_metal,setup_slack_ns,0.45972
+wombat_ppe_t4_eco_metal,synth_cells,26658
+wombat_ppe_t4_eco_metal,timed_endpoints,43824
+wombat_ppe_t4_eco_metal,wire_length_um,2.72954e+06

@@ -47,7 +47,9 @@ below come from these runs on this machine (15 cores, 47 GB), recorded in
 - Run 25 rebuilt the tile from `ea8f827` with the release 1.4 manifest's date
   set by hand (`SOURCE_DATE_EPOCH=1797902635`), since the flow's commit date
   moves with every commit: its 19 views equal `runs/manifest_1.4.csv` view
-  for view, so the shared scripts' changes left the tile where it was. @@TILE25
+  for view, so the shared scripts' changes left the tile where it was. Its sign-offs
+  at both grades gave SIGNOFF PASS (30 checks each) with release 1.4's
+  figures.
 
 Release 1.5 itself is not made: no `make signoff` has run from a clean
 checkout with both layouts, `runs/manifest_1.5.csv` does not exist, and the
@@ -62,17 +64,17 @@ derivative.
 | AXI4-Lite at half the core clock         | met (57.5 MHz)                  | met (62.5 MHz)                  | met (57.5 MHz)                  | sign-off `slack`                    |
 | Hold positive, every mode and corner     | +0.014 ns                       | +0.014 ns                       | +0.016 ns                       | sign-off `slack`                    |
 | Scan shift 25 MHz, memory BIST           | `shift` +2.415 ns, `bist` met   | `shift` +1.720 ns, `bist` met   | `shift` +2.141 ns, `bist` met   | sign-off `slack`                    |
-| Timing under the chip's fill             | setup +0.772 ns, hold +0.018 ns | setup +0.077 ns, hold +0.018 ns | @@FILLT                         | `make fill-timing`                  |
+| Timing under the chip's fill             | setup +0.772 ns, hold +0.018 ns | setup +0.077 ns, hold +0.018 ns | setup +0.394 ns, hold +0.022 ns; one Metal2 window under 25% (open items) | `make fill-timing`                  |
 | 38 cycles per minimum-size frame at most | 30.73                           | 30.73                           | 26.48                           | bench `+test=workload`              |
 | Power on the workload                    | 29.16 mW (limit 42.0)           | 31.70 mW (limit 42.0)           | 33.44 mW (limit 42.0)           | sign-off `power`                    |
 | Static IR drop 2% per rail               | 0.092%                          | 0.100%                          | 0.094%                          | sign-off `ir`                       |
 | Clock insertion delay under 2.7 ns       | at most 2.686 ns                | the same layout                 | at most 2.379 ns                | `make check-clocks`                 |
-| Clock-gate enable paths                  | +1.200 ns                       | +0.505 ns                       | @@GATE                          | sign-off `slack` (GATE endpoints)   |
+| Clock-gate enable paths                  | +1.200 ns                       | +0.505 ns                       | +1.35 ns                        | sign-off `slack` (GATE endpoints)   |
 | Die by the 52% rule, 1.25:1              | 2,620,880 um2 (1810.0 x 1448.0 um) | the same                     | 2,752,820 um2 (1855.0 x 1484.0 um), +0.01% from the rule, limit 2,825,000 | sign-off `goals`, `make check-floorplan` |
-| Standard cells as placed                 | 32,032 routed, spares aside     | the same                        | @@CELLS                         | `make cell-kinds`                   |
+| Standard cells as placed                 | 32,032 routed, spares aside     | the same                        | 34,892 routed, spares aside (`THREADS` = 4), ceiling 69,000 | `make cell-kinds`                   |
 | Spare cells, about 1% of the logic       | 252 gates and flops (1.11%)     | the same                        | 252 gates and flops (1.03%)     | `flow/spares.tcl`                   |
-| Metal-only ECO on the spares             | passes, 5 gates and 2 flops of one group, no cell added | passes, the same patch, no cell added | @@ECOM                | `make eco-metal`                    |
-| Supply grid within the DC current limits | judged at 125 MHz               | worst 0.326 of the limit        | @@EMG                           | `make em-grid`                      |
+| Metal-only ECO on the spares             | passes, 5 gates and 2 flops of one group, no cell added | passes, the same patch, no cell added | passes, 5 gates and 2 flops of group 02, no cell added (mutants left out) | `make eco-metal`                    |
+| Supply grid within the DC current limits | judged at 125 MHz               | worst 0.326 of the limit        | worst 0.270 of the limit (115 MHz) | `make em-grid`                      |
 | Clock and busiest nets within the limits | judged at 125 MHz               | worst 0.790 of the limit (RMS)  | worst 0.860 of the limit (RMS, `delaynet_41_clk`), no clock net above 0.9 | `make em-signal` |
 | DRC and LVS, no waiver                   | 0, clean                        | 0, clean                        | 0, clean                        | sign-off `drc`, `lvs`               |
 | Stricter antenna deck                    | nothing flagged                 | the same GDS                    | 2 gates at 200.7, within the allowed 220 | `make antenna-strict`      |
@@ -88,56 +90,65 @@ which the register file takes 480, 15 and 1,130 and the walker's per-thread
 contexts 351, 10 and 187 (`make unit-count`, a hierarchical mapping). Its
 worst setup paths are the named risks: the write-back into the register
 file's write ports (+0.460 ns) and the read ports into the bypass
-multiplexers. @@PATHS
+multiplexers. All nine path classes under +0.65 ns of run 23 closed by the
+flow at the derivative's own margin and with its shorter clock tree, with
+no RTL change; run 24 keeps two, the write-back class at +0.460 ns (25
+endpoints) and one read-port bypass path at +0.590 ns.
 
 ## Open items
 
+- Release 1.5 is not made. `make signoff` now runs one part for each layout
+  (`signoff-wombat_ppe`, `signoff-wombat_ppe_t4`) and then the release checks,
+  and no whole run of it, or of either part, has been made from a clean
+  checkout; `runs/manifest_1.5.csv` does not exist yet. This session's parts
+  ran one by one on builds of runs 24 and 25 (`runs/08_derivative.rst`,
+  section 14).
+- The derivative fails `make fill-timing` on one density window: Metal2 from
+  (800, 400) to (1600, 1200) um reaches 22.4% with the chip's fill, under the
+  kit's 25%, and about 24.5% with no guard, since the wiring of the core's
+  densest logic leaves gaps too narrow for the fill shapes. Its timing with
+  fill meets the bar (setup +0.394 ns, hold +0.022 ns). Metal1 and Metal2
+  stay under the kit's 35% over the die on both layouts (derivative 33.7% and
+  34.4%). The kit's own density deck was not run.
+- The derivative's metal-only ECO case writes its views under the name
+  `wombat_ppe`, not `wombat_ppe_t4`, and its hold cases were not run, since
+  their constraints are the tile's. The metal-only cases of both layouts
+  leave mutants out (PARTIAL), as in release 1.4.
+- The derivative's clock tree hangs each memory on a repeater at its tap and
+  splits tree nets rather than step them to `sg13g2_buf_4`; the tile keeps
+  release 1.4's tree, so its latest clock stays at 2.686 ns (14 ps under the
+  limit), four of its memory advances stay 0.08 to 0.14 ns from 0.6 ns, and
+  `clknet_3_6_0_clk` keeps the step that one estimate missed
+  (`runs/08_derivative.rst`, section 13). These wait for a release of the
+  tile. The derivative's memory advances are 0.53 to 0.66 ns at the tree
+  stage. Delay-buffer nets at the tree's root are neither stepped nor split;
+  the derivative's worst clock net is one of them, at 0.860 of the limit.
+- One attempt of run 25's tree stage wrote one flop of the header writer in
+  another orientation on the same site; three reruns of the stage gave
+  release 1.4's database, and the views of run 25 equal release 1.4's. The
+  cause was not found.
+- The derivative's flow read 0.13 ns more setup at global routing than the
+  ECO stage's extraction (+0.59 against +0.460 ns); its margin of 0.53 ns was
+  set from run 23's 0.18 ns.
+- The mutant draw leaves the tile's four survivors (28 of 30, 18 of 20) and,
+  on the derivative, a fifth in control logic (17 of 20): the walker's thread
+  pick `candidate == 4'(t)` held true, which the workload does not show at
+  the ports. The testbench is locked, so no better test was added. The
+  largest single process of a sign-off took 10.2 GB (tile, 115 MHz) and
+  8.9 GB (derivative) on this machine, against release 1.4's record of 34 GB
+  for one mutant bench.
+- Four register groups keep their hold multiplexer behind their gate, as in
+  release 1.4, since the testbench runs the tile in `test_mode`.
+- Hold at the fast corner is +0.014 ns on the tile and +0.021 ns on the
+  derivative, whose worst hold is +0.016 ns at the slow corner.
 - `signoff/pending` holds one row, the sky130 reference's gatesim row, which
   stands as in release 1.0, since the reference has no final netlist.
-  Release 1.3's fill-timing row is closed.
-- Run 22's `make signoff` ended with one failure, the ECO setup case, whose
-  reader did not know the stage table's new memory-slew row. Commit `d38323f`
-  fixes the reader, and the case then passed on run 22's build. No whole run
-  of `make signoff` from a clean checkout has ended without a failure at
-  `d38323f`.
-- Four memory clock advances are 0.08 to 0.14 ns from the 0.6 ns aim
-  (`u_prog1` 0.461 ns, `u_prog0`, `u_tbl0` and `u_tbl1` 0.677 to 0.714 ns),
-  since a tap stepped for the clock current of one memory moves the flops of
-  the memories fitted before it. A second fitting pass was not made. Their
-  paths keep +0.38 ns of setup at 125 MHz and their input hold at the fast
-  corner is +0.023 ns or more.
-- The latest clock arrival is 2.686 ns, 14 ps under the 2.7 ns limit, since
-  the tree stage stepped 158 drivers for the current at 125 MHz (run 18: 45
-  drivers, 2.551 ns).
-- The flow read 0.39 ns more setup at global routing than the ECO stage's
-  extraction in run 22 (run 19: 0.12 ns, from which the margin of 0.22 ns was
-  set); the ECO stage's sizing to its target carried the layout.
-- With the wider fill guard of the 125 MHz grade, one 800 um window of Metal2
-  reaches 24.9% with fill, under the kit's 25%, and Metal1 stays at 33.5%
-  over the die, under 35%. The kit's density deck was not run.
-- Four register groups keep their hold multiplexer behind their gate
-  (`table_staged`, the start PCs, `host_rdata` and the AXI request fields,
-  147 bits), because the testbench runs the tile in `test_mode`, where every
-  gate is open.
-- The mutant draw leaves the four survivors of release 1.3, 28 of 30 and 18 of
-  20 caught: a result-word gate of the walker held off (thread 1, word 1),
-  which no run shows at the ports, the BIST read strobe during BIST writes,
-  the BIST start flag in cycles that a core reset clears, and one walker pick
-  term that only reloads registers before they are read. The testbench is
-  locked, so no better test was added. One mutant's bench grows to 34 GB, so
-  the two tile sign-offs run alone, one after the other.
-- The metal-only ECO cases leave mutants out (PARTIAL, every other check
-  passed). The metal-only stage takes a spare from any group, however far,
-  and a hold miss planted by `set_min_delay` is not seen by its search, so it
-  ends without repair and without its hold stop.
-- Hold at the fast corner is +0.014 ns, and +0.023 ns on memory write data.
 - The shift-mode power is the project's own figure, from its chain simulation
-  and OpenSTA at the typical corner only; the sign-off's `test_mode` figure
-  shifts no chain.
+  and OpenSTA at the typical corner only.
 - Electromigration is judged against the kit's direct-current figures only;
   the open kit gives no AC, peak or temperature-derated limits.
-- The locked limits state a planned size of 62,000 cells for each kit, twice
-  the requirements' 31,000.
+- The locked limits state a planned size of 62,000 cells for the tile and
+  69,000 for the derivative, about twice the placed counts.
 - Not run: a committed bad input for the stream script's own via count, the
   ECO stage's buffering setup pass on a real case, and the kit's density deck.
 
@@ -156,14 +167,14 @@ document check. `.ci/run` installs the last two.
 | Command              | Result                                                                 |
 |----------------------|------------------------------------------------------------------------|
 | `make test`          | the landing checks (also `make ci`; `.ci/run` calls it)                |
-| `make signoff`       | everything from a clean checkout to GDS and views, the sign-off of both grades, every own check, the ECO cases, the metal-only ECO cases and the report excerpts (about 155 minutes on this machine (15 cores, 47 GB): run 22 took 144 minutes with the flow's stages 1 to 6 already built, and its first attempt about 10 minutes for synthesis and those stages; the two tile sign-offs take about 20 minutes each and run alone) |
+| `make signoff`       | both layouts from a clean checkout: their flows side by side, then one part for each layout (`make signoff-wombat_ppe`: the tile's sign-offs at both grades, its own checks and ECO cases, the sky130 reference and the checks that read no layout; `make signoff-wombat_ppe_t4`: the derivative's sign-off, own checks and metal-only ECO case), then the checks that read both layouts and the release manifest. Each part also runs alone from a clean checkout. On this machine (15 cores, 47 GB) a sign-off took about 19 minutes (runs 24 and 25); no whole run has been timed yet |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, renewing `runs/signoff.csv`                 |
 | `make fw`            | test firmware from `tests/cases/*.S` into `build/fw/`                  |
-| `make synth`         | IHP and sky130 netlists with reports in `build/synth/`                 |
-| `make place`, `make route`, `make eco`, `make gds` | the IHP flow into `build/pnr/`           |
+| `make synth`         | IHP and sky130 netlists with reports in `build/synth/` (the derivative's IHP netlist in `build/wombat_ppe_t4/synth/`) |
+| `make place`, `make route`, `make eco`, `make gds` | the IHP flow into `build/pnr/`, or `build/wombat_ppe_t4/pnr/` with `LAYOUT=wombat_ppe_t4` |
 | `make views`         | the hand-off views of `LAYOUT` in `build/views/`, or of `LAYOUT=wombat_ppe_t4` in `build/wombat_ppe_t4/views/` (`doc/integration.rst`, section 9) |
 | `make manifest`      | `manifest.csv` beside the views of `LAYOUT`: each view with its layout, size and SHA-256; `make manifest-release` writes `build/manifest.csv` from both layouts |
-| `make signoff-checks` | the project's own checks, each with the bad input it must refuse      |
+| `make signoff-checks` | the layout's own checks, each with the bad input it must refuse (`signoff-checks-once` for those that read no layout) |
 | `make rc-table RC_TABLE_SOURCE=...` | `flow/rc_table.tcl`, the wire parasitics fitted to a routed build's extraction (specification 13.7) |
 | `make route-load-ratio` | the flow's estimates against the extraction, bounded at global route; `route-load-ratio-bad` sees the stock table fail |
 | `make eco-cases`     | the ECO stage on a planted setup miss and on an input that its guard must refuse |
@@ -182,16 +193,19 @@ document check. `.ci/run` installs the last two.
 | `make clock-current-ratio` | each routed clock net's current against the tree stage's estimate, which sets the step's threshold |
 | `make path-classes`  | setup paths under `PATHS_BOUND` at the slow corner of the 125 MHz run, grouped by launching and capturing register with levels, delays, fanout and clock arrivals |
 
-The checks that read a sign-off run read the run of the grade that `GRADE` names (115 or 125), from `build/signoff/wombat_ppe` or `build/signoff/wombat_ppe_125`, and write their reports under the grade's name, with the grade and the run folder on the first line. The report excerpts, `power-groups` and `power-modes` take both grades unless `GRADE` names one.
+Every make target takes the layout from `LAYOUT` (`wombat_ppe`, the default, or `wombat_ppe_t4`), whose folders lie under `build/` and `build/wombat_ppe_t4/`, and its thread count from the layout's design file. The checks that read a sign-off run read the run of each configuration in `CONFIG` (`wombat_ppe` and `wombat_ppe_125` for the tile, `wombat_ppe_t4` for the derivative; by default all of the layout's), from `build/signoff/<configuration>`, write their reports under its name, and name the run, its configuration and the database that it judged on their first line. `GRADE=115` or `125` still names the tile's configurations. `make unit-count` gives the cells of both layouts by kind and unit.
 
 `make test` runs `signoff run signoff/wombat_ppe.toml --only
-lock,design,bench,coverage,mutants`, the flow through global placement with its
+lock,design,bench,coverage,mutants`, the locked bench at four threads
+(`signoff/wombat_ppe_t4.toml --only lock,design,bench`), the tile's flow
+through global placement with its
 stage guards (a constraint that matches nothing, an unconstrained endpoint or an
 unconnected supply stops the stage), the floorplan rules and their planted
 faults, and `signoff run --early` on the placed IHP database and on the sky130
 netlist. Every stage reruns when the content of its inputs changes. To rebuild
 every result, run `make signoff` on a clean checkout; the flow stages run at a
-fixed 8 threads (`FLOW_THREADS`), so a run repeats exactly.
+fixed 8 threads (`FLOW_THREADS`), so a run repeats exactly (one exception,
+whose views still matched, is listed under open items).
 
 ## Layout
 
