@@ -13,27 +13,38 @@ Wombat-PPE Integration Notes
 Wombat-PPE is delivered as a hard IHP SG13G2 block, closed flat, of which the
 chip carries four. The block's functions, its outline and its clocking are given
 in the Wombat-PPE specification, and its ports, registers and ordering rules in
-the Wombat-PPE interface. The figures in these notes come from run 22 (commit
-``85d6767``), the run that release 1.4 rests on.
+the Wombat-PPE interface. The figures of the three-thread tile in these notes
+come from run 22 (commit ``85d6767``), the run that release 1.4 rests on.
 
-+---------------------------+---------------------------------------------+
-| Figure                    | Value                                       |
-+===========================+=============================================+
-| die                       | 1810.0 x 1448.0 um (2,620,880 um2)          |
-+---------------------------+---------------------------------------------+
-| core clock                | ``clk``, 115 MHz (8.695 ns) or 125 MHz (8.0 |
-|                           | ns), by speed grade                         |
-+---------------------------+---------------------------------------------+
-| bus clock                 | ``axi_clk``, ``clk`` divided by 2 (57.5 or  |
-|                           | 62.5 MHz)                                   |
-+---------------------------+---------------------------------------------+
-| standard cells, no fill   | 32,410, of them 378 spare cells             |
-+---------------------------+---------------------------------------------+
-| memories                  | seven IHP SG13G2 SRAM macros                |
-+---------------------------+---------------------------------------------+
-| power, sustained workload | 29.2 mW at 115 MHz, 31.7 mW at 125 MHz, at  |
-|                           | the typical corner (section 6.2)            |
-+---------------------------+---------------------------------------------+
+A four-thread derivative, ``wombat_ppe_t4``, is delivered beside the tile as a
+separate cell with its own GDS, LEF, Liberty models, netlists, SPEF and SDCs
+(section 9). It has the tile's ports, pin edges and pin order, clocks, modes
+and port budgets on a larger outline, and it is signed off at 115 MHz only. The
+derivative's figures come from run 24 (commit ``ea8f827``), and the
+Wombat-PPE specification, section 15, derives them. The main figures of both
+cells are listed below.
+
++---------------------------+--------------------------------------+--------------------------------------+
+| Figure                    | ``wombat_ppe``, run 22               | ``wombat_ppe_t4``, run 24            |
++===========================+======================================+======================================+
+| threads                   | 3                                    | 4                                    |
++---------------------------+--------------------------------------+--------------------------------------+
+| die                       | 1810.0 x 1448.0 um (2,620,880 um2)   | 1855.0 x 1484.0 um (2,752,820 um2)   |
++---------------------------+--------------------------------------+--------------------------------------+
+| core clock                | ``clk``, 115 MHz (8.695 ns) or 125   | ``clk``, 115 MHz (8.695 ns) only     |
+|                           | MHz (8.0 ns), by speed grade         |                                      |
++---------------------------+--------------------------------------+--------------------------------------+
+| bus clock                 | ``axi_clk``, ``clk`` divided by 2    | ``axi_clk``, ``clk`` divided by 2    |
+|                           | (57.5 or 62.5 MHz)                   | (57.5 MHz)                           |
++---------------------------+--------------------------------------+--------------------------------------+
+| standard cells, no fill   | 32,410, of them 378 spare cells      | 35,270, of them 378 spare cells      |
++---------------------------+--------------------------------------+--------------------------------------+
+| memories                  | seven IHP SG13G2 SRAM macros         | the same seven macros                |
++---------------------------+--------------------------------------+--------------------------------------+
+| power, sustained workload | 29.2 mW at 115 MHz, 31.7 mW at 125   | 33.4 mW at 115 MHz, at the typical   |
+|                           | MHz, at the typical corner (section  | corner (section 6.2)                 |
+|                           | 6.2)                                 |                                      |
++---------------------------+--------------------------------------+--------------------------------------+
 
 2 Pins
 ======
@@ -44,7 +55,10 @@ the queue manager is reached from the east. Signal pins are on Metal3 on the
 west and east edges and on Metal2 on the south edge. Each group lies in the
 window that the Wombat-PPE interface, section 2.1, gives it, in the order that
 the placement of the capture and launch flops chose. The LEF abstract carries
-the exact positions, and ``make check-abstract`` holds it to the windows.
+the exact positions, and ``make check-abstract`` holds it to the windows. The
+derivative's pins are on the same edges and layers and in the same order,
+inside the windows of its table in the Wombat-PPE interface, section 2.1, and
+its LEF passed ``make check-abstract`` against that table (run 24).
 
 3 Clocks
 ========
@@ -67,19 +81,32 @@ is not covered by the tile's timing.
 The chip's tree is balanced to the tile's insertion delay, the delay from each
 clock pin to the tile's registers, listed below as the mean arrival at the
 registers that the sign-off measured with propagated clocks. The latest arrival
-at any register is 2.686 ns at the slow corner, under the 2.7 ns limit.
-Each memory's clock pin is reached 0.46 to 0.71 ns before the mean arrival at
-the flops that launch into it and capture from it, which the tile's own timing
-already contains. The insertion delays do not depend on the grade.
+at any register is 2.686 ns at the slow corner, under the 2.7 ns limit. Each
+memory's clock pin is reached 0.46 to 0.71 ns before the mean arrival at the
+flops that launch into it and capture from it, which the tile's own timing
+already contains. The insertion delays do not depend on the grade. The
+derivative's figures, from run 24, are in the last two rows. Its latest arrival
+at any register is 2.379 ns at the slow corner, and its memories' clock pins
+are reached 0.53 to 0.66 ns before the mean arrival at the flops that they
+serve, so a chip that carries both cells balances its tree to each cell's
+figures.
 
-+-------------+----------------------+------------------------+----------------------+
-| Clock       | slow, 1.08 V, 125 C, | typical, 1.20 V, 25 C, | fast, 1.32 V, -40 C, |
-|             | maximum RC (ns)      | nominal RC (ns)        | minimum RC (ns)      |
-+=============+======================+========================+======================+
-| ``clk``     | 2.181                | 1.375                  | 0.922                |
-+-------------+----------------------+------------------------+----------------------+
-| ``axi_clk`` | 2.287                | 1.430                  | 0.964                |
-+-------------+----------------------+------------------------+----------------------+
++--------------------+----------------------+------------------------+----------------------+
+| Cell and clock     | slow, 1.08 V, 125 C, | typical, 1.20 V, 25 C, | fast, 1.32 V, -40 C, |
+|                    | maximum RC (ns)      | nominal RC (ns)        | minimum RC (ns)      |
++====================+======================+========================+======================+
+| ``wombat_ppe``,    | 2.181                | 1.375                  | 0.922                |
+| ``clk``            |                      |                        |                      |
++--------------------+----------------------+------------------------+----------------------+
+| ``wombat_ppe``,    | 2.287                | 1.430                  | 0.964                |
+| ``axi_clk``        |                      |                        |                      |
++--------------------+----------------------+------------------------+----------------------+
+| ``wombat_ppe_t4``, | 2.100                | 1.328                  | 0.897                |
+| ``clk``            |                      |                        |                      |
++--------------------+----------------------+------------------------+----------------------+
+| ``wombat_ppe_t4``, | 2.057                | 1.289                  | 0.870                |
+| ``axi_clk``        |                      |                        |                      |
++--------------------+----------------------+------------------------+----------------------+
 
 3.1 Clock Gates
 ---------------
@@ -130,6 +157,22 @@ the chip's process monitor: the tile places no cell, pin, wire or obstruction
 there. Signals are routed on Metal2 to Metal5 and the supply straps are on
 TopMetal1. The abstract obstructs Metal1 to TopMetal1 over the rest of the tile.
 TopMetal2 is left wholly to the chip.
+
+The derivative, ``wombat_ppe_t4``, has the same shape, layers and keep-out on
+a die of 1855.0 x 1484.0 um. Its keep-out is the same 200 x 200 um square at
+the north-east corner of its core, extended to the die edges, from
+x = 1644.64 um and y = 1270.42 um. The outlines are listed below.
+
++-----------------------+------------------------+------------------------+
+| Figure                | ``wombat_ppe``         | ``wombat_ppe_t4``      |
++=======================+========================+========================+
+| die (um)              | 1810.0 x 1448.0        | 1855.0 x 1484.0        |
++-----------------------+------------------------+------------------------+
+| core (um)             | 1789.44 x 1425.06      | 1834.56 x 1459.08      |
++-----------------------+------------------------+------------------------+
+| keep-out, x and y     | 1599.52 to 1810.00,    | 1644.64 to 1855.00,    |
+| (um)                  | 1236.40 to 1448.00     | 1270.42 to 1484.00     |
++-----------------------+------------------------+------------------------+
 
 5.1 Metal Fill over the Tile
 ----------------------------
@@ -232,6 +275,63 @@ nets, 0.9% and 12.9% on the nets of the 200 worst setup paths, and 6.9% and
 or load limit with fill, since the tile holds every memory input to its slew
 limit over 1.33, the largest rise that fill gave such a net.
 
+The derivative's GDS carries markers of the same kind, built on its own
+115 MHz constraints. They surround the nets on setup paths that meet the slow
+corner by less than 1.01 ns, its 0.35 ns bar plus the largest loss of one
+endpoint under fill without markers (0.654 ns in ``func`` and ``bist`` on the
+database of run 23), and the nets at 0.8 of a slew or load limit (810 nets in
+run 24). The chip fills over it by the same rules.
+
+With that fill and its markers in place, the derivative reaches the
+densities below (run 24, ``make fill-timing``), over the whole die and over
+windows of 800 um at a 400 um step.
+
++-------------+-------------------+-------------------+---------------------+
+| Layer       | Global, without   | Global, with fill | Windows, with fill, |
+|             | fill (%)          | (%)               | min/max (%)         |
++=============+===================+===================+=====================+
+| Metal1      | 27.7              | 33.7              | 30.4 / 36.0         |
++-------------+-------------------+-------------------+---------------------+
+| Metal2      | 16.9              | 34.4              | 22.4 / 41.6         |
++-------------+-------------------+-------------------+---------------------+
+| Metal3      | 20.6              | 36.0              | 24.4 / 43.1         |
++-------------+-------------------+-------------------+---------------------+
+| Metal4      | 18.3              | 41.2              | 26.8 / 49.2         |
++-------------+-------------------+-------------------+---------------------+
+| Metal5      | 10.7              | 48.4              | 31.4 / 58.3         |
++-------------+-------------------+-------------------+---------------------+
+| TopMetal1   | 5.6               | 40.3              | 34.7 / 44.5         |
++-------------+-------------------+-------------------+---------------------+
+
+One window of the derivative stays under the kit's 25% window minimum with
+the chip's fill. Metal2 reaches 22.4% in the window from (800, 400) to
+(1600, 1200) um, where the drawn metal covers 12.0% and the markers 14.3%,
+and Metal3 24.4% in the same window. Without the markers the same fill gives
+24.4% on Metal2 there, so the markers are not the only cause. The window lies
+inside the derivative, so the chip's fill around it cannot make it up, and
+``make fill-timing`` ends with a failure of its density check on run 24.
+Metal1 and Metal2 stay under the 35% global minimum over the derivative
+(33.7% and 34.4%), which the chip's fill over its own area must make up as
+for the tile.
+
+The derivative's slacks with and without the chip's fill are listed below,
+at 115 MHz only (run 24, read from the timing sessions of ``make
+fill-timing``, whose summary was not written because its density check
+failed).
+
++--------------+----------+----------------+----------------+----------------+----------------+
+| Mode         | Corner   | Setup, no fill | Setup, fill    | Hold, no fill  | Hold, fill     |
+|              |          | (ns)           | (ns)           | (ns)           | (ns)           |
++==============+==========+================+================+================+================+
+| func, bist   | slow     | +0.460         | +0.394         | +0.016         | +0.050         |
++--------------+----------+----------------+----------------+----------------+----------------+
+| func, bist   | fast     | +2.888         | +2.843         | +0.021         | +0.022         |
++--------------+----------+----------------+----------------+----------------+----------------+
+| shift        | slow     | +2.141         | +1.611         | +0.016         | +0.050         |
++--------------+----------+----------------+----------------+----------------+----------------+
+| shift        | fast     | +6.245         | +6.078         | +0.021         | +0.027         |
++--------------+----------+----------------+----------------+----------------+----------------+
+
 6 Supply
 ========
 
@@ -250,6 +350,11 @@ length. The chip's drop to the tile's pins comes on top of this, because the two
 levels are in series, so the chip grid must hold its drop to the tile within the
 share of the chip's budget that is left after the tile's 2%.
 
+The derivative's supply is the tile's, with the same pair at 1.2 V, the same
+TopMetal1 straps at the same width and pitch across its wider die (25 pin
+shapes of each net) and the same 2% budget. Its sign-off measured 0.094% (1.12
+mV on ``VSS``, 0.079% on ``VDD``) at 115 MHz (run 24).
+
 6.1 Current Density
 -------------------
 
@@ -267,6 +372,16 @@ workload at 125 MHz (run 22), so a single TopVia2 cut (10 mA) from the chip's
 TopMetal2 is enough for each strap, and a strap fed at one end only stays at
 about a tenth of its limit.
 
+The derivative's current is judged at 115 MHz, its only grade, on the same
+limits (Wombat-PPE specification, section 15.8). Its clock nets read 0.860
+of the RMS bound at worst and its busiest signal nets 0.202, at the fast
+corner (run 24).
+
+The derivative's supply grid reads 0.270 of its limit at worst in the
+busiest eighth of the workload at the typical corner, 0.332 at the fast
+corner, and each of its TopMetal1 straps delivers at most 2.73 mA, so the
+same single TopVia2 cut per strap is enough.
+
 The kit's views give only a direct-current figure for each layer and cut. A
 chip team needs the following from the foundry before it can sign off
 electromigration:
@@ -282,31 +397,33 @@ electromigration:
 6.2 Power
 ---------
 
-The tile's power below is the sign-off's, from the activity of the final
-netlist and its extracted parasitics (run 22, ``make power-modes``), for each
-grade. The ``func`` figures come from the sustained workload, the ``bist``
-figure from the testbench's march run, each at its own corner's Liberty,
-supply and extraction. The chip's budget takes the corner of its own analysis
-and the grade that the chip is sold at.
+The power below is the sign-off's, from the activity of the final netlist and
+its extracted parasitics (``make power-modes``), for each grade of the tile
+(run 22) and for the derivative at 115 MHz (run 24). The ``func`` figures come
+from the sustained workload, the ``bist`` figure from the testbench's march
+run, each at its own corner's Liberty, supply and extraction. The chip's budget
+takes the cell, the corner of its own analysis and the grade that the chip is
+sold at.
 
-+-----------------------------+---------+---------+---------+
-| Mode and run                | Corner  | 115 MHz | 125 MHz |
-|                             |         | (mW)    | (mW)    |
-+=============================+=========+=========+=========+
-| ``func``, workload          | typical | 29.16   | 31.70   |
-+-----------------------------+---------+---------+---------+
-| ``func``, workload          | slow    | 24.24   | 26.35   |
-+-----------------------------+---------+---------+---------+
-| ``func``, workload          | fast    | 36.08   | 39.21   |
-+-----------------------------+---------+---------+---------+
-| ``bist``, march             | typical | 23.09   | 25.10   |
-+-----------------------------+---------+---------+---------+
-| ``shift``, chain simulation | typical | 30.88   | 30.88   |
-| (project's own figure)      |         |         |         |
-+-----------------------------+---------+---------+---------+
-| ``shift``, bench            | typical | 18.75   | 18.75   |
-| ``test_mode`` run           |         |         |         |
-+-----------------------------+---------+---------+---------+
++-----------------------------+-----------+-----------------+-----------------+--------------------+
+| Mode and run                | Corner    | ``wombat_ppe``, | ``wombat_ppe``, | ``wombat_ppe_t4``, |
+|                             |           | 115 MHz (mW)    | 125 MHz (mW)    | 115 MHz (mW)       |
++=============================+===========+=================+=================+====================+
+| ``func``, workload          | typical   | 29.16           | 31.70           | 33.44              |
++-----------------------------+-----------+-----------------+-----------------+--------------------+
+| ``func``, workload          | slow      | 24.24           | 26.35           | 27.82              |
++-----------------------------+-----------+-----------------+-----------------+--------------------+
+| ``func``, workload          | fast      | 36.08           | 39.21           | 41.12              |
++-----------------------------+-----------+-----------------+-----------------+--------------------+
+| ``bist``, march             | typical   | 23.09           | 25.10           | 24.34              |
++-----------------------------+-----------+-----------------+-----------------+--------------------+
+| ``shift``, chain simulation | typical   | 30.88           | 30.88           | 34.79              |
+| (project's own figure)      |           |                 |                 |                    |
++-----------------------------+-----------+-----------------+-----------------+--------------------+
+| ``shift``, bench            | typical   | 18.75           | 18.75           | 21.16              |
+| ``test_mode`` run           |           |                 |                 |                    |
++-----------------------------+-----------+-----------------+-----------------+--------------------+
+
 
 In ``shift`` every clock gate is open and the clocks run at 25 MHz in both
 grades. The chip's test-power budget takes the chain-simulation figure: all
@@ -316,6 +433,10 @@ sign-off's typical parasitics. The bench's ``test_mode`` run, the only shift
 activity that the sign-off has, holds ``scan_en`` low and shifts no chain, so
 its figure is too low for the budget. Shift power was measured at the typical
 corner only.
+
+The derivative draws more on the workload because four threads handle 16%
+more frames in the same time (Wombat-PPE specification, section 15.7). In its
+chain simulation all 6,393 scan flops toggle.
 
 7 Timing Views
 ==============
@@ -356,6 +477,13 @@ Setup is judged with the slow model and hold with the fast one. Hold inside the
 tile has its least margin at the fast corner, +0.014 ns in run 22, and
 +0.023 ns on memory write data (section 11).
 
+The derivative's models (``wombat_ppe_t4_slow.lib``, ``wombat_ppe_t4_typ.lib``
+and ``wombat_ppe_t4_fast.lib``) are written in the same way, under its
+115 MHz constraints only. Hold inside the derivative has its least margin on
+memory write data, +0.021 ns at the fast corner (``tbl0_wdata[28]`` into
+``u_tbl1``) and +0.016 ns at the slow corner (``hdr0_wdata[18]`` into
+``u_hdr1``), in run 24.
+
 8 Test
 ======
 
@@ -370,27 +498,28 @@ pins carry the tester clock, at most 25 MHz, and the port budgets of the
 functional modes apply against it. A chain that passes from the ``axi_clk``
 tree to the ``clk`` tree does so through a lockup latch (``scan_lockup_*``).
 The chains are listed below, as ``make check-scan`` shifted them through the
-final netlist.
+final netlist of each cell (run 22 and run 24).
 
-+-------+-------+----------------+
-| Chain | Flops | Lockup latches |
-+=======+=======+================+
-| 0     | 688   | 1              |
-+-------+-------+----------------+
-| 1     | 688   | 1              |
-+-------+-------+----------------+
-| 2     | 687   | 1              |
-+-------+-------+----------------+
-| 3     | 688   | 0              |
-+-------+-------+----------------+
-| 4     | 688   | 0              |
-+-------+-------+----------------+
-| 5     | 687   | 0              |
-+-------+-------+----------------+
-| 6     | 688   | 0              |
-+-------+-------+----------------+
-| 7     | 687   | 0              |
-+-------+-------+----------------+
++-------+-------------------+-------------------+-------------------+-------------------+
+| Chain | Flops,            | Lockup latches,   | Flops,            | Lockup latches,   |
+|       | ``wombat_ppe``    | ``wombat_ppe``    | ``wombat_ppe_t4`` | ``wombat_ppe_t4`` |
++=======+===================+===================+===================+===================+
+| 0     | 688               | 1                 | 799               | 1                 |
++-------+-------------------+-------------------+-------------------+-------------------+
+| 1     | 688               | 1                 | 800               | 1                 |
++-------+-------------------+-------------------+-------------------+-------------------+
+| 2     | 687               | 1                 | 799               | 0                 |
++-------+-------------------+-------------------+-------------------+-------------------+
+| 3     | 688               | 0                 | 799               | 0                 |
++-------+-------------------+-------------------+-------------------+-------------------+
+| 4     | 688               | 0                 | 799               | 0                 |
++-------+-------------------+-------------------+-------------------+-------------------+
+| 5     | 687               | 0                 | 799               | 0                 |
++-------+-------------------+-------------------+-------------------+-------------------+
+| 6     | 688               | 0                 | 799               | 0                 |
++-------+-------------------+-------------------+-------------------+-------------------+
+| 7     | 687               | 0                 | 799               | 0                 |
++-------+-------------------+-------------------+-------------------+-------------------+
 
 8.2 Memory BIST
 ---------------
@@ -461,10 +590,14 @@ The four-thread derivative has the same views under its own cell name,
 ``wombat_ppe_t4``, built by ``make LAYOUT=wombat_ppe_t4 views`` into
 ``build/wombat_ppe_t4/views``. The name is the GDS top cell, the LEF macro, the
 netlist module, the Liberty cell and the SPEF design, so that the two layouts
-cannot be mistaken for each other in a chip. Its constraints are those of
-115 MHz (``wombat_ppe_t4_{func,shift,bist}.sdc``), and the sky130 reference
-views belong to the tile alone. The flow's database and the sign-off keep the
-RTL's design name, ``wombat_ppe``, for both layouts.
+cannot be mistaken for each other in a chip. Its constraints are those of 115
+MHz (``wombat_ppe_t4_{func,shift,bist}.sdc``), and the sky130 reference views
+belong to the tile alone. The flow's database and the sign-off keep the RTL's
+design name, ``wombat_ppe``, for both layouts. The derivative is a separate
+cell, signed off at 115 MHz only, and none of its views may be mixed with the
+tile's. Its Liberty models passed ``make check-models`` under its ``func`` SDC
+at all three corners, every one of the 760 arcs within 20 ps or 3% of flat
+timing of the routed cell (run 24).
 
 9.1 Dates and Rebuilds
 ----------------------
@@ -540,7 +673,9 @@ section 13.8), so that a logic fix after tape-out needs new metal masks only.
 Each group has two inverters, two NAND2, two NOR2, an AND-OR-invert, an
 OR-AND-invert, an XOR2, a multiplexer, a buffer, two flops behind a clock gate
 whose enable is tied low, two unconnected antenna diodes and its tie cells.
-``build/pnr/reports/4_spares.rpt`` lists each group with its place. The spare
+``build/pnr/reports/4_spares.rpt`` lists each group with its place. The
+derivative has 18 groups of the same contents by the same rule, listed in
+``build/wombat_ppe_t4/pnr/reports/4_spares.rpt``. The spare
 flops are clocked by ``clk`` only and are not on a scan chain, so a fix that
 needs a register on ``axi_clk``, or one that must be scanned, needs new base
 layers.
@@ -599,3 +734,11 @@ to the 125 MHz target by the stage and signed off at both grades.
   layers.
 - The sky130 reference is a synthesized netlist without layout, so its timing
   is judged only by the early constraint checks.
+- The derivative, ``wombat_ppe_t4``, is signed off at 115 MHz only. Its views
+  and constraints hold for no faster clock, and it has no 125 MHz grade.
+- The derivative's hold margin is small on memory write data (+0.016 ns at
+  the slow corner and +0.021 ns at the fast corner, run 24).
+- With the chip's fill, one 800 um window of Metal2 inside the derivative
+  reaches 22.4%, under the kit's 25%, and 24.4% even without its no-fill
+  markers (section 5.1, run 24). The chip's fill outside the cell cannot make
+  it up.

@@ -25,7 +25,9 @@ It is closed flat at 8.0 ns and sold in two speed grades, 115 MHz and 125 MHz,
 from the one layout (section 11). The sky130hd build is synthesized only, at 85 MHz,
 as the reference, and both netlists must produce the same descriptor trace cycle
 for cycle. Only the kit layer, which holds the memory wrappers, the clock gate and
-the synchronizer flop, differs between them.
+the synchronizer flop, differs between them. A four-thread derivative,
+``wombat_ppe_t4``, is laid out from the same RTL on an outline of its own and
+signed off at 115 MHz only (section 15).
 
 The tile is built from the units below. The instance names are fixed because the
 floorplan and the sign-off configuration find objects by them.
@@ -65,9 +67,10 @@ the AXI4-Lite slave on the south edge.
 The RTL is frozen at commit ``93c2c80``, the last change to ``rtl/``, which
 takes the thread count from the build's ``WOMBAT_THREADS`` define (default 3)
 so that the four-thread derivative of section 15 is built from its design file
-alone; the three-thread elaboration is unchanged, and the tile's synthesized
+alone. The three-thread elaboration is unchanged, and the tile's synthesized
 netlist is byte-equal to release 1.4's. Release 1.0 froze the RTL at
-``d5eb0d3`` after the first full sign-off pass asked for no RTL change. Release 1.3 changed it for power: the sign-off's power report of run 15,
+``d5eb0d3`` after the first full sign-off pass asked for no RTL change.
+Release 1.3 changed it for power: the sign-off's power report of run 15,
 split by register group (14.1), showed four fifths of the power in the clock
 network and the flops, with 3,154 bits clocked on every edge while they held
 under an enable, and ``81dd348`` gates them (14.3). A later RTL change needs a
@@ -1127,7 +1130,8 @@ figure is the sum of the outlines in 12.1. The derivation is listed below.
 
 Release 1.3's clock gates took out most hold multiplexers, so the same rule
 gives a die 3.0% smaller (2,620,880 against 2,701,125 um2), with the pins on
-the same edges and in the same order.
+the same edges and in the same order. The four-thread derivative's outline
+follows the same rule from its own synthesis (15.3).
 
 The sign-off figure ``utilisation_pct`` divides by the whole core, so it reads
 about one point lower than this definition. The floorplan fits the
@@ -1298,9 +1302,12 @@ Every flop of the kit has a reset pin, so each flop without a reset has its
 clear tied high. Those pins share tie cells in groups of at most eight, the
 kit's fanout limit, with every pin within 40 um (Manhattan) of its group's
 centre, where the tie cell is placed. Legalization may move the tie cell, so
-the flow stops if a pin ends up more than 50 um from it. Each memory pin that is tied keeps a tie cell of its own beside the
-pin, so that no tie net runs along a memory channel. The throughput at three
-threads stays inside the 38-cycle budget of 13.2.
+the flow stops if a pin ends up more than 50 um from it. Each memory pin that
+is tied keeps a tie cell of its own beside the pin, so that no tie net runs
+along a memory channel. The throughput at three threads stays inside the
+38-cycle budget of 13.2. The four-thread build is the derivative
+``wombat_ppe_t4`` of section 15, laid out on a larger outline and signed off at
+115 MHz, and 15.2 gives its cell counts on the current RTL.
 
 
 13.7 Wire parasitics and repair margins
@@ -2020,3 +2027,557 @@ and shifts no chain. Shift runs at 25 MHz in both grades.
 | simulation                  |         |         |         |
 +-----------------------------+---------+---------+---------+
 
+15 Four-Thread Derivative
+=========================
+
+The four-thread derivative, ``wombat_ppe_t4``, is the same RTL built with
+``THREADS`` at 4 and laid out on an outline of its own. It gives the firmware
+more headroom, since the trial of 13.6 measured 26.5 cycles per minimum-size
+frame at four threads against 30.7 at three, both inside the 38 cycles of 13.2.
+It keeps the seven macros, the interface, the ports, the pin edges and their
+order, the modes, the clocks and the port budgets of the tile. It is a separate
+cell with its own netlist, database, GDS and views, and it is signed off at 115
+MHz only (``clk`` 8.695 ns, ``axi_clk`` 17.39 ns, scan shift at 40 ns, memory
+BIST at the core clock). The three-thread tile stays as release 1.4 built it.
+
+Each figure below names its run. Run 23 is the derivative's first flow, at
+commit ``ee9f53e``, with the tile's 0.22 ns setup margin and the tile's clock
+tree stage. Run 24 is its closure flow at commit ``ea8f827``, with the flow
+stages of ``52f4c76``, and the sign-off of that layout.
+
+15.1 Configuration
+------------------
+
+The thread count reaches every build through the design file. The derivative's
+design file defines ``WOMBAT_THREADS`` as 4 for the RTL and for the bench, so
+the sign-off's synthesis, bench, mutants and coverage all elaborate four
+threads without a parameter override. In run 24 the trace comparison (``make
+check-trace``) reported four threads at set-up on the RTL and on the routed
+netlist. The RTL commit ``93c2c80`` changes only the source of the default. The
+top level takes ``THREADS`` from ``WOMBAT_THREADS``, which is 3 when no define
+is given. The three-thread elaboration is unchanged, and the tile's synthesized
+netlist is byte-equal to release 1.4's. The RTL freeze moves to ``93c2c80``.
+
+The make variable ``LAYOUT`` picks the layout (``wombat_ppe`` or
+``wombat_ppe_t4``), and the thread count follows from the layout's design file.
+A thread count given by hand that differs from it stops the build, so that one
+layout's netlist is never written into the other's folders. Each layout has its
+own folders from synthesis on. The flow's database and the sign-off keep the
+RTL's design name, ``wombat_ppe``, and the hand-off views carry the cell name
+``wombat_ppe_t4`` (Wombat-PPE integration notes, section 9). The two layouts
+differ in the items below.
+
++--------------------------+--------------------------------+--------------------------------+
+| Item                     | Tile                           | Derivative                     |
++==========================+================================+================================+
+| cell name                | ``wombat_ppe``                 | ``wombat_ppe_t4``              |
++--------------------------+--------------------------------+--------------------------------+
+| ``THREADS``              | 3 (the RTL's default)          | 4 (``WOMBAT_THREADS`` in the   |
+|                          |                                | design file)                   |
++--------------------------+--------------------------------+--------------------------------+
+| design files             | ``wombat_ppe.json``,           | ``wombat_ppe_t4.json``         |
+|                          | ``wombat_ppe_125.json``        |                                |
++--------------------------+--------------------------------+--------------------------------+
+| sign-off configurations  | ``wombat_ppe.toml``,           | ``wombat_ppe_t4.toml``         |
+|                          | ``wombat_ppe_125.toml``        |                                |
++--------------------------+--------------------------------+--------------------------------+
+| speed grades             | 115 MHz and 125 MHz            | 115 MHz                        |
++--------------------------+--------------------------------+--------------------------------+
+| SDC of each mode         | ``wombat_ppe_<mode>.sdc``,     | ``wombat_ppe_<mode>.sdc``      |
+|                          | ``wombat_ppe_125_<mode>.sdc``  |                                |
++--------------------------+--------------------------------+--------------------------------+
+| SDC read by the flow     | 125 MHz ``func``               | 115 MHz ``func``               |
++--------------------------+--------------------------------+--------------------------------+
+| flow setup margin        | 0.22 ns (13.7)                 | 0.53 ns (15.6)                 |
++--------------------------+--------------------------------+--------------------------------+
+| build folder             | ``build``                      | ``build/wombat_ppe_t4``        |
++--------------------------+--------------------------------+--------------------------------+
+
+The derivative reads the tile's 115 MHz SDCs unchanged, so its clocks, modes,
+exceptions and port budgets are those of section 11 and 13.5 at 115 MHz.
+
+15.2 Cells by Unit
+------------------
+
+The flat synthesis of each layout with the release 1.4 flow is compared below
+with the four-thread trial of 13.6, which ran on release 1.2's RTL, before the
+clock gates of release 1.3.
+
++------------------------------------+--------------+--------------+--------------+
+| Figure                             | Trial of     | Tile         | Derivative   |
+|                                    | 13.6, four   |              |              |
+|                                    | threads      |              |              |
++====================================+==============+==============+==============+
+| cells                              | not recorded | 24,563       | 26,744       |
++------------------------------------+--------------+--------------+--------------+
+| buffers                            | not recorded | 1,944        | 2,230        |
++------------------------------------+--------------+--------------+--------------+
+| cells without buffers and ties     | 27,956       | 22,617       | 24,512       |
++------------------------------------+--------------+--------------+--------------+
+| registers                          | 6,386        | 5,501        | 6,393        |
++------------------------------------+--------------+--------------+--------------+
+| clock gates                        | not recorded | 144          | 172          |
++------------------------------------+--------------+--------------+--------------+
+| standard-cell area (um2)           | not recorded | 463,413      | 532,683      |
++------------------------------------+--------------+--------------+--------------+
+
+The fourth thread adds 1,895 cells without buffers and ties (8.4%), of them 892
+registers (16.2%) and 28 clock gates, and 15.0% of standard-cell area, since
+registers are the largest cells that it adds. Against the trial the derivative
+has seven more registers, the access flops of the read capture (14.6), as the
+tile has against the three-thread trial (5,501 against 5,494), and 3,444 fewer
+cells without buffers and ties (12.3%), because release 1.3's clock gates took
+out most hold multiplexers. Run 24's sign-off counted 24,505 logic cells,
+against the 69,000 of the derivative's limits, and 35,270 placed cells without
+fill, against 34,510 in the trial.
+
+``make unit-count`` maps each layout's RTL by unit without flattening, so logic
+that crosses a unit boundary is not merged and the totals run a little above
+the flat netlist's (6,405 registers against 6,393). Logic excludes registers,
+clock gates, buffers and ties. Each count is given below as tile / derivative.
+
++--------------------------+-----------------+-----------------+-----------------+------------------------------+
+| Unit                     | Registers       | Clock gates     | Logic           | Where the fourth thread      |
+|                          |                 |                 |                 | lands                        |
++==========================+=================+=================+=================+==============================+
+| ``u_core.u_regfile``     | 1,440 / 1,920   | 45 / 60         | 4,592 / 5,722   | registers x1 to x15 of the   |
+|                          |                 |                 |                 | new thread, wider read-port  |
+|                          |                 |                 |                 | multiplexers                 |
++--------------------------+-----------------+-----------------+-----------------+------------------------------+
+| ``u_core.u_walker``      | 1,178 / 1,529   | 33 / 43         | 832 / 1,019     | the thread's result words,   |
+|                          |                 |                 |                 | leaf, info and request       |
++--------------------------+-----------------+-----------------+-----------------+------------------------------+
+| ``u_core.u_sched``       | 144 / 169       | 3 / 4           | 649 / 764       | the thread's PC, pick among  |
+|                          |                 |                 |                 | four                         |
++--------------------------+-----------------+-----------------+-----------------+------------------------------+
+| ``u_core.u_hdr_writer``  | 1,057 / 1,074   | 39 / 40         | 1,553 / 1,626   | the thread's record          |
++--------------------------+-----------------+-----------------+-----------------+------------------------------+
+| ``u_core.u_control``     | 312 / 328       | 10 / 11         | 961 / 1,013     | the thread's start PC and    |
+|                          |                 |                 |                 | state bits                   |
++--------------------------+-----------------+-----------------+-----------------+------------------------------+
+| ``u_core.u_execute``     | 84 / 85         | 0 / 0           | 4,041 / 4,159   | selects of each thread's     |
+|                          |                 |                 |                 | walk results                 |
++--------------------------+-----------------+-----------------+-----------------+------------------------------+
+| ``u_core.u_decode``,     | 353 / 355       | 0 / 0           | 755 / 750       | one bit of thread state each |
+| ``u_core.u_writeback``   |                 |                 |                 |                              |
++--------------------------+-----------------+-----------------+-----------------+------------------------------+
+| other core units         | 341 / 341       | 4 / 4           | 353 / 356       | none                         |
++--------------------------+-----------------+-----------------+-----------------+------------------------------+
+| ``u_axi``, ``u_bist``,   | 309 / 309       | 3 / 3           | 741 / 737       | none                         |
+| reset synchronizers      |                 |                 |                 |                              |
++--------------------------+-----------------+-----------------+-----------------+------------------------------+
+| memory wrappers (7)      | 295 / 295       | 7 / 7           | 317 / 317       | none                         |
++--------------------------+-----------------+-----------------+-----------------+------------------------------+
+| total                    | 5,513 / 6,405   | 144 / 172       | 14,794 / 16,463 | +892 registers, +28 gates,   |
+|                          |                 |                 |                 | +1,669 logic                 |
++--------------------------+-----------------+-----------------+-----------------+------------------------------+
+
+The register file and the walker take 831 of the 892 new registers and 1,317 of
+the 1,669 new logic cells. In the register file each read port now chooses
+among 60 registers instead of 45, and each write port drives 15 more registers,
+so the two path classes that the requirements name as risks, the read ports
+into the bypass multiplexers and the write-back into the write ports, both
+widen (15.6). The scheduler's pick among four threads adds 115 logic cells, and
+the execute unit's selects of each thread's walk results add 118.
+
+15.3 Outline
+------------
+
+The derivative's die follows the rule of 13.1 from its own first synthesis. The
+synthesized standard-cell area and the seven macros fill 52% of the core less
+the keep-out, at 1.25 to 1, with the tile's core margin. The derivation is
+listed below beside the plan's estimate and the tile's outline.
+
++--------------------------------------+--------------------+--------------------+--------------------+
+| Item                                 | Plan's estimate,   | Derivative, first  | Tile, releases 1.3 |
+|                                      | four threads       | synthesis          | and 1.4            |
++======================================+====================+====================+====================+
+| standard cells                       | 0.57 mm2           | 0.533 mm2          | 0.463 mm2          |
++--------------------------------------+--------------------+--------------------+--------------------+
+| seven macros                         | 0.84 mm2           | 0.841 mm2          | 0.841 mm2          |
++--------------------------------------+--------------------+--------------------+--------------------+
+| cells and macros at 52%              | 2.71 mm2           | 2.641 mm2          | 2.508 mm2          |
++--------------------------------------+--------------------+--------------------+--------------------+
+| keep-out, 200 x 200 um               | 0.04 mm2           | 0.04 mm2           | 0.04 mm2           |
++--------------------------------------+--------------------+--------------------+--------------------+
+| core area                            | 2.75 mm2           | 2.681 mm2          | 2.550 mm2          |
++--------------------------------------+--------------------+--------------------+--------------------+
+| core, width x height                 | 1.859 x 1.480 mm   | 1.835 x 1.461 mm   | 1.789 x 1.425 mm   |
++--------------------------------------+--------------------+--------------------+--------------------+
+| die at 1.25 to 1, core margin 10.08  | 1.879 x 1.503 mm   | 1.8550 x 1.4840 mm | 1.8100 x 1.4480 mm |
+| um across and 11.34 um up            |                    |                    |                    |
++--------------------------------------+--------------------+--------------------+--------------------+
+| die area                             | 2.824 mm2          | 2.7528 mm2         | 2.6209 mm2         |
++--------------------------------------+--------------------+--------------------+--------------------+
+
+The floorplan script sums the cell outlines of the first database, 532,751 um2,
+and the macros' 840,665 um2. It solves for the die height at 1.25 to 1 with
+margins of whole sites across and whole rows up (10.08 um and 11.34 um), and
+rounds the height up to a whole micron. That gives 1855.00 x 1484.00 um, or
+2,752,820 um2, 5.0% above the tile's 2,620,880 um2 and 2.6% under the 2,825,000
+um2 ceiling of the derivative's limits. ``make check-floorplan`` derives the
+rule again from the synthesis summary's 532,683.3 um2 and reads the die +0.01%
+from its 2,752,583 um2 (1854.92 x 1483.94 um), within the 0.5% allowed. The
+rows fill a core of 1834.56 x 1459.08 um, which the synthesized cells and the
+macros fill to 52.09% less the keep-out (57.03% after detail placement and
+61.41% in the final database, run 24). The keep-out is the 200 x 200 um square
+at the north-east corner of the core, extended to the die edges, from x =
+1644.64 um and y = 1270.42 um. Runs 23 and 24 have the same outline, since both
+start from the same synthesis.
+
+15.4 Floorplan and Pins
+-----------------------
+
+The floorplan, grid, spare, tie and scan scripts are those of the tile, and
+every coordinate that they use is derived from the die and the macros by query.
+The macros keep the edges, orientations and data-flow placement of 12.1. Those
+on the west and south edges keep their places, and those on the north and east
+edges move with the larger outline, as listed below (runs 23 and 24).
+
++----------------+----------+----------------------+----------------------+----------------------------+
+| Macro          | Orient   | Tile, x y (um)       | Derivative, x y (um) | Moves with                 |
++================+==========+======================+======================+============================+
+| ``u_tbl0``     | FS       | 10.08, 11.34         | 10.08, 11.34         | south-west corner          |
++----------------+----------+----------------------+----------------------+----------------------------+
+| ``u_tbl1``     | FS       | 1014.72, 11.34       | 1059.84, 11.34       | east edge, +45.12 um       |
++----------------+----------+----------------------+----------------------+----------------------------+
+| ``u_prog0``    | FS       | 10.08, 249.48        | 10.08, 249.48        | west edge                  |
++----------------+----------+----------------------+----------------------+----------------------------+
+| ``u_prog1``    | N        | 10.08, 502.74        | 10.08, 502.74        | west edge                  |
++----------------+----------+----------------------+----------------------+----------------------------+
+| ``u_hdr0``     | N        | 10.08, 1216.63       | 10.08, 1250.65       | north edge, +34.02 um      |
++----------------+----------+----------------------+----------------------+----------------------------+
+| ``u_hdr1``     | N        | 725.76, 1216.63      | 725.76, 1250.65      | north edge, +34.02 um      |
++----------------+----------+----------------------+----------------------+----------------------------+
+| ``u_scr``      | N        | 1382.88, 279.72      | 1428.00, 279.72      | east edge, +45.12 um       |
++----------------+----------+----------------------+----------------------+----------------------------+
+
+The three channels along the west and south edges are sized from the nets that
+leave them, which are the same on both layouts, so they keep the tile's heights
+of 46.80, 61.92 and 77.04 um. Each pin window lies between the macros or the
+keep-out that bound it and ends 20 um short of them (12.2). The windows start
+where the tile's do. The west and east windows are 34.02 um longer and the
+south window 45.12 um longer. Their coordinates are given in the Wombat-PPE
+interface, section 2.1, whose table of the derivative ``make check-abstract``
+reads.
+
+The pin placer keeps each pin's centre inside its window, so a pin's shape can
+pass the window's end by up to half its width. In run 23 ``hdr_data[6]`` passed
+the west window by 0.05 um. The flow now narrows a window that a pin passes by
+half the widest pin at both ends and places the pins again, and it stops if a
+pin still passes. In run 24 the west window was narrowed by 0.10 um, and ``make
+check-abstract`` found all 260 signal pins of the LEF inside their windows.
+Where no pin passes, as on the tile, the rule changes nothing.
+
+Global routing of run 24 uses 48.6% of Metal2, 47.9% of Metal3, 17.3% of Metal4
+and 17.0% of Metal5, with no overflow. The spare rule of 13.8 gives 18 groups,
+three of them for control, as on the tile. Their 252 gates and flops are 1.03%
+of the 24,505 logic cells. The 5,828 flop pins tied high share 949 tie cells
+(5,821 and 947 in the trial), with the farthest pin 46.3 um from its tie. The
+eight scan chains hold 799 or 800 of the 6,393 scan flops, with two lockup
+latches (``make check-scan``, run 24).
+
+15.5 Clock Tree
+---------------
+
+The derivative's tree is built by the tile's clock tree stage (13.3, 13.4 and
+12.4.2), with two settings that only the derivative uses. In run 23, with the
+tile's stage, the step for the clock current took 183 tree nets, 11 of them
+down to ``sg13g2_buf_4``, and it stepped each memory's tap again once the
+memory's buffer hung on it. A ``sg13g2_buf_4`` on an upper tree net slowed
+every register below it by about 0.2 ns, and the latest arrival at the slow
+corner read 2.840 ns at the tree stage and 2.802 ns routed, over the 2.7 ns
+limit.
+
+The derivative's stage therefore makes the two changes below, and the tile's
+stage is left as it was.
+
+1. Each memory's clock buffer is fed through a repeater placed at its tap's
+   driver, so the tap net carries one more input pin and no memory wire,
+   and it is not stepped. The repeater takes the largest size whose output net
+   stays under the current share.
+2. A tree net that the step would take down to ``sg13g2_buf_4``, or that
+   stays over the share at the last step that its registers allow, keeps a
+   driver one size up, and a copy of that driver takes the farther half of
+   its sinks. A tap that a spare clock gate takes over the share is split in
+   the same way.
+
+The two runs compare as follows.
+
++----------------------------------------------+------------------+------------------+
+| Figure                                       | Run 23           | Run 24           |
++==============================================+==================+==================+
+| tree nets stepped to ``sg13g2_buf_8``        | 172              | 161              |
++----------------------------------------------+------------------+------------------+
+| tree nets stepped to ``sg13g2_buf_4``        | 11               | none             |
++----------------------------------------------+------------------+------------------+
+| tree nets split                              | none             | 16               |
++----------------------------------------------+------------------+------------------+
+| memory taps stepped once tapped              | 7, two of them   | none             |
+|                                              | to               |                  |
+|                                              | ``sg13g2_buf_4`` |                  |
++----------------------------------------------+------------------+------------------+
+| tree nets over the share at the end of the   | 3                | none             |
+| stage                                        |                  |                  |
++----------------------------------------------+------------------+------------------+
+| latest arrival at the tree stage (ns)        | 2.840            | 2.350            |
++----------------------------------------------+------------------+------------------+
+| latest arrival, routed (ns)                  | 2.802            | 2.379            |
++----------------------------------------------+------------------+------------------+
+
+The latest arrivals at the tree stage come from the placement estimate, and the
+routed ones from ``make check-clocks`` on the final database with extracted
+parasitics. In run 24 the mean arrival at the registers of ``clk`` is 2.205 ns
+routed and that of ``axi_clk`` 2.160 ns, 0.045 ns apart (limit 0.150 ns).
+
+Each memory's advance is fitted against its own flops, as in 13.4. The tree
+stage's figures of run 24 are listed below at the slow corner, with the advance
+of run 23 for comparison.
+
++---------------+-------------+--------------------+--------------------+-------------+--------------------+
+| Memory        | Own flops   | Their mean         | Memory clock pin,  | Advance     | Run 23 advance     |
+|               |             | arrival, slow (ns) | slow (ns)          | (ns)        | (ns)               |
++===============+=============+====================+====================+=============+====================+
+| ``u_prog0``   | 304         | 2.199              | 1.601              | 0.599       | 0.509              |
++---------------+-------------+--------------------+--------------------+-------------+--------------------+
+| ``u_prog1``   | 304         | 2.199              | 1.577              | 0.622       | 0.452              |
++---------------+-------------+--------------------+--------------------+-------------+--------------------+
+| ``u_tbl0``    | 193         | 2.183              | 1.519              | 0.663       | 0.684              |
++---------------+-------------+--------------------+--------------------+-------------+--------------------+
+| ``u_tbl1``    | 193         | 2.166              | 1.562              | 0.604       | 0.620              |
++---------------+-------------+--------------------+--------------------+-------------+--------------------+
+| ``u_hdr0``    | 118         | 2.230              | 1.581              | 0.650       | 0.607              |
++---------------+-------------+--------------------+--------------------+-------------+--------------------+
+| ``u_hdr1``    | 118         | 2.238              | 1.707              | 0.531       | 0.611              |
++---------------+-------------+--------------------+--------------------+-------------+--------------------+
+| ``u_scr``     | 170         | 2.195              | 1.593              | 0.602       | 0.558              |
++---------------+-------------+--------------------+--------------------+-------------+--------------------+
+
+Every memory ends within 0.07 ns of the 0.6 ns aim (0.531 to 0.663 ns), against
+0.452 to 0.684 ns in run 23, where the taps stepped for later memories moved
+the flops of those fitted before them. Measured from the mean of all registers
+after routing, the advances are 0.557 to 0.712 ns. The worst hold at each
+memory's inputs at the fast corner in ``func``, timed on the sign-off's
+parasitics of run 24, is +0.208 ns (``u_prog0``), +0.240 ns (``u_prog1``),
++0.119 ns (``u_tbl0``), +0.021 ns (``u_tbl1``), +0.050 ns (``u_hdr0``),
++0.028 ns (``u_hdr1``) and +0.224 ns (``u_scr``), the lowest on write data
+(15.6).
+
+15.6 Timing Closure
+-------------------
+
+The derivative's flow reads the 115 MHz ``func`` SDC. Its setup margin after
+the clock tree and at global route is 0.53 ns, the 0.35 ns target of the 115
+MHz grade plus the 0.18 ns by which run 23's global route read above the ECO
+stage's extraction (+0.32 ns against +0.141 ns). Run 23, at the tile's 0.22 ns,
+ended at +0.326 ns after the ECO stage's sizing, under the target. The other
+margins are those of 13.7. The worst slow-corner setup slack of each stage is
+listed below.
+
++------------------------------------------------+--------------+--------------+
+| Worst slow-corner setup slack, ``func``        | Run 23 (ns)  | Run 24 (ns)  |
++================================================+==============+==============+
+| flow setup margin                              | 0.22         | 0.53         |
++------------------------------------------------+--------------+--------------+
+| after the clock tree, placement estimate       | +0.32        | +0.59        |
++------------------------------------------------+--------------+--------------+
+| at global route, after repair                  | +0.32        | +0.59        |
++------------------------------------------------+--------------+--------------+
+| ECO stage, extracted, before repair            | +0.141       | +0.460       |
++------------------------------------------------+--------------+--------------+
+| ECO stage, after repair                        | +0.326       | +0.460       |
++------------------------------------------------+--------------+--------------+
+| global route less extracted                    | 0.18         | 0.13         |
++------------------------------------------------+--------------+--------------+
+
+In run 24 the flow read 0.13 ns above the extraction, within the 0.18 ns that
+the margin allows for, and the ECO stage found no endpoint under the setup
+target. It changed 39 cells and rerouted 65 nets for slew at the stage's
+margins of 13.7, 12 pins over the 5% margin and 58 of the 61 memory inputs over
+the 33% margin, and left hold at +0.016 ns at the slow corner and +0.021 ns at
+the fast corner. Three memory inputs kept less than that margin (the worst,
+``A_DIN[48]`` of ``u_tbl0``, at 0.484 ns against its 0.595 ns limit), and with
+the chip's fill no pin passes a slew or load limit (15.8).
+
+The sign-off of run 24 is compared below with the sign-off of run 23's layout,
+both at 115 MHz without fill.
+
++--------------+----------+--------------+--------------+--------------+--------------+
+| Mode         | Corner   | Setup, run   | Setup, run   | Hold, run 23 | Hold, run 24 |
+|              |          | 23 (ns)      | 24 (ns)      | (ns)         | (ns)         |
++==============+==========+==============+==============+==============+==============+
+| func, bist   | slow     | +0.326       | +0.460       | +0.061       | +0.016       |
++--------------+----------+--------------+--------------+--------------+--------------+
+| func, bist   | typical  | +1.986       | +2.218       | +0.038       | +0.027       |
++--------------+----------+--------------+--------------+--------------+--------------+
+| func, bist   | fast     | +2.726       | +2.888       | +0.011       | +0.021       |
++--------------+----------+--------------+--------------+--------------+--------------+
+| shift        | slow     | +1.727       | +2.141       | +0.061       | +0.016       |
++--------------+----------+--------------+--------------+--------------+--------------+
+| shift        | typical  | +4.552       | +4.796       | +0.038       | +0.027       |
++--------------+----------+--------------+--------------+--------------+--------------+
+| shift        | fast     | +6.090       | +6.245       | +0.011       | +0.021       |
++--------------+----------+--------------+--------------+--------------+--------------+
+
+
+Setup in ``func`` and ``bist`` at the slow corner is +0.460 ns, 0.11 ns over
+the 0.35 ns target. ``make path-classes`` on run 24's sign-off finds two
+classes of path under 0.65 ns there, the same in both modes. The write-back
+into the register file's write ports (``u_core.u_writeback.wb_source`` to the
+registers of ``u_core.u_regfile``) holds 25 of the 26 endpoints and the worst
+slack, through 9 levels, with its capture clock 0.275 ns before its launch
+clock (1.955 against 2.230 ns). One endpoint leads from ``u_core.id_second``
+through the operand multiplexers into the execute stage's second operand
+(``u_core.ex_op2``), at +0.590 ns. Both classes widen with the fourth thread,
+and both are closed by the flow's sizing and placement at the larger margin,
+with no change to the RTL.
+
+Hold is least on memory write data, +0.021 ns at the fast corner
+(``tbl0_wdata[28]`` into ``u_tbl1``) and +0.016 ns at the slow corner
+(``hdr0_wdata[18]`` into ``u_hdr1``). No port register of ``clk`` is more than
+0.180 ns from the mean arrival at the slow corner (limit 0.5 ns), and the clock
+slew is at most 79.9 ps at the typical corner (limit 150 ps).
+
+Run 24's sign-off of ``wombat_ppe_t4`` passed every check in ``func``,
+``shift`` and ``bist``, mutants included (29 checks). DRC, LVS and the
+sign-off's antenna check are clean, the static IR drop is 0.094% (1.12 mV on
+``VSS``) and the bench gives 26.48 cycles per minimum-size frame. The kit's
+stricter antenna deck (``make antenna-strict``) finds two gate inputs of one
+net at a cumulative ratio of 200.7 on Ant.b, over the deck's 200 and within the
+project's allowed 220, and none above.
+
+15.7 Power
+----------
+
+The derivative's power is judged as the tile's (14), on the sustained workload
+in ``func`` at the typical corner, here at 115 MHz. Run 24's sign-off gives
+33.44 mW, under the derivative's bar of 42.0 mW and 4.28 mW (14.7%) above the
+tile's 29.16 mW of release 1.4 at 115 MHz (14.9). The groups are listed below.
+
++------------------------+----------------------+----------------------+--------------+
+| Group                  | Tile, run 22 (mW)    | Derivative, run 24   | Rise (mW)    |
+|                        |                      | (mW)                 |              |
++========================+======================+======================+==============+
+| clock network          | 9.53                 | 10.28                | +0.75        |
++------------------------+----------------------+----------------------+--------------+
+| sequential             | 8.85                 | 9.87                 | +1.02        |
++------------------------+----------------------+----------------------+--------------+
+| combinational          | 6.07                 | 7.62                 | +1.55        |
++------------------------+----------------------+----------------------+--------------+
+| memories               | 4.71                 | 5.67                 | +0.96        |
++------------------------+----------------------+----------------------+--------------+
+| total                  | 29.16                | 33.44                | +4.28        |
++------------------------+----------------------+----------------------+--------------+
+
+The workload offers minimum-size frames back to back, and four threads take
+26.48 cycles per frame against 30.73, so the derivative handles 16% more frames
+in the same time. Its memories, whose power follows their accesses, draw 20%
+more, its logic 26% more, its flops 12% more and its clock network 8% more.
+
+By unit (``make power-groups``, which reconciles with the sign-off's total and
+groups to 0.001 mW), the largest units compare as follows, the tile's figures
+being those of run 22 at 115 MHz.
+
++------------------------------------------------+--------------+--------------+----------------+
+| Unit                                           | Tile, run 22 | Derivative,  | Rise (mW)      |
+|                                                | (mW)         | run 24 (mW)  |                |
++================================================+==============+==============+================+
+| ``u_core`` (pipeline)                          | 9.60         | 10.85        | +1.25          |
++------------------------------------------------+--------------+--------------+----------------+
+| ``u_core.u_regfile``                           | 3.42         | 4.76         | +1.34          |
++------------------------------------------------+--------------+--------------+----------------+
+| top level (memory ports, host request,         | 2.84         | 2.94         | +0.10          |
+| capture)                                       |              |              |                |
++------------------------------------------------+--------------+--------------+----------------+
+| ``u_core.u_hdr_writer``                        | 2.31         | 2.22         | -0.09          |
++------------------------------------------------+--------------+--------------+----------------+
+| ``u_prog0``, ``u_prog1`` with their wrappers   | 1.37, 1.37   | 1.68, 1.65   | +0.31, +0.28   |
++------------------------------------------------+--------------+--------------+----------------+
+| ``u_hdr0``, ``u_hdr1`` with their wrappers     | 0.98, 0.98   | 1.18, 1.22   | +0.20, +0.24   |
++------------------------------------------------+--------------+--------------+----------------+
+| other units                                    | 6.29         | 6.94         | +0.65          |
++------------------------------------------------+--------------+--------------+----------------+
+| total                                          | 29.16        | 33.44        | +4.28          |
++------------------------------------------------+--------------+--------------+----------------+
+
+
+The register file takes the largest part of the rise, 1.34 mW, with its 480
+new flops and their gates and read multiplexers, and the pipeline 1.25 mW.
+The program and header banks draw 0.20 to 0.31 mW more each, as more frames
+pass in the same time, and the header writer draws about the same.
+
+The power at the other corners and in the other modes (``make power-modes``) is
+listed below against the tile's at 115 MHz. The ``shift`` figure marked own
+comes from the project's simulation of all eight chains shifting random data at
+40 ns, in which all 6,393 scan flops toggle (0.501 toggles per cycle on
+average), as in 14.9.
+
++-----------------------------+-----------+----------------+----------------+--------------+
+| Mode and run                | Corner    | Tile, 115 MHz, | Derivative,    | Rise (mW)    |
+|                             |           | run 22 (mW)    | run 24 (mW)    |              |
++=============================+===========+================+================+==============+
+| ``func``, workload          | typical   | 29.16          | 33.44          | +4.28        |
++-----------------------------+-----------+----------------+----------------+--------------+
+| ``func``, workload          | slow      | 24.24          | 27.82          | +3.58        |
++-----------------------------+-----------+----------------+----------------+--------------+
+| ``func``, workload          | fast      | 36.08          | 41.12          | +5.04        |
++-----------------------------+-----------+----------------+----------------+--------------+
+| ``bist``, march             | typical   | 23.09          | 24.34          | +1.25        |
++-----------------------------+-----------+----------------+----------------+--------------+
+| ``shift``, bench            | typical   | 18.75          | 21.16          | +2.41        |
+| ``test_mode`` run           |           |                |                |              |
++-----------------------------+-----------+----------------+----------------+--------------+
+| ``shift``, own chain        | typical   | 30.88          | 34.79          | +3.91        |
+| simulation                  |           |                |                |              |
++-----------------------------+-----------+----------------+----------------+--------------+
+
+
+15.8 Fill and Current
+---------------------
+
+The derivative's fill guard is built by the rule of 13.10 on its own 115 MHz
+SDCs. Its bound is 1.01 ns, the 0.35 ns bar plus the largest loss of one
+endpoint under fill without a guard on run 23's database (0.654 ns in ``func``
+and ``bist``), and in run 24 it covers 810 nets. On run 24's database the
+largest loss without a guard is 0.601 ns (the enable of a detail gate of the
+header writer), which ``make fill-loss`` finds within the bound. ``make
+fill-timing`` judges the derivative at 115 MHz only, in a separate folder.
+With the chip's fill, setup in ``func`` and ``bist`` at the slow corner falls
+from +0.460 to +0.394 ns, above the 0.35 ns bar, and hold stays positive at
+both corners in every mode. The same fill without the guard leaves +0.135 ns.
+The slacks and densities are listed in the Wombat-PPE integration notes,
+section 5.1.
+
+The density check of ``make fill-timing`` fails on run 24. Metal2 reaches 22.4%
+in the 800 um window from (800, 400) to (1600, 1200) um, under the kit's 25%
+minimum. The drawn metal covers 12.0% of that window and the guard 14.3%, and
+without the guard the fill reaches about 24.5% there, so narrowing the guard alone
+would not meet the minimum. Metal3 reads 24.4% in the same window. The window
+lies inside the derivative, so the chip's fill cannot make it up, and the
+derivative's density target is open. The timing with fill above is read from
+the sessions of the same run, whose summary was not written.
+
+The derivative's current is judged at 115 MHz, its only grade, by the methods
+of 12.4 on run 24's sign-off. ``make em-signal`` judged its 2,448 clock nets
+and the 100 signal nets with the highest toggle rate, with the results below as
+fractions of the 0.4 mA bound.
+
++------------------------+---------+-----------------+-----------------+--------------------------+
+| Nets                   | Count   | Worst average   | Worst RMS       | Worst net                |
++========================+=========+=================+=================+==========================+
+| clock, fast corner     | 2,448   | 0.061           | 0.860           | ``delaynet_41_clk``      |
++------------------------+---------+-----------------+-----------------+--------------------------+
+| signal, fast corner    | 100     | 0.011           | 0.202           | ``net17347``             |
++------------------------+---------+-----------------+-----------------+--------------------------+
+
+The worst clock net, ``delaynet_41_clk``, is an ``sg13g2_buf_16`` into 143.0 fF
+with a 28 ps edge, at 0.860 of the bound, so no clock net is above 0.9 of it
+after routing.
+
+``make em-grid`` judged the supply grid on the workload's busiest eighth,
+which draws 45.38 mW at the typical corner, 1.357 times the workload's mean.
+The worst element is a Metal1 rail of ``VSS`` at 0.270 of its limit, each
+via stack stays at 0.038 or less, and each TopMetal1 strap carries at most
+2.73 mA from one end, 0.083 of its limit. The fast corner during the same
+eighth would draw 1.669 times the typical current, for a worst ratio of 0.332,
+so the grid needs no change for the derivative.

@@ -170,8 +170,8 @@ the requirements' named risks remain the worst: the write-back into the
 register file's write ports, now 25 endpoints at +0.460 ns (nine levels, six
 buffers, fanout 8, 7.25 ns of cell delay), and the read ports into the
 bypass multiplexers, one endpoint at +0.590 ns. Both widen with the fourth
-thread: the write port's select decodes 64 registers, and each read port
-selects among 64. The fetch address into the program banks closed by sizing
+thread: the write port now decodes 60 registers in place of 45, and each
+read port selects among 60. The fetch address into the program banks closed by sizing
 although their clock advance came closer to 0.6 ns, which takes time from
 that path (section 7).
 
