@@ -306,8 +306,8 @@ windows of 800 um at a 400 um step.
 One window of the derivative stays under the kit's 25% window minimum with
 the chip's fill. Metal2 reaches 22.4% in the window from (800, 400) to
 (1600, 1200) um, where the drawn metal covers 12.0% and the markers 14.3%,
-and Metal3 24.4% in the same window. Without the markers the same fill gives
-24.4% on Metal2 there, so the markers are not the only cause. The window lies
+and Metal3 24.4% in the same window. Without the markers the same fill would give
+about 24.5% on Metal2 there, so the markers are not the only cause. The window lies
 inside the derivative, so the chip's fill around it cannot make it up, and
 ``make fill-timing`` ends with a failure of its density check on run 24.
 Metal1 and Metal2 stay under the 35% global minimum over the derivative
