@@ -303,16 +303,15 @@ windows of 800 um at a 400 um step.
 | TopMetal1   | 5.6               | 40.3              | 34.7 / 44.5         |
 +-------------+-------------------+-------------------+---------------------+
 
-One window of the derivative stays under the kit's 25% window minimum with
-the chip's fill. Metal2 reaches 22.4% in the window from (800, 400) to
-(1600, 1200) um, where the drawn metal covers 12.0% and the markers 14.3%,
-and Metal3 24.4% in the same window. Without the markers the same fill would give
-about 24.5% on Metal2 there, so the markers are not the only cause. The window lies
-inside the derivative, so the chip's fill around it cannot make it up, and
-``make fill-timing`` ends with a failure of its density check on run 24.
-Metal1 and Metal2 stay under the 35% global minimum over the derivative
-(33.7% and 34.4%), which the chip's fill over its own area must make up as
-for the tile.
+One window of the derivative stays under the kit's 25% window minimum with the
+chip's fill. Metal2 reaches 22.4% in the window from (800, 400) to (1600, 1200)
+um, where the drawn metal covers 12.0% and the markers 14.3%, and Metal3 24.4%
+in the same window. Without the markers the same fill would give about 24.5% on
+Metal2 there, so the markers are not the only cause. The window lies inside the
+derivative, so the chip's fill around it cannot make it up, and ``make fill-
+timing`` ends with a failure of its density check on run 24. Metal1 and Metal2
+stay under the 35% global minimum over the derivative (33.7% and 34.4%), which
+the chip's fill over its own area must make up as for the tile.
 
 The derivative's slacks with and without the chip's fill are listed below,
 at 115 MHz only (run 24, read from the timing sessions of ``make
