@@ -27,7 +27,8 @@ set_clock_uncertainty -hold  0.20 -from [get_clocks axi_clk] -to [get_clocks clk
 # ----------------------------------------------------------------------------
 #  Mode
 # ----------------------------------------------------------------------------
-# Memories on their BIST ports, march driven by the core clock
+# bist_en stays high through a march. Its edges are timed in the functional
+# mode, where the pin is free.
 set_case_analysis 1 [get_ports bist_en]
 # The march runs with the reset synchronizers in use and the clock gates
 # under their enables, as in functional mode

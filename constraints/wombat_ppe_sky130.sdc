@@ -29,8 +29,9 @@ set_clock_uncertainty -hold  0.20 -from [get_clocks axi_clk] -to [get_clocks clk
 set_case_analysis 0 [get_ports test_mode]
 # Scan multiplexers select functional data
 set_case_analysis 0 [get_ports scan_en]
-# Memories on their functional ports
-set_case_analysis 0 [get_ports bist_en]
+
+# bist_en is left free, so its path to the sequencer's input flop is timed
+# against the port's 4.0 ns budget
 
 # ----------------------------------------------------------------------------
 #  Variation

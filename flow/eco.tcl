@@ -274,12 +274,6 @@ extract_corners $::env(PNR_DIR)/9_route_detail.odb
 set_timing_context
 shift_paths_timed
 
-# bist_en is held in the functional mode, so its input register is timed
-# only by the shift mode, where it missed hold by 6 ps at the fast corner
-# (run 19). It is freed here for hold repair and kept out of setup repair.
-unset_case_analysis [get_ports bist_en]
-set_false_path -setup -from [get_ports bist_en]
-
 set ::diode_fanout_nets {}
 set before [timing_figures]
 

@@ -34,6 +34,7 @@ module ppe_axi_slave (
     output logic [31:0] host_wdata,
     output logic [3:0]  host_wstrb,
     input  logic        host_ack,
+    input  logic        host_idle,
     input  logic [31:0] host_rdata,
     input  logic [1:0]  host_resp
 );
@@ -165,13 +166,14 @@ module ppe_axi_slave (
     // -- Request selection --------------------------------------------------
 
     // Writes and reads alternate while both are waiting. A new request
-    // waits for the previous acknowledge to fall, which after an AXI reset
-    // alone may still belong to a request that the reset abandoned.
+    // waits until the core's host state machine is idle, because after an
+    // AXI reset alone it may still be serving a request that the reset
+    // abandoned, and would acknowledge that one.
     assign write_pending = (aw_count != 2'd0) && (w_count != 2'd0);
     assign read_pending  = ar_count != 2'd0;
     assign pick_read     = read_pending && (!write_pending || host_write);
     assign start         = !busy && !rst_block && (write_pending || read_pending)
-                           && (!host_ack || core_rst_block);
+                           && (host_idle || core_rst_block);
     assign aw_pop        = start && !pick_read;
     assign w_pop         = start && !pick_read;
     assign ar_pop        = start && pick_read;
@@ -238,10 +240,14 @@ module ppe_axi_slave (
 
     // -- Response channels --------------------------------------------------
 
+    // The valids fall with the ready flops in the first cycle of an AXI
+    // block, but not on a core block alone, which is answered with SLVERR.
     always_ff @(posedge axi_clk or negedge rst_n) begin
         if (!rst_n) begin
             s_axi_bvalid <= 1'b0;
             s_axi_bresp  <= 2'b00;
+        end else if (rst_block) begin
+            s_axi_bvalid <= 1'b0;
         end else if (b_load) begin
             s_axi_bvalid <= 1'b1;
             s_axi_bresp  <= response;
@@ -254,6 +260,8 @@ module ppe_axi_slave (
         if (!rst_n) begin
             s_axi_rvalid <= 1'b0;
             s_axi_rresp  <= 2'b00;
+        end else if (rst_block) begin
+            s_axi_rvalid <= 1'b0;
         end else if (r_load) begin
             s_axi_rvalid <= 1'b1;
             s_axi_rresp  <= response;

@@ -19,6 +19,7 @@ module ppe_control #(
     input  logic [31:0]            host_wdata,
     input  logic [3:0]             host_wstrb,
     output logic                   host_ack,
+    output logic                   host_idle,
     output logic [31:0]            host_rdata,
     output logic [1:0]             host_resp,
 
@@ -186,6 +187,10 @@ module ppe_control #(
     // the flops clear.
     assign host_ack = host_state == HOST_ACK && !block;
 
+    // The AXI slave starts its next request only here, since a request that
+    // an AXI reset abandoned may still be in progress.
+    assign host_idle = host_state == HOST_IDLE;
+
     // -- Memory clients ------------------------------------------------------
 
     logic dispatch_memory;
@@ -266,7 +271,11 @@ module ppe_control #(
 
         // A drain finishes only after drain_req has been seen for a full
         // cycle, so that an instruction selected in the same cycle is counted.
-        assign drain_finish[t] = drain_pending[t] && drain_aged[t] && !restart[t] && drained[t] && !walk_busy[t];
+        // Under the BIST lock a walk waiting in the walker cannot move until
+        // the exit, and the thread stays halted until a core reset, so the
+        // drain does not wait for it.
+        assign drain_finish[t] = drain_pending[t] && drain_aged[t] && !restart[t] && drained[t]
+                                 && (!walk_busy[t] || bist_lock);
 
         logic start_word_load;
         logic start_word_clk;

@@ -28,6 +28,7 @@ module ppe_core #(
     input  logic [31:0] host_wdata,
     input  logic [3:0]  host_wstrb,
     output logic        host_ack,
+    output logic        host_idle,
     output logic [31:0] host_rdata,
     output logic [1:0]  host_resp,
 
@@ -685,6 +686,7 @@ module ppe_core #(
         .host_wdata      (host_wdata),
         .host_wstrb      (host_wstrb),
         .host_ack        (host_ack),
+        .host_idle       (host_idle),
         .host_rdata      (host_rdata),
         .host_resp       (host_resp),
         .prog_req        (prog_req),

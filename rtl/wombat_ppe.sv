@@ -70,6 +70,7 @@ module wombat_ppe #(
     logic [31:0] host_wdata;
     logic [3:0]  host_wstrb;
     logic        host_ack;
+    logic        host_idle;
     logic [31:0] host_rdata;
     logic [1:0]  host_resp;
 
@@ -184,6 +185,7 @@ module wombat_ppe #(
         .host_wdata     (host_wdata),
         .host_wstrb     (host_wstrb),
         .host_ack       (host_ack),
+        .host_idle      (host_idle),
         .host_rdata     (host_rdata),
         .host_resp      (host_resp)
     );
@@ -212,6 +214,7 @@ module wombat_ppe #(
         .host_wdata   (host_wdata),
         .host_wstrb   (host_wstrb),
         .host_ack     (host_ack),
+        .host_idle    (host_idle),
         .host_rdata   (host_rdata),
         .host_resp    (host_resp),
         .bist_hold    (bist_hold),
