@@ -128,11 +128,11 @@ active low and asynchronous at the pins, and each is synchronized on both edges
 inside the tile. After a pin falls, its domain's ready and valid outputs are low
 from the third rising edge of the domain's clock and its flops are cleared at
 the fifth. After the pin rises, the flops are released at the fifth rising edge
-and the ports accept transfers again from the sixth. Both clocks must run while
-a reset pin is low, for at least six cycles of each clock, so the clock
-controller must start the clocks before the resets are released and keep them
-running through any later reset. With ``test_mode`` at 1 the synchronizers are
-bypassed.
+and the ready outputs rise at the sixth, so the first transfer is taken at the
+seventh. Both clocks must run while a reset pin is low, for at least six cycles
+of each clock, so the clock controller must start the clocks before the resets
+are released and keep them running through any later reset. With ``test_mode``
+at 1 the synchronizers are bypassed.
 
 A start-up runs in the following order:
 
@@ -527,8 +527,10 @@ Each memory macro is tested by March C- in parallel with the others, with the
 functional clocks running:
 
 1. Raise ``bist_en``. The tile stops issue, drops ``hdr_ready``, drains the
-   pipeline and raises the macros' BIST enable. The header stream should stay
-   idle while ``bist_en`` is high.
+   pipeline and raises the macros' BIST enable. The header stream must be idle,
+   between headers, while ``bist_en`` is high. A header in progress when it rises
+   is finished after the BIST exit, and the core reset that ends the lock frees
+   its slot.
 2. Pulse ``bist_start``. ``bist_done`` and ``bist_fail`` clear and the march
    runs.
 3. Wait for ``bist_done``. Each ``bist_fail`` bit is one macro's result, in the

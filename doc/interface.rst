@@ -104,8 +104,7 @@ apply against ``scan_clk``.
 +-------------------+-----+-------+--------------+---------------------+--------------------------+
 | ``s_axi_rready``  | in  | 1     | ``axi_clk``  | 7.8                 | read data ready          |
 +-------------------+-----+-------+--------------+---------------------+--------------------------+
-| ``bist_en``       | in  | 1     | ``clk``      | 4.0                 | BIST mode, static in     |
-|                   |     |       |              |                     | ``func``                 |
+| ``bist_en``       | in  | 1     | ``clk``      | 4.0                 | requests BIST while high |
 +-------------------+-----+-------+--------------+---------------------+--------------------------+
 | ``bist_start``    | in  | 1     | ``clk``      | 4.0                 | starts a march on its    |
 |                   |     |       |              |                     | rising edge              |
@@ -202,8 +201,10 @@ length check drops.
 - while BIST holds the tile, from ``bist_en`` rising until the BIST exit completes
 
 After a core reset that ends with ``bist_en`` high, ``hdr_ready`` is high for two
-cycles before the BIST entry drops it again, so the header stream should be idle
-while ``bist_en`` is high.
+cycles before the BIST entry drops it again, so the header stream must be idle,
+between headers, while ``bist_en`` is high. A header in progress when it rises is
+finished after the BIST exit, and the core reset that ends the lock frees its
+slot.
 
 The slot layout, the byte placement and the sequence number are given in the
 Wombat-PPE specification, section 6.
@@ -233,8 +234,10 @@ descriptor has the fields below.
 
 Descriptors leave in the order in which threads finish their frames, so the order
 across frames is free and a receiver matches descriptors to frames by the sequence
-number. A ``DSEND`` from a thread that holds no slot sends 0 in the sequence
-number, port and slot fields. ``DESCS`` counts descriptors taken.
+number, which is unique while fewer than 1,024 headers end during one frame's
+processing. Firmware must hold a slot for every ``DSEND`` whose descriptor a
+receiver matches. A ``DSEND`` from a thread that holds no slot sends 0 in the
+sequence number, port and slot fields. ``DESCS`` counts descriptors taken.
 
 5 AXI4-Lite Slave
 =================
@@ -244,9 +247,10 @@ number, port and slot fields. ``DESCS`` counts descriptors taken.
 
 The slave runs on ``axi_clk`` with 16-bit byte addresses and 32-bit data. Address
 bits 1:0 are ignored. The write address and write data may arrive in either order,
-and each channel buffers two beats. The slave serves one request at a time, and
-when a read and a write are both waiting it alternates between them. The responses
-are listed below.
+and each channel buffers two beats. A read does not wait for a write whose address
+or data has not arrived. The slave serves one request at a time and starts the
+next only when the core has finished the previous one. When a read and a write
+are both waiting it alternates between them. The responses are listed below.
 
 +----------+------+-------------------------------------------------------------------------------+
 | Response | Code | Cause                                                                         |
@@ -378,27 +382,32 @@ or writing the ``START_PC`` of a running thread, goes through these steps:
 
 1. The scheduler stops selecting the thread.
 2. The tile waits until no instruction of the thread is in the pipeline and the
-   walker holds no request or walk of it.
+   walker holds no request or walk of it. Once BIST has locked the threads, the
+   tile does not wait for a walk, which cannot move before the BIST exit and is
+   finished after it.
 3. The thread's slot is freed (``HALT_DROPS`` + 1 if it held one), and its walk
    state, rule and sleep state are cleared.
 4. For a ``START_PC`` write, the thread restarts at the new PC.
 
 The write response is returned after the last step, so the next AXI request finds
-the thread halted or restarted. Once BIST has raised the macros' BIST enable, the
-threads stay halted and ``RUN`` writes are ignored until a core reset
+the thread halted or restarted. A halt at the BIST entry is therefore answered
+while BIST holds the tile. Once BIST has raised the macros' BIST enable, ``RUN``
+reads 0, the threads stay halted and ``RUN`` writes are ignored until a core reset
 (``BIST_STATUS`` bit 2).
 
 6 BIST Ports
 ============
 
-``bist_en`` is 0 in the ``func`` and ``shift`` modes and selects the ``bist``
-mode, in which the functional clocks keep running. When it rises, the tile stops
-issue, drops ``hdr_ready``, blocks the AXI and walker memory accesses, waits for
-the pipeline to drain and one more idle cycle, and raises the macros' BIST enable.
-A rising edge of ``bist_start`` while ``bist_en`` is high starts a march, at once
-or as soon as the BIST enable is up. ``bist_done`` and ``bist_fail`` are cleared
-when a march starts, and ``bist_done`` rises when it finishes and stays high until
-the next march or a core reset. A fail bit rises during the march, in the cycle
+``bist_en`` is low in functional operation and in ``shift``. It is sampled by a
+flop on ``clk``, and its edges enter and leave BIST while the functional clocks
+run. When it rises, the tile stops issue, drops ``hdr_ready``, blocks the AXI and
+walker memory accesses, waits for the pipeline to drain and one more idle cycle,
+and raises the macros' BIST enable. A rising edge of ``bist_start`` while
+``bist_en`` is high starts a march, at once or as soon as the BIST enable is up. A
+rising edge of ``bist_start`` during a march starts another march when that one
+finishes. ``bist_done`` and ``bist_fail`` are cleared when a march starts, and
+``bist_done`` rises when it finishes and stays high until the next march or a
+core reset. A fail bit rises during the march, in the cycle
 after its macro reads a wrong value, and holds with ``bist_done`` over the BIST
 exit. ``bist_en`` falling ends BIST, and aborts a running march. The sequence is
 given in the Wombat-PPE specification, section 9.2.
@@ -416,10 +425,10 @@ Each reset pin is asynchronous and is synchronized inside the tile on both
 edges. After the pin falls, the domain's ready and valid outputs are low from the
 third rising edge of the domain's clock and its flops are cleared at the fifth.
 After the pin rises, the flops are released at the fifth rising edge and the
-ports accept transfers again from the sixth. The AXI slave needs both domains out
-of reset. Both clocks must run while a pin is low, for at least six cycles of
-each. The table below
-lists what each reset alone does at the ports.
+ready outputs rise at the sixth, so the first transfer is taken at the seventh.
+The AXI slave needs both domains out of reset. Both clocks must run while a pin
+is low, for at least six cycles of each. The table below lists what each reset
+alone does at the ports.
 
 +-------------------------------------+------------------------------+----------------------------+
 | Port                                | Core reset alone             | AXI reset alone            |
@@ -438,6 +447,9 @@ lists what each reset alone does at the ports.
 | ``s_axi_awready``,                  | low                          | low                        |
 | ``s_axi_wready``, ``s_axi_arready`` |                              |                            |
 +-------------------------------------+------------------------------+----------------------------+
+| ``s_axi_bvalid``, ``s_axi_rvalid``  | unchanged                    | low, a response offered    |
+|                                     |                              | but not taken is lost      |
++-------------------------------------+------------------------------+----------------------------+
 | AXI request outstanding             | answered with SLVERR, which  | abandoned without a        |
 |                                     | the master must accept       | response                   |
 +-------------------------------------+------------------------------+----------------------------+
@@ -447,8 +459,12 @@ lists what each reset alone does at the ports.
 +-------------------------------------+------------------------------+----------------------------+
 
 A write that is answered with SLVERR may or may not have taken effect, and so may
-a request abandoned by an AXI reset. A transfer offered in the first cycle after a
-reset ends waits for its ready and is then taken normally.
+a request abandoned by an AXI reset. A request that the core has already taken
+is still performed and its acknowledge is dropped, and a request still in the
+slave's buffers is lost. A transfer offered in the first cycle after a reset ends
+waits for its ready and is then taken normally. After an AXI reset alone its
+request starts only when the core has finished the abandoned one, which can wait
+for a walk (a ``RUN`` write) or for the BIST exit (a memory access).
 
 9 Where Requests Meet
 =====================
@@ -510,8 +526,10 @@ table below gives the outcome wherever two requests can meet on one bank.
 +---------------+---------------------------------------+-----------------------------------------+
 | any bank      | an access while BIST holds the tile   | AXI and walker memory accesses wait     |
 |               |                                       | until the BIST exit completes, while    |
-|               |                                       | AXI register accesses are served. After |
-|               |                                       | a passing march all words read 0.       |
+|               |                                       | AXI register accesses are served,       |
+|               |                                       | except one queued behind a waiting      |
+|               |                                       | memory access, which waits with it.     |
+|               |                                       | After a passing march all words read 0. |
 +---------------+---------------------------------------+-----------------------------------------+
 
 9.2 Threads, slots and descriptors
@@ -586,7 +604,8 @@ The table below covers AXI requests that meet thread activity or a reset.
 |                               |                              | it. A sleeping thread has no     |
 |                               |                              | instruction in the pipeline, so  |
 |                               |                              | a walk in progress is the only   |
-|                               |                              | long delay.                      |
+|                               |                              | long delay, except under the     |
+|                               |                              | BIST lock.                       |
 +-------------------------------+------------------------------+----------------------------------+
 | ``RUN`` write                 | after BIST                   | Ignored until a core reset.      |
 +-------------------------------+------------------------------+----------------------------------+
@@ -606,5 +625,6 @@ The table below covers AXI requests that meet thread activity or a reset.
 |                               |                              | 8).                              |
 +-------------------------------+------------------------------+----------------------------------+
 | AXI request                   | AXI reset                    | Abandoned, the access may or may |
-|                               |                              | not have taken effect.           |
+|                               |                              | not have taken effect (section   |
+|                               |                              | 8).                              |
 +-------------------------------+------------------------------+----------------------------------+

@@ -99,14 +99,17 @@ The following are illegal:
 - a custom-1 word whose next word is not a custom-2 word with the same funct3, in
   which case both words are illegal and the pair still takes two issue slots
 - a ``TMATCH`` first word with ``rd`` other than 0
+- bits 31:27 other than 0 in ``DSEND`` or in either word of a pair
 
 An illegal instruction writes nothing, the thread continues at PC + 4, and the
 thread's sticky illegal flag (``STATE`` bit 16) and interrupt status bit 2 are
-set.
+set. An illegal field in either word of a pair makes both words illegal, so
+nothing is written and the thread continues at PC + 8.
 
 The PC is a byte address of 12 bits, so the program space is 4 KB (1,024 words).
 The upper bits and bits 1:0 of a jump or branch target are ignored. The link value
-is PC + 4. A double-word pair is not a jump, so PC + 8 is never a link value.
+is PC + 4 in 32 bits, so a jump at 0xFFC links 0x1000. A double-word pair is not
+a jump, so PC + 8 is never a link value.
 
 2.2 Custom encodings
 --------------------
@@ -135,14 +138,15 @@ name the third and fourth sources (rs3 and rs4).
 +-------+-------+-------+-------+-------+--------+------+--------+
 
 Bits 31:27 carry a second destination (rd2) for ``HGET`` and ``TWALK`` and must be
-0 in ``DSEND`` and in both words of a pair. The instructions are listed below with
-their (inputs, outputs) form as in the reference paper.
+0 in ``DSEND`` and in both words of a pair. ``HGET`` ignores its rs1 and rs2
+fields, and ``DSEND`` its rd field. The instructions are listed below with their
+(inputs, outputs) form as in the reference paper.
 
 +------------+--------------------+--------+-------+------------------------+---------------------+
 | Name       | Words              | funct3 | Form  | Sources                | Results             |
 +============+====================+========+=======+========================+=====================+
-| ``HGET``   | custom-0           | 000    | (0,2) | none, rs1 and rs2      | rd = slot base      |
-|            |                    |        |       | fields 0               | address (0x1000 +   |
+| ``HGET``   | custom-0           | 000    | (0,2) | none                   | rd = slot base      |
+|            |                    |        |       |                        | address (0x1000 +   |
 |            |                    |        |       |                        | 128 x slot), rd2 =  |
 |            |                    |        |       |                        | header info         |
 +------------+--------------------+--------+-------+------------------------+---------------------+
@@ -636,7 +640,11 @@ outcomes at the ports are given in the Wombat-PPE interface, section 8.
 9.1 Modes
 ---------
 
-The modes are set by static inputs, as listed below.
+The modes are listed below. ``test_mode`` and ``scan_en`` are static in each
+mode. ``bist_en`` is sampled by the BIST sequencer's input flop on ``clk``, and
+its edges enter and leave BIST while the clocks run. Its path into that flop is
+timed in ``func`` against its input budget. In ``bist`` it is held at 1,
+because it stays high through a march.
 
 +-----------+---------------+-------------+-------------+----------------------------------+
 | Mode      | ``test_mode`` | ``scan_en`` | ``bist_en`` | Clocks                           |
@@ -663,7 +671,9 @@ so ``bist_en`` is sequenced:
    the host and walker memory grants. Instructions already issued complete.
 2. When the pipeline, the walker and the header writer are idle and no descriptor
    push is in flight, the tile waits one more idle cycle and raises the macros'
-   BIST enable. From this point the threads are locked.
+   BIST enable. A walk that waits for a table grant leaves the walker idle and
+   is finished after the BIST exit. From this point the threads are locked, and
+   a halt does not wait for their walks (Wombat-PPE interface, section 5.4).
 3. A ``bist_start`` pulse runs March C- over all seven macros in parallel (up w0,
    up r0 w1, up r1 w0, down r0 w1, down r1 w0, down r0). The two-port macros are
    written on port A and read on port B.
