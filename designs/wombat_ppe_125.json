@@ -52,12 +52,12 @@
     "plusargs": [
       "+test=workload",
       "+test=core_reset",
-      "+test=axi_reset",
+      "+test=axi_reset,axi_reset_valids,axi_reset_busy",
       "+test=backpressure",
       "+test=headers",
       "+test=axi_traffic",
       "+test=halt",
-      "+test=bist",
+      "+test=bist,bist_halt",
       "+test=bist_faults",
       "+test=pairs",
       "+test=walks",

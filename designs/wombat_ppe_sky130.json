@@ -48,12 +48,12 @@
     "plusargs": [
       "+test=workload",
       "+test=core_reset",
-      "+test=axi_reset",
+      "+test=axi_reset,axi_reset_valids,axi_reset_busy",
       "+test=backpressure",
       "+test=headers",
       "+test=axi_traffic",
       "+test=halt",
-      "+test=bist",
+      "+test=bist,bist_halt",
       "+test=pairs",
       "+test=walks",
       "+test=test_mode"

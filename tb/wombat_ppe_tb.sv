@@ -175,6 +175,7 @@ module wombat_ppe_tb;
   // --------------------------------------------------------------------------
 
   string test_name = "";
+  string test_queue[$];
   bit    failed = 0;
 
   // $finish ends the run only when the current time step is over, so the
@@ -1057,7 +1058,7 @@ module wombat_ppe_tb;
       fail($sformatf("%0d reads issued, %0d R beats", reads_issued, r_beats));
     $display("descriptors %0d, frames %0d, header drops %0d, cycles %0d",
              descs_total, model.frames, model.hdr_drops, cycle);
-    if (failed) return;
+    if (failed || test_queue.size() > 0) return;
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1315,6 +1316,257 @@ module wombat_ppe_tb;
       drain();
     end
     finish_test();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: response valids at an AXI reset
+  // --------------------------------------------------------------------------
+
+  task automatic setup_idle();
+    bit [31:0] value;
+    power_on_reset();
+    host_read(A_THREADS, value);
+    threads = int'(value);
+    if (threads < 3 || threads > 6) fail($sformatf("THREADS reads %0d", threads));
+    model = new(threads);
+  endtask
+
+  task automatic wait_responses_held();
+    int waited = 0;
+    while (!(s_axi_bvalid && s_axi_rvalid)) begin
+      @(posedge axi_clk);
+      if (++waited > 200) fail("a held response never became valid");
+    end
+  endtask
+
+  task automatic test_axi_reset_valids();
+    bit [31:0] value = $urandom;
+    bit [31:0] data;
+    bit [31:0] data_queued;
+    bit [1:0]  resp;
+    bit [1:0]  resp_queued;
+    bit [1:0]  write_resp;
+    bit        done;
+    int        b_fall = 1;
+    int        r_fall = 1;
+    int        ready_fall = 1;
+
+    setup_idle();
+
+    // A read and a write answered but not taken, then the AXI pin falls alone
+    axi_ready_percent = 0;
+    repeat (2) @(posedge axi_clk);
+    axi_read_address(A_SCRATCH + 16'(4 * (FREE_SCRATCH + 10)), done);
+    axi_write_address(A_SCRATCH + 16'(4 * (FREE_SCRATCH + 11)), value, 4'hF, done);
+    wait_responses_held();
+    repeat (4) @(posedge axi_clk);
+    wait_axi_edge();
+    #(period_ns / 4.0);
+    if (!s_axi_awready || !s_axi_wready || !s_axi_arready) fail("AXI ready low before the reset");
+    axi_rst_n <= 0;
+    axi_in_reset = 1;
+    reads_abandoned++;
+    writes_abandoned++;
+    settle(A_SCRATCH + 16'(4 * (FREE_SCRATCH + 11)), value, SLVERR);
+
+    // Edge after the last one at which each output was still high
+    for (int k = 1; k <= 10; k++) begin
+      @(posedge axi_clk);
+      #(period_ns / 4.0);
+      if (s_axi_bvalid) b_fall = k + 1;
+      if (s_axi_rvalid) r_fall = k + 1;
+      if (s_axi_awready || s_axi_wready || s_axi_arready) ready_fall = k + 1;
+    end
+    $display("AXI reset with responses held: bvalid falls after edge %0d, rvalid after edge %0d, ready after edge %0d",
+             b_fall, r_fall, ready_fall);
+    if (b_fall != AXI_FALL || r_fall != AXI_FALL || ready_fall != AXI_FALL)
+      fail("AXI reset moves the response valids at the wrong edges");
+
+    // Nothing held before the reset may come out after it
+    wait_axi_edge();
+    #(period_ns / 4.0);
+    axi_rst_n <= 1;
+    axi_in_reset = 0;
+    axi_ready_percent = 100;
+    repeat (20) begin
+      @(posedge axi_clk);
+      if (s_axi_bvalid || s_axi_rvalid) fail("a response held before the AXI reset came out after it");
+    end
+    host_write(A_SCRATCH + 16'(4 * (FREE_SCRATCH + 12)), ~value);
+    expect_read(A_SCRATCH + 16'(4 * (FREE_SCRATCH + 12)), ~value);
+
+    // Over a core reset alone the held responses stay valid, and the read
+    // queued behind them is answered with SLVERR
+    axi_ready_percent = 0;
+    repeat (2) @(posedge axi_clk);
+    axi_write_address(A_SCRATCH + 16'(4 * (FREE_SCRATCH + 13)), value, 4'hF, done);
+    axi_read_address(A_THREADS, done);
+    axi_read_address(A_FRAMES, done);
+    wait_responses_held();
+    repeat (10) @(posedge axi_clk);
+    wait_axi_edge();
+    #(period_ns / 4.0);
+    assert_core_reset();
+    repeat (16) begin
+      @(posedge clk);
+      if (!s_axi_bvalid || !s_axi_rvalid) fail("a held response fell at a core reset");
+    end
+    wait_axi_edge();
+    release_core_reset();
+    repeat (16) begin
+      @(posedge clk);
+      if (!s_axi_bvalid || !s_axi_rvalid) fail("a held response fell after a core reset");
+    end
+    axi_ready_percent = 100;
+    fork
+      axi_write_response(write_resp, done);
+      begin
+        axi_read_response(data, resp, done);
+        axi_read_response(data_queued, resp_queued, done);
+      end
+    join
+    if (write_resp != OKAY) fail($sformatf("write held over the core reset answered %0d", write_resp));
+    if (resp != OKAY || data != threads)
+      fail($sformatf("read held over the core reset answered %0d (%08h)", resp, data));
+    if (resp_queued != SLVERR || data_queued != 0)
+      fail($sformatf("read queued at the core reset answered %0d (%08h), expected SLVERR", resp_queued, data_queued));
+    settle(A_SCRATCH + 16'(4 * (FREE_SCRATCH + 13)), value, write_resp);
+    expect_read(A_SCRATCH + 16'(4 * (FREE_SCRATCH + 13)), value);
+    finish_bus();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: AXI reset while the core is busy
+  // --------------------------------------------------------------------------
+
+  bit [63:0] chain_result;
+
+  task automatic start_walk_loop();
+    for (int t = 0; t < threads; t++) host_write(A_START_PC + 16'(16 * t), 32'(4 * HASH_BASE + 4));
+    run_mask = (32'b1 << threads) - 1;
+    host_write(A_RUN, run_mask);
+  endtask
+
+  // Every thread loops on a walk of the 33-node chain, so the walker always
+  // has walks waiting
+  task automatic setup_walk_loop();
+    bit [31:0] hash[1024];
+    bit [31:0] leaf;
+    bit [31:0] info;
+    bit        rule_valid;
+    bit [4:0]  rule;
+    int        words;
+
+    setup_idle();
+    words = read_image("hashroot", hash);
+    for (int i = 0; i < words; i++) host_write(A_PROG + 16'(4 * (HASH_BASE + i)), hash[i]);
+    for (int k = 0; k <= 32; k++)
+      write_node(CHAIN_ROOT + k, ppe_trie::node_word(k < 32, 1, 1, CHAIN_ROOT + k + 1, 0, 0, $urandom));
+    model.walk(0, CHAIN_ROOT, leaf, info, rule_valid, rule);
+    chain_result = {16'b0, info[15:0], leaf};
+    for (int t = 0; t < threads; t++) begin
+      host_write(A_SCRATCH + 16'(4 * (32 * t + ROOT_WORD)), CHAIN_ROOT);
+      host_write(A_SCRATCH + 16'(4 * (32 * t + KEY_WORD)), 0);
+    end
+    raw_descs = 1;
+    start_walk_loop();
+  endtask
+
+  task automatic wait_walks(int count);
+    int target = raw_data.size() + count;
+    int waited = 0;
+    while (raw_data.size() < target) begin
+      @(posedge clk);
+      if (++waited > 400 * count) fail("the walk loop stopped");
+    end
+    foreach (raw_data[i])
+      if (raw_data[i] != chain_result) fail($sformatf("walk loop sent %016h, expected %016h", raw_data[i], chain_result));
+  endtask
+
+  // The request in flight is abandoned by an AXI reset alone, three axi_clk
+  // edges after its address was taken, with the pin low for six edges. A
+  // scratch write is offered in the first cycle after the release and then
+  // read back, so the word must hold another value before.
+  task automatic abandon_then_write(bit [15:0] addr, bit [31:0] data, int word, bit [31:0] value,
+                                    output int cycles);
+    bit [1:0]  resp;
+    bit        done;
+    bit [31:0] readback;
+    longint    start;
+
+    fork
+      axi_write(addr, data, 4'hF, resp, done);
+      begin
+        do @(posedge axi_clk); while (!(s_axi_awvalid && s_axi_awready));
+        repeat (3) @(posedge axi_clk);
+        axi_rst_n <= 0;
+        axi_in_reset = 1;
+        axi_abort = 1;
+        repeat (5) @(posedge axi_clk);
+      end
+    join
+    axi_abort = 0;
+    settle(addr, data, SLVERR);
+    start = cycle;
+    fork
+      axi_write(A_SCRATCH + 16'(4 * word), value, 4'hF, resp, done);
+      begin
+        @(posedge axi_clk);
+        axi_rst_n <= 1;
+        axi_in_reset = 0;
+      end
+    join
+    cycles = int'(cycle - start);
+    if (resp != OKAY) fail($sformatf("first write after the AXI reset answered %0d", resp));
+    mirror(A_SCRATCH + 16'(4 * word), value);
+    host_read(A_SCRATCH + 16'(4 * word), readback);
+    if (readback != value)
+      fail($sformatf("scratch word %0d reads %08h after the first write following the AXI reset, expected %08h",
+                     word, readback, value));
+  endtask
+
+  task automatic test_axi_reset_busy();
+    bit [31:0] state;
+    int        plain;
+    int        latency;
+    int        tries = 0;
+    int        word = FREE_SCRATCH + 20;
+
+    setup_walk_loop();
+    wait_walks(2 * threads);
+
+    // The same reset after a register write that the core finishes at once
+    host_write(A_SCRATCH + 16'(4 * word), 0);
+    abandon_then_write(A_IRQ_MASK, 0, word++, 32'hA500_0000, plain);
+
+    // A halt of thread 0 waits for its walk, and is abandoned. Tries again
+    // when the walk ended before the new write was offered.
+    do begin
+      host_write(A_SCRATCH + 16'(4 * word), 0);
+      wait_state(0, 32'h3, 32'h3, state);
+      run_mask[0] = 0;
+      abandon_then_write(A_RUN, run_mask, word++, 32'hA500_0000 | tries, latency);
+      run_mask[0] = 1;
+      host_write(A_RUN, run_mask);
+      if (++tries > 20) fail("thread 0 was never halted inside a walk");
+    end while (latency < plain + WALK_MARGIN);
+    $display("halt abandoned inside a walk after %0d tries, first write answered after %0d cycles, %0d when plain",
+             tries, latency, plain);
+    wait_walks(threads);
+
+    // A scratch write waits while BIST holds the tile, and is abandoned
+    host_write(A_SCRATCH + 16'(4 * (word + 1)), 0);
+    bist_en <= 1;
+    wait_bist_locked();
+    fork
+      abandon_then_write(A_SCRATCH + 16'(4 * word), 32'h0BAD_F00D, word + 1, 32'hA5A5_0000, latency);
+      begin
+        repeat (300) @(posedge clk);
+        bist_en <= 0;
+      end
+    join
+    $display("scratch write abandoned in BIST, first write answered after %0d cycles", latency);
+    finish_bus();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2176,6 +2428,80 @@ module wombat_ppe_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: halt at the BIST entry
+  // --------------------------------------------------------------------------
+
+  localparam int HALT_LIMIT = 600;
+
+  // A RUN write that halts every thread, then a BIST_STATUS read, both of
+  // which must be answered while bist_en is high. `lead` is the number of
+  // cycles from the rise of bist_en to the write, negative when the write
+  // comes first.
+  task automatic halt_at_entry(int lead, output bit held);
+    bit [31:0] status;
+    bit [1:0]  write_resp;
+    bit [1:0]  read_resp;
+    bit        write_done;
+    bit        read_done;
+    bit        answered = 0;
+    int        waited = 0;
+
+    fork
+      begin
+        repeat (lead < 0 ? -lead : 0) @(posedge clk);
+        bist_en <= 1;
+        while (!answered && waited < HALT_LIMIT) begin
+          @(posedge clk);
+          waited++;
+        end
+        held = !answered;
+        bist_en <= 0;
+      end
+      begin
+        repeat (lead > 0 ? lead : 0) @(posedge clk);
+        axi_write(A_RUN, 0, 4'hF, write_resp, write_done);
+        axi_read(A_BIST_STATUS, status, read_resp, read_done);
+        answered = 1;
+      end
+    join
+    if (write_resp != OKAY || read_resp != OKAY)
+      fail($sformatf("halt at the BIST entry answered %0d, BIST_STATUS read %0d", write_resp, read_resp));
+  endtask
+
+  // The rise of bist_en is swept over the write's path to the core and the
+  // BIST entry, so that in some steps the halt is taken before the threads
+  // lock while a walk waits in the walker. A core reset clears the lock
+  // after each step.
+  task automatic test_bist_halt();
+    bit held;
+    int count = 0;
+    int steps = 0;
+
+    setup_walk_loop();
+    for (int lead = -24; lead <= 8; lead++) begin
+      wait_walks(threads + 1);
+      halt_at_entry(lead, held);
+      if (held) begin
+        $display("halt offered %0d cycles from the rise of bist_en held the bus until bist_en fell", lead);
+        count++;
+      end
+      steps++;
+      repeat (20) @(posedge clk);
+      wait_axi_edge();
+      assert_core_reset();
+      repeat (10) @(posedge clk);
+      wait_axi_edge();
+      release_core_reset();
+      repeat (8) @(posedge clk);
+      expect_read(A_BIST_STATUS, 0, 32'h7);
+      start_walk_loop();
+    end
+    $display("halt at the BIST entry: %0d of %0d steps held the bus until bist_en fell", count, steps);
+    if (count > 0) fail("a halt at the BIST entry was not answered while bist_en was high");
+    finish_bus();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test: pairs, illegal words and interrupts
   // --------------------------------------------------------------------------
 
@@ -2482,25 +2808,50 @@ module wombat_ppe_tb;
   // Run selection
   // --------------------------------------------------------------------------
 
+  // One run may name several tests, separated by commas, which run one
+  // after another from a power-on reset each. Only the last one ends the run.
+  task automatic next_test();
+    hdr_queue.delete();
+    raw_descs = 0;
+    raw_data.delete();
+    raw_cycle.delete();
+    axi_ready_percent = 100;
+  endtask
+
   initial begin
-    int seed;
+    string list;
+    int    seed;
+    int    first = 0;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    case (test_name)
-      "workload":     test_workload();
-      "core_reset":   test_core_reset();
-      "axi_reset":    test_axi_reset();
-      "backpressure": test_backpressure();
-      "headers":      test_headers();
-      "axi_traffic":  test_axi_traffic();
-      "halt":         test_halt();
-      "bist":         test_bist();
-      "bist_faults":  test_bist_faults();
-      "pairs":        test_pairs();
-      "walks":        test_walks();
-      "test_mode":    test_test_mode();
-      default:        fail({"unknown test ", test_name});
-    endcase
+    if (!$value$plusargs("test=%s", list)) list = "workload";
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        test_queue.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    while (test_queue.size() > 0) begin
+      test_name = test_queue.pop_front();
+      next_test();
+      case (test_name)
+        "workload":         test_workload();
+        "core_reset":       test_core_reset();
+        "axi_reset":        test_axi_reset();
+        "axi_reset_valids": test_axi_reset_valids();
+        "axi_reset_busy":   test_axi_reset_busy();
+        "backpressure":     test_backpressure();
+        "headers":          test_headers();
+        "axi_traffic":      test_axi_traffic();
+        "halt":             test_halt();
+        "bist":             test_bist();
+        "bist_faults":      test_bist_faults();
+        "bist_halt":        test_bist_halt();
+        "pairs":            test_pairs();
+        "walks":            test_walks();
+        "test_mode":        test_test_mode();
+        default:            fail({"unknown test ", test_name});
+      endcase
+    end
   end
 
 endmodule
