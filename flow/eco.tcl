@@ -367,6 +367,47 @@ if {$design_violations > 0} {
     }
 }
 
+# A move next to a routed net makes the resizer read that net by its
+# placement estimate. A nand4_1 driving a 270 um net read 41 fF so, against
+# 68 fF extracted, and a pin swap that gained 23 ps looked like 320 ps
+# (run 26). So a driver on a failing setup path that is slow into its wire
+# is upsized here, or buffered beside itself where no larger size exists.
+set eco_weak_slew 0.75
+set index 0
+foreach line [violators {report_check_types -max_delay -violators -scenes slow -format end}] {
+    set endpoint [get_pins -quiet [lindex $line 0]]
+    if {[llength $endpoint] == 0} {
+        continue
+    }
+    tee -variable path -quiet [list report_checks -to $endpoint -path_delay max -scenes slow \
+        -fields {slew} -format full -digits 3]
+    foreach row [split $path \n] {
+        if {![regexp {^\s*([0-9.]+)\s+[0-9.]+\s+[0-9.]+\s+[\^v]\s+(\S+)\s+\((\S+)\)\s*$} $row -> slew name master]
+            || $slew <= $eco_weak_slew} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 0 || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set larger [larger_cell $master]
+        if {$larger ne {}} {
+            utl::info FLW 193 "$name: slew $slew ns on a failing path, $master to $larger"
+            replace_cell $cell $larger
+        } else {
+            incr index
+            set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+            lassign [$inst getLocation] x y
+            set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+            utl::info FLW 193 "$name: slew $slew ns on a failing path, buffer eco_weak_$index"
+            insert_buffer -buffer_cell $eco_slew_buffer -net [get_full_name [get_nets -of_objects $pin]] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name eco_weak_$index -net_name eco_weak_net_$index
+        }
+    }
+}
+
 # Buffer removal is left out, because the resizer of this OpenROAD build
 # crashes estimating the slews after a removal (Resizer::stitchTrees) when
 # placement estimates stand in for parasitics.
