@@ -64,11 +64,11 @@ sends a 64-bit descriptor out of the east edge with ``DSEND``, which frees the
 slot. The host loads programs, trie nodes and rules and controls the threads over
 the AXI4-Lite slave on the south edge.
 
-The RTL is frozen at commit ``93c2c80``, the last change to ``rtl/``, which
-takes the thread count from the build's ``WOMBAT_THREADS`` define (default 3)
-so that the four-thread derivative of section 15 is built from its design file
-alone. The three-thread elaboration is unchanged, and the tile's synthesized
-netlist is byte-equal to release 1.4's. Release 1.0 froze the RTL at
+The RTL is frozen at commit ``9dd9da6``, the last change to ``rtl/``, whose
+reason is three bench tests at the AXI and BIST boundaries (Wombat-PPE
+interface, sections 5.4 and 8). The thread count comes from the build's
+``WOMBAT_THREADS`` define (default 3), so that the four-thread derivative of
+section 15 is built from its design file alone. Release 1.0 froze the RTL at
 ``d5eb0d3`` after the first full sign-off pass asked for no RTL change.
 Release 1.3 changed it for power: the sign-off's power report of run 15,
 split by register group (14.1), showed four fifths of the power in the clock
@@ -1395,6 +1395,13 @@ corner up to the setup target of the grade whose SDC it reads (0.10 ns at
 reads the 125 MHz SDC, so the 115 MHz grade has 0.695 ns more on every path
 timed at the core period.
 
+A move next to a routed net makes the resizer read that net by its placement
+estimate, which can fall well under the extracted load on a net that detours
+(41 fF against 68 fF on one 270 um net of run 26). Before its setup repair the
+ECO stage therefore upsizes each driver on a failing slow-corner path whose
+output slew exceeds 0.75 ns, or places a ``sg13g2_buf_4`` beside it where no
+larger size exists.
+
 The repair margins follow from the ratios that remain. They are listed below.
 
 +------------------------------+---------+---------------------------------------------+
@@ -2063,10 +2070,8 @@ design file defines ``WOMBAT_THREADS`` as 4 for the RTL and for the bench, so
 the sign-off's synthesis, bench, mutants and coverage all elaborate four
 threads without a parameter override. In run 24 the trace comparison (``make
 check-trace``) reported four threads at set-up on the RTL and on the routed
-netlist. The RTL commit ``93c2c80`` changes only the source of the default. The
-top level takes ``THREADS`` from ``WOMBAT_THREADS``, which is 3 when no define
-is given. The three-thread elaboration is unchanged, and the tile's synthesized
-netlist is byte-equal to release 1.4's. The RTL freeze moves to ``93c2c80``.
+netlist. The top level takes ``THREADS`` from ``WOMBAT_THREADS``, which is 3
+when no define is given.
 
 The make variable ``LAYOUT`` picks the layout (``wombat_ppe`` or
 ``wombat_ppe_t4``), and the thread count follows from the layout's design file.
