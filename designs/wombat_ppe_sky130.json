@@ -55,7 +55,7 @@
       "+test=halt",
       "+test=bist,bist_halt",
       "+test=pairs",
-      "+test=walks",
+      "+test=walks,walk_order,rule_words",
       "+test=test_mode"
     ]
   },

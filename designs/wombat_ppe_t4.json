@@ -66,7 +66,7 @@
       "+test=bist,bist_halt",
       "+test=bist_faults",
       "+test=pairs",
-      "+test=walks",
+      "+test=walks,walk_order,rule_words",
       "+test=test_mode"
     ]
   },

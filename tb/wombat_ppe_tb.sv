@@ -2676,6 +2676,125 @@ module wombat_ppe_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: walk order with every thread waiting
+  // --------------------------------------------------------------------------
+
+  // Thread t loops on a walk of the chain from its node t, so the length in
+  // each descriptor names the thread. A thread collects, sends and asks again
+  // well within one walk, so from the second round on every running thread
+  // has a walk waiting, and round-robin service gives each of them exactly one
+  // walk in every run of as many walks as there are running threads. A thread
+  // left out empties its place in the order, which the next one must take.
+  task automatic walk_rounds(int left_out);
+    bit [31:0] hash[1024];
+    bit [63:0] expected[$];
+    bit [31:0] leaf;
+    bit [31:0] info;
+    bit        rule_valid;
+    bit [4:0]  rule;
+    int        words;
+    int        running;
+    int        owner[$];
+    int        found;
+    int        waited = 0;
+    string     order = "";
+
+    setup_idle();
+
+    // A test after another in the same run starts a new scoreboard epoch
+    epoch++;
+    descs_epoch = 0;
+
+    words = read_image("hashroot", hash);
+    for (int i = 0; i < words; i++) host_write(A_PROG + 16'(4 * (HASH_BASE + i)), hash[i]);
+    for (int k = 0; k <= 32; k++)
+      write_node(CHAIN_ROOT + k, ppe_trie::node_word(k < 32, 1, 1, CHAIN_ROOT + k + 1, 0, 0, $urandom));
+    run_mask = 0;
+    for (int t = 0; t < threads; t++) begin
+      model.walk(0, 10'(CHAIN_ROOT + t), leaf, info, rule_valid, rule);
+      expected.push_back({16'b0, info[15:0], leaf});
+      host_write(A_SCRATCH + 16'(4 * (32 * t + ROOT_WORD)), CHAIN_ROOT + t);
+      host_write(A_SCRATCH + 16'(4 * (32 * t + KEY_WORD)), 0);
+      host_write(A_START_PC + 16'(16 * t), 32'(4 * HASH_BASE + 4));
+      if (t != left_out) run_mask[t] = 1;
+    end
+    running = $countones(run_mask);
+    raw_descs = 1;
+    host_write(A_RUN, run_mask);
+
+    while (raw_data.size() < 12 * running) begin
+      @(posedge clk);
+      if (++waited > 5000 * running) fail("the walk loop stopped");
+    end
+    run_mask = 0;
+    host_write(A_RUN, 0);
+    repeat (50) @(posedge clk);
+    raw_descs = 0;
+
+    // Owner of each walk, in the order sent
+    foreach (raw_data[i]) begin
+      found = -1;
+      foreach (expected[t]) if (raw_data[i] == expected[t] && t != left_out) found = t;
+      if (found < 0) fail($sformatf("walk loop sent %016h, which no running thread's chain gives", raw_data[i]));
+      owner.push_back(found);
+      order = {order, $sformatf(" %0d", found)};
+    end
+    $display("walk order, %s:%s", left_out < 0 ? "every thread running" : $sformatf("thread %0d left out", left_out), order);
+
+    // Round robin from the second round on
+    for (int i = running; i < owner.size(); i++)
+      for (int j = i - running + 1; j < i; j++)
+        if (owner[j] == owner[i])
+          fail($sformatf("thread %0d served twice in %0d walks, walks %0d and %0d", owner[i], running, j, i));
+    raw_data.delete();
+    raw_cycle.delete();
+  endtask
+
+  task automatic test_walk_order();
+    walk_rounds(-1);
+    for (int t = 0; t < threads; t++) walk_rounds(t);
+    finish_test();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: every word of every thread's rule buffer
+  // --------------------------------------------------------------------------
+
+  // The ordinary rules never mask the destination word, so value word 1 never
+  // decides a match. Here each rule that a key reaches masks all of word 1,
+  // with that key as its value, and the frames carry those keys.
+  task automatic test_rule_words();
+    bit [31:0] key_of_rule[int];
+    bit [31:0] keys[$];
+    bit [31:0] key;
+    bit [31:0] leaf;
+    bit [31:0] info;
+    bit        rule_valid;
+    bit [4:0]  rule;
+
+    setup("classify", 0);
+    epoch++;
+    descs_epoch = 0;
+
+    // One key for each rule that a walk reaches
+    for (int tries = 0; tries < 4000 && key_of_rule.size() < RULES; tries++) begin
+      key = trie.key(deep_percent);
+      model.walk(key, 0, leaf, info, rule_valid, rule);
+      if (rule_valid && !key_of_rule.exists(int'(rule))) key_of_rule[int'(rule)] = key;
+    end
+    if (key_of_rule.size() < RULES / 2) fail($sformatf("only %0d rules are reached by a walk", key_of_rule.size()));
+    foreach (key_of_rule[r]) begin
+      host_write(A_SCRATCH + 16'(4 * (RULE_BASE + 8 * r + 1)), key_of_rule[r]);
+      host_write(A_SCRATCH + 16'(4 * (RULE_BASE + 8 * r + 5)), '1);
+      keys.push_back(key_of_rule[r]);
+    end
+
+    repeat (30 * threads) hdr_queue.push_back(classify_header(model, keys[$urandom_range(keys.size() - 1)], 64));
+    drain();
+    finish_test();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test: test mode
   // --------------------------------------------------------------------------
 
@@ -2848,6 +2967,8 @@ module wombat_ppe_tb;
         "bist_halt":        test_bist_halt();
         "pairs":            test_pairs();
         "walks":            test_walks();
+        "walk_order":       test_walk_order();
+        "rule_words":       test_rule_words();
         "test_mode":        test_test_mode();
         default:            fail({"unknown test ", test_name});
       endcase
