@@ -31,9 +31,12 @@ LAYOUT_SDC_wombat_ppe_t4     = constraints/wombat_ppe_func.sdc
 # flow (+0.32 ns against +0.141 ns). The tile keeps flow/common.tcl's margin.
 LAYOUT_SETUP_MARGIN_wombat_ppe_t4 = 0.53
 
-# Its clock tree hangs each memory on a repeater at its tap and splits a
-# tree net rather than step its driver to buf_4 (flow/cts.tcl): its first
-# tree reached 2.840 ns against the 2.7 ns limit.
+# Both trees hang each memory on a repeater at its tap and split a tree net
+# rather than step its driver to buf_4 (flow/cts.tcl). Without them the
+# derivative's first tree reached 2.840 ns and the tile's, from the RTL of
+# 9dd9da6, 2.887 ns against the 2.7 ns limit.
+LAYOUT_TAP_REPEATER_wombat_ppe    = 1
+LAYOUT_CLOCK_SPLIT_wombat_ppe     = 1
 LAYOUT_TAP_REPEATER_wombat_ppe_t4 = 1
 LAYOUT_CLOCK_SPLIT_wombat_ppe_t4  = 1
 
