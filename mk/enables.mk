@@ -7,6 +7,7 @@
 ENABLES_DIR     ?= $(LAYOUT_BUILD)/checks
 ENABLES_RELEASE ?= f214224
 ENABLES_ARGS     = --release $(ENABLES_RELEASE) --threads $(THREADS) \
+                   --release-patch $(ENABLES_MENDS) \
                    $(foreach lib,$(SYNTH_LIBERTY_ihp) $(SYNTH_MACROS_ihp),--liberty $(lib)) \
                    --every-edge "$(ENABLES_CAPTURE)"
 
@@ -14,6 +15,11 @@ ENABLES_ARGS     = --release $(ENABLES_RELEASE) --threads $(THREADS) \
 # output. They now load on the edge after an access, which the bench's
 # march and fault runs judge on the RTL and both netlists.
 ENABLES_CAPTURE  = u_*.capture=macro output changes only after an access edge, so the gate opens on the edge after any access (specification 14.3)
+
+# The fault mends of 9dd9da6 change the AXI request fields' load condition
+# on purpose, so the release 1.2 copy takes them too (the diff of rtl/ from
+# 0360b59 to 9dd9da6, made to apply to f214224 without fuzz).
+ENABLES_MENDS    = tests/cases/enables_release_mends.patch
 
 .PHONY: check-enables check-enables-bad
 
