@@ -170,7 +170,10 @@ fill-density-bad:
 # run's own verdict is left aside, since without a guard it is expected to
 # fail; only its fill and parasitics are read.
 FILL_LOSS_DIR      ?= $(LAYOUT_BUILD)/fill_unguarded
-FILL_LOSS_WINDOW   ?= 2.5
+
+# Every mode must list some endpoint, and the derivative's shift mode met
+# setup by +2.526 ns at the slow corner in run 29, above a 2.5 ns window.
+FILL_LOSS_WINDOW   ?= 3.0
 FILL_LOSS_GRADE_wombat_ppe    = 125
 FILL_LOSS_GRADE_wombat_ppe_t4 = 115
 FILL_LOSS_BAR_wombat_ppe      = 0.0
