@@ -8,10 +8,12 @@ SHIFT_DIR       ?= $(LAYOUT_BUILD)/power_modes/shift
 # mode, bench run, corner and bench period, one sign-off power run each beside
 # the configuration's own (func, workload, typical). A period of "grade" keeps
 # the configuration's own clock. The test_mode run is timed at the tester's 40 ns, since
-# the shift mode signs off scan_clk at that period.
+# the shift mode signs off scan_clk at that period. A bench field that starts
+# with + is given as plusargs: the bench's bist run also holds bist_halt,
+# whose 33 BIST entries are no march activity.
 POWER_RUNS = func:workload:slow_1p08V_125C:grade \
              func:workload:fast_1p32V_m40C:grade \
-             bist:bist:typ_1p20V_25C:grade \
+             bist:+test=bist:typ_1p20V_25C:grade \
              shift:test_mode:typ_1p20V_25C:40
 
 .PHONY: power-modes power-modes-bad shift-activity shift-activity-bad
@@ -61,7 +63,7 @@ define power_modes_config
 	for run in $(POWER_RUNS); do \
 	    mode=$${run%%:*}; rest=$${run#*:}; bench=$${rest%%:*}; rest=$${rest#*:}; \
 	    corner=$${rest%%:*}; period=$${rest#*:}; name=$${mode}_$${corner}; \
-	    workload="test=$$bench"; test $$period = grade || workload="$$workload +period_ns=$$period"; \
+	    case $$bench in +*) workload=$$bench;; *) workload="test=$$bench";; esac; test $$period = grade || workload="$$workload +period_ns=$$period"; \
 	    { echo 'include = "$(call config_file,$(1))"'; \
 	      echo "name = \"$(1)_power_$$name\""; echo; \
 	      echo '[power]'; echo "mode = \"$$mode\""; echo "workload = \"$$workload\""; \
