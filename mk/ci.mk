@@ -21,7 +21,7 @@ ci-function: fw
 	$(SIGNOFF) run signoff/wombat_ppe.toml --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/ci_function -j 6
 
-# The locked bench at four threads, on the derivative's RTL
+# The bench at four threads, on the derivative's RTL
 ci-function-t4: fw
 	$(SIGNOFF) run signoff/wombat_ppe_t4.toml --only lock,design,bench \
 	    --out build/signoff/ci_function_t4 -j 2

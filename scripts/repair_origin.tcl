@@ -50,6 +50,7 @@ set name_rules {
     {^port_buffer_}        flow           port
     {^eco_slew_}           flow           slew_cap
     {^eco_hold_}           flow           hold
+    {^eco_weak_}           flow           setup
 }
 
 set causes {
