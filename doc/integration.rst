@@ -13,19 +13,21 @@ Wombat-PPE Integration Notes
 Wombat-PPE is delivered as a hard IHP SG13G2 block, closed flat, of which the
 chip carries four. The block's functions, its outline and its clocking are given
 in the Wombat-PPE specification, and its ports, registers and ordering rules in
-the Wombat-PPE interface. The figures of the three-thread tile in these notes
-come from run 22 (commit ``85d6767``), the run that release 1.4 rests on.
+the Wombat-PPE interface. The views of this commit come from run 29, built
+from the RTL of ``9dd9da6``, and the table below gives its figures. A figure
+elsewhere in these notes names its run, which is run 22 (commit ``85d6767``,
+release 1.4) for the tile or run 24 (commit ``ea8f827``) for the derivative
+where run 29 did not measure it again.
 
 A four-thread derivative, ``wombat_ppe_t4``, is delivered beside the tile as a
 separate cell with its own GDS, LEF, Liberty models, netlists, SPEF and SDCs
 (section 9). It has the tile's ports, pin edges and pin order, clocks, modes
 and port budgets on a larger outline, and it is signed off at 115 MHz only. The
-derivative's figures come from run 24 (commit ``ea8f827``), and the
-Wombat-PPE specification, section 15, derives them. The main figures of both
-cells are listed below.
+Wombat-PPE specification, section 15, derives the derivative's figures. The
+main figures of both cells are listed below.
 
 +---------------------------+--------------------------------------+--------------------------------------+
-| Figure                    | ``wombat_ppe``, run 22               | ``wombat_ppe_t4``, run 24            |
+| Figure                    | ``wombat_ppe``, run 29               | ``wombat_ppe_t4``, run 29            |
 +===========================+======================================+======================================+
 | threads                   | 3                                    | 4                                    |
 +---------------------------+--------------------------------------+--------------------------------------+
@@ -37,11 +39,11 @@ cells are listed below.
 | bus clock                 | ``axi_clk``, ``clk`` divided by 2    | ``axi_clk``, ``clk`` divided by 2    |
 |                           | (57.5 or 62.5 MHz)                   | (57.5 MHz)                           |
 +---------------------------+--------------------------------------+--------------------------------------+
-| standard cells, no fill   | 32,410, of them 378 spare cells      | 35,270, of them 378 spare cells      |
+| standard cells, no fill   | 32,529, of them 357 spare cells      | 35,477, of them 378 spare cells      |
 +---------------------------+--------------------------------------+--------------------------------------+
 | memories                  | seven IHP SG13G2 SRAM macros         | the same seven macros                |
 +---------------------------+--------------------------------------+--------------------------------------+
-| power, sustained workload | 29.2 mW at 115 MHz, 31.7 mW at 125   | 33.4 mW at 115 MHz, at the typical   |
+| power, sustained workload | 29.7 mW at 115 MHz, 32.3 mW at 125   | 33.3 mW at 115 MHz, at the typical   |
 |                           | MHz, at the typical corner (section  | corner (section 6.2)                 |
 |                           | 6.2)                                 |                                      |
 +---------------------------+--------------------------------------+--------------------------------------+
@@ -81,13 +83,13 @@ is not covered by the tile's timing.
 The chip's tree is balanced to the tile's insertion delay, the delay from each
 clock pin to the tile's registers, listed below as the mean arrival at the
 registers that the sign-off measured with propagated clocks. The latest arrival
-at any register is 2.686 ns at the slow corner, under the 2.7 ns limit. Each
-memory's clock pin is reached 0.46 to 0.71 ns before the mean arrival at the
+at any register is 2.441 ns at the slow corner (run 29), under the 2.7 ns
+limit. Each memory's clock pin is reached 0.55 to 0.74 ns before the mean arrival at the
 flops that launch into it and capture from it, which the tile's own timing
 already contains. The insertion delays do not depend on the grade. The
 derivative's figures, from run 24, are in the last two rows. Its latest arrival
-at any register is 2.379 ns at the slow corner, and its memories' clock pins
-are reached 0.53 to 0.66 ns before the mean arrival at the flops that they
+at any register is 2.395 ns at the slow corner (run 29), and its memories' clock pins
+are reached 0.53 to 0.70 ns before the mean arrival at the flops that they
 serve, so a chip that carries both cells balances its tree to each cell's
 figures.
 
@@ -723,9 +725,8 @@ to the 125 MHz target by the stage and signed off at both grades.
   densities with fill in section 5.1 come from the project's own fill in a
   scratch database, and the timing with fill from grounded fill.
 - Electromigration is judged against the kit's direct-current figures alone
-  (section 6.1). The worst clock net reads 0.790 of the RMS bound at the fast
-  corner at 125 MHz.
-- The latest clock arrival is 2.686 ns, 14 ps under the 2.7 ns limit.
+  (section 6.1). The worst clock net reads 0.877 of the RMS bound at the fast
+  corner at 125 MHz (run 29).
 - Under the 125 MHz grade's wider fill guard, one 800 um window of Metal2
   reaches 24.9% with fill, under the kit's 25% (section 5.1).
 - The outline is release 1.3's, 1810.0 x 1448.0 um, and the pins keep their

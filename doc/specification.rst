@@ -2296,7 +2296,7 @@ latches (``make check-scan``, run 24).
 ---------------
 
 The derivative's tree is built by the tile's clock tree stage (13.3, 13.4 and
-12.4.2), with two settings that only the derivative uses. In run 23, with the
+12.4.2), with the two settings below, which both layouts now use. In run 23, with the
 tile's stage, the step for the clock current took 183 tree nets, 11 of them
 down to ``sg13g2_buf_4``, and it stepped each memory's tap again once the
 memory's buffer hung on it. A ``sg13g2_buf_4`` on an upper tree net slowed
@@ -2304,8 +2304,9 @@ every register below it by about 0.2 ns, and the latest arrival at the slow
 corner read 2.840 ns at the tree stage and 2.802 ns routed, over the 2.7 ns
 limit.
 
-The derivative's stage therefore makes the two changes below, and the tile's
-stage is left as it was.
+The stage therefore makes the two changes below. The tile took them from the
+RTL of ``9dd9da6`` on, whose tree without them reached 2.887 ns routed (run
+28) and with them 2.441 ns (run 29).
 
 1. Each memory's clock buffer is fed through a repeater placed at its tap's
    driver, so the tap net carries one more input pin and no memory wire,

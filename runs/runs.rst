@@ -46,6 +46,12 @@ DRC by the kit's KLayout deck).
    23   ee9f53e       4        GDS      +0.326   0.00    +0.011   0         0    1855.00 x 1484.00      35,463
    24   ea8f827 [3]_  4        GDS      +0.460   0.00    +0.016   0         0    1855.00 x 1484.00      35,270
    25   ea8f827 [4]_  3        GDS      +0.120   0.00    +0.014   0         0    1810.00 x 1448.00      32,410
+   26   9dd9da6       3        GDS      -0.145   -0.15   +0.011   0         --   1810.00 x 1448.00      --
+   26   9dd9da6       4        GDS      +0.512   0.00    +0.016   0         --   1855.00 x 1484.00      --
+   27   bd775d7       3        GDS      +0.155   0.00    +0.011   0         --   1810.00 x 1448.00      --
+   28   129de1b       3        GDS      +0.155   0.00    +0.011   0         0    1810.00 x 1448.00      32,639
+   29   ca368a9       3        GDS      +0.179   0.00    +0.014   0         0    1810.00 x 1448.00      32,529
+   29   ca368a9 [5]_  4        GDS      +0.512   0.00    +0.016   0         0    1855.00 x 1484.00      35,477
    ===  ============  =======  =======  =======  ======  =======  ========  ===  =====================  ======
 
 Run 1 ran the tile at the plan's four threads and run 2 at the chosen three
@@ -121,6 +127,17 @@ rebuilt the tile with the flow of run 24 and the release 1.4 manifest's date
 set by hand; its views equal ``runs/manifest_1.4.csv``. Cells are those of
 the sign-off's ``placed_cells``, spares included.
 
+Runs 26 to 29 build both layouts again from the RTL of ``9dd9da6``, which
+mends three faults at the AXI and BIST boundaries, with ``bist_en`` timed in
+the functional mode (record: AXI and BIST boundary faults mended). The
+tile's WNS is at 8.0 ns, the derivative's at 8.695 ns. Run 26's tile missed
+setup at 125 MHz through one slow driver, which the ECO stage of run 27
+buffers. Run 28 is ``make signoff`` on run 27's build: SIGNOFF PASS at both
+grades, but the tile's latest clock arrival was 2.887 ns, over the 2.7 ns
+limit. Run 29 builds the tile with the derivative's tree settings and gives
+SIGNOFF PASS for every configuration; its sign-off figures are recorded in
+``runs/signoff.csv``.
+
 .. [1] Run 19 ran from the working tree on top of ``bf0b62b``, with the setup
    margin at 0.15 ns; ``2d4bb11`` holds its flow with the margin that run 19
    measured.
@@ -132,3 +149,6 @@ the sign-off's ``placed_cells``, spares included.
 .. [4] Run 25 kept stages 1 to 6 of a first attempt at ``52f4c76``, whose
    scripts those stages share with ``ea8f827``, and ran stages 7 to 11 and the
    views at ``ea8f827``.
+.. [5] Run 29's derivative is run 27's database, whose stages ran at
+   ``9dd9da6`` (1 to 9) and ``bd775d7`` (10 and 11); no later commit
+   changes their inputs.
